@@ -1,0 +1,327 @@
+Interface
+=========
+
+The predecoder takes syndrome rows from eight readout streams, one band of
+the code a stream, and sends one event word back for every row it takes.
+This document gives what is seen at the ports of both levels and at the
+registers, in enough detail to verify the design from. ``W`` below is the
+row width, the package parameter ``ROW_WIDTH`` (128 unless the
+specification says otherwise). Edges are rising edges of ``clk`` unless a
+port says otherwise.
+
+Top ports
+---------
+
+Band ``b`` (0 to 7) uses bit ``b`` of the narrow buses and bits
+``[128b+127:128b]`` of the wide ones. With ``W`` below 128 the upper
+``128-W`` bits of each band's row are ignored and those of an event word
+are 0.
+
+================== ===== ======= ========= ==========================================
+Port               Dir   Width   Clock     Description
+================== ===== ======= ========= ==========================================
+``clk``            in    1                 core clock, 1.06 GHz
+``rst_n``          in    1       async     core reset, active low
+``syndrome_valid`` in    8       clk       a row is on the band's data bits
+``syndrome_data``  in    1024    clk       syndrome rows, check ``c`` on bit ``c``
+``event_valid``    out   8       clk       an event word is on the band's data bits
+``event_overflow`` out   8       clk       the word is the row's defect vector
+``event_first``    out   8       clk       the word belongs to row 0 of a round
+``event_data``     out   1024    clk       event words
+``reg_clk``        in    1                 register port clock, 100 MHz
+``reg_rst_n``      in    1       async     register port reset, active low
+``reg_req``        in    1       reg_clk   request, four-phase
+``reg_write``      in    1       reg_clk   1 for a write
+``reg_addr``       in    12      reg_clk   word address
+``reg_wdata``      in    32      reg_clk   write data
+``reg_ack``        out   1       reg_clk   acknowledge
+``reg_rdata``      out   32      reg_clk   read data, valid while ``reg_ack`` is 1
+``scan_en``        in    1                 scan shift enable, 0 in functional mode
+``scan_in``        in    65      clk/reg   chain inputs: 0 to 63 on ``clk``, 64 on ``reg_clk``
+``scan_out``       out   65      clk/reg   chain outputs, as ``scan_in``
+================== ===== ======= ========= ==========================================
+
+Chain ``8b+k`` of ``clk`` passes through chain ``k`` of tile ``b``. In the
+RTL the scan outputs are 0 and the scan inputs are unused; the chains are
+stitched in the layout.
+
+Syndrome streams
+----------------
+
+A stream is valid-only: a row is transferred on every edge at which
+``syndrome_valid[b]`` is 1, and there is no backpressure. The rows of a
+round are rows 0 to 63 of the band, in order, at most one a cycle. Rounds
+may follow each other back to back. The stream carries no round marker, so
+a band finds row 0 by an idle gap.
+
+Each band counts idle edges (edges with ``syndrome_valid[b]`` = 0) since
+its last row, or since the end of core reset or BIST. The gap length ``G``
+is the ``GAP`` register.
+
+* A band that is not aligned drops every row. Once ``G`` idle edges have
+  been counted it is aligned, and the next row is taken as row 0.
+* An aligned band takes rows 0 to 63 in order, and then expects row 0
+  again.
+* If ``G`` idle edges are counted while an aligned band expects a row other
+  than 0, the round is cut. The band sets its sticky ``align_error`` bit,
+  clears its history (see below) and expects row 0.
+* Core reset and BIST leave every band not aligned, so the source must keep
+  each stream idle for at least ``G`` edges after core reset ends and after
+  BIST ends. A stream that never pauses is dropped until it does. The
+  ``aligned`` bit of ``BAND_STATUS`` shows the state.
+* The source must keep every idle gap inside a round shorter than ``G``
+  edges. ``G`` resets to 255, the largest value, and the host may lower it.
+  ``G`` = 0 acts as ``G`` = 1.
+
+A band keeps a history flag. It is clear after core reset, after BIST and
+after a cut round. While it is clear, the previous round's state is taken
+as 0 for every check, so every syndrome 1 is a defect and there is no
+time-like pair. When a round is taken whole, from row 0 after the flag was
+cleared to row 63, the flag is set, and the next round compares with it.
+The round in which the flag is set still runs without history.
+
+Events
+------
+
+Every row that a band takes gives exactly one event word, in row order,
+9 edges after the edge that sampled the row: a row sampled on edge ``n``
+is seen by the bench at edge ``n+9``, where ``event_valid`` is 1. While
+``event_valid[b]`` is 0, the band's ``event_overflow``, ``event_first``
+and ``event_data`` bits are 0.
+
+For row ``j`` of a round, with syndrome ``s``, the previous round's
+syndrome ``sp`` and the previous round's unclaimed bits ``u`` for that row
+(all 0 without history), each check ``c`` gives:
+
+1. the defect ``d[c] = s[c] ^ sp[c]`` and the time-like pair
+   ``t[c] = d[c] & u[c]``;
+2. row pairs among the remaining defects ``e = d & ~t``. Checks ``c`` and
+   ``c+1`` are linked when ``e[c]``, ``e[c+1]`` and the column mask bit
+   ``col_edge[c]`` is 0. A run of linked defects is paired from its left
+   end: (first, second), (third, fourth) and so on. A row pair is marked at
+   its left check. A run of odd length leaves its last defect unpaired,
+   and that defect is a local free defect ``L[c]``. A defect with no link
+   on either side is a run of length 1, so it is in ``L``;
+3. the event count ``n = popcount(t) + popcount(row pairs) + popcount(L)``.
+   If ``n > 8`` the row overflows;
+4. without overflow, a local free defect pairs with the free defect at the
+   same check of the previous row: ``v[c] = L[c] & F_prev[c]``, where
+   ``F_prev`` is the previous row's free mask, if the previous row was
+   taken in this round, did not overflow and ``row_edge[j-1]`` is 0. Row 0
+   never pairs. The row's free mask is ``F = L & ~v``. An overflowed row
+   has ``F = 0`` and ``v = 0``.
+
+The unclaimed bits of row ``j`` for the next round are ``F & ~v_next``,
+where ``v_next`` is the next row's vertical pairs (row 63 has none). An
+overflowed row leaves no unclaimed bit.
+
+An event word without overflow has this format.
+
+============ ======================================================
+Bits         Field
+============ ======================================================
+``9k+6:9k``  column of event ``k`` (``k`` = 0 to 7)
+``9k+8:9k+7`` kind of event ``k``
+``75:72``    event count ``n``, 0 to 8
+``81:76``    row index ``j``
+``127:82``   0
+============ ======================================================
+
+Events are in ascending column order, and slots from ``n`` up are 0. At
+one column a time-like pair and a row pair or free defect can't both
+appear, because ``t`` and ``e`` are exclusive. The kinds are:
+
+==== ======================== ====================================================
+Kind Name                     Meaning
+==== ======================== ====================================================
+0    time-like pair           the defect pairs with the same check in the previous round
+1    row pair                 the defect pairs with its right neighbour in this row
+2    vertical pair            the free defect pairs with the same check of row ``j-1``
+3    free defect              left to the main decoder
+==== ======================== ====================================================
+
+With overflow, ``event_overflow`` is 1 and ``event_data[W-1:0]`` is the
+defect vector ``d``; the other bits are 0. ``event_first`` is 1 with the
+word of row 0, with or without overflow, so the main decoder can place
+words after a reset, a BIST or a cut round.
+
+Taking back a free defect
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A free defect is reported when its row is sent, but it may still be
+claimed later: by a vertical pair in the next row, or by a time-like pair
+at the same row and check in the next round. The main decoder must treat
+an event of kind 2 at row ``j``, column ``c`` as taking back the free
+defect that row ``j-1`` reported at column ``c``, and an event of kind 0
+at row ``j``, column ``c`` as taking back the free defect that the same
+row reported at column ``c`` in the previous round.
+
+For example, with columns 30 and 31 in different patches: row 5 has a
+lone defect at column 30 and the word for row 5 reports kind 3 at
+column 30. Row 6 also has a lone defect at column 30; the word for row 6
+reports kind 2 at column 30, and the decoder removes the free defect of
+row 5. Had row 6 no defect there, the bit would stay unclaimed, and a
+defect at row 5, column 30 in the next round would be reported as kind 0,
+again taking back the free defect of row 5.
+
+Register port
+-------------
+
+The port is a four-phase handshake on ``reg_clk``. The host sets
+``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and
+holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and
+``reg_ack`` falls after it. A new request may start once ``reg_ack`` is 0.
+``reg_rdata`` is the read data while ``reg_ack`` is 1 (0 for a write) and
+0 while ``reg_ack`` is 0. The access itself is done in the core clock
+domain, so one access takes about 6 ``reg_clk`` cycles.
+
+Addresses count 32-bit words. Unmapped addresses read 0 and ignore writes,
+and are acknowledged like the others. Bits not listed read 0.
+
+============= =============== ====== ==============================================
+Address       Name            Access Fields
+============= =============== ====== ==============================================
+``0x000``     ``BIST``        RW     write bit 0 = 1: start BIST; read: bit 0 busy, bit 1 done
+``0x001``     ``BIST_PASS``   R      bit ``2b`` macro A of band ``b``, bit ``2b+1`` macro B
+``0x002``     ``BIST_FAIL``   R      as ``BIST_PASS``
+``0x003``     ``GAP``         RW     bits 7:0 ``G``, reset 255
+``0x004``     ``BAND_STATUS`` R/W1C  per band, bits ``4b+3:4b``: 0 ``aligned``,
+                                     1 ``history``, 2 ``align_error`` (sticky),
+                                     3 ``bist_drop`` (sticky); writing 1 to a
+                                     sticky bit clears it
+``0x100+16b`` band ``b``      RW     tile registers of band ``b``, below
+============= =============== ====== ==============================================
+
+Band registers, at ``0x100 + 16b + offset``:
+
+====== ================= ====== ================================================
+Offset Name              Access Fields
+====== ================= ====== ================================================
+0-3    ``COL_EDGE_n``    RW     shadow column mask bits ``32n+31:32n``
+4-5    ``ROW_EDGE_n``    RW     shadow row mask bits ``32n+31:32n``
+6      ``COMMIT``        RW     write bit 0 = 1: commit the shadow set; read bit 0: commit pending
+8-11   ``COL_ACTIVE_n``  R      active column mask bits ``32n+31:32n``
+12-13  ``ROW_ACTIVE_n``  R      active row mask bits ``32n+31:32n``
+====== ================= ====== ================================================
+
+Column mask bit ``c`` set means checks ``c`` and ``c+1`` lie in different
+patches. Row mask bit ``j`` set means rows ``j`` and ``j+1`` lie in
+different patches; bit 63 has no effect, since row 0 never pairs. Mask
+bits at or above ``W`` in the column words read 0. Every mask resets to
+all ones, so a band pairs nothing across checks or rows until its patches
+are written.
+
+Mask writes go to the shadow set. A commit marks the band's shadow set
+pending, and the whole set is copied to the active masks on the edge that
+takes the band's next row 0, which then runs with the new masks, as does
+every later row. The rows before it all run with the old masks, so no
+round runs with masks that are half old and half new. Where requests meet:
+
+* A shadow write to a band cancels its pending commit, so a set that is
+  being rewritten is never half copied. The host commits again after the
+  last word.
+* A shadow write on the same edge as the copy does not change the copy,
+  and cancels nothing (the commit is no longer pending).
+* A commit on the same edge as a row 0 is not pending for that row; the
+  copy waits for the next row 0.
+* A commit while one is pending leaves it pending.
+
+BIST
+----
+
+Writing ``BIST`` bit 0 starts a March C- test of all 16 macros at once.
+Every band stops taking rows at once, and rows that arrive during BIST
+are dropped and set that band's sticky ``bist_drop`` bit. BIST waits 16
+edges for write-backs in flight, then runs 10 passes over the 64 words
+with solid all-0 and all-1 data: up 0, up (read 0, write 1), up (read 1,
+write 0), down (read 0, write 1), down (read 1, write 0), up (read 0).
+A macro's fail bit is set at the first read that differs from the
+expected data, and at the end every macro without a fail bit gets its
+pass bit. Both sets of bits are cleared at the start. While BIST runs, ``busy`` is 1; at the end
+``done`` is set, every band is not aligned and its history is clear. A
+start while BIST runs is ignored. BIST takes under 700 edges. The host
+should start it only with every stream idle; mask registers may be
+written during BIST.
+
+Resets
+------
+
+Each reset input passes a synchronizer in its own clock domain, so the
+logic leaves reset at a fixed edge after the pin rises. With ``k`` the
+first edge that samples ``rst_n`` high, core registers take their first
+non-reset value on edge ``k+3``; a row sampled on edge ``k+3`` or later is
+handled by the alignment rules above. With ``m`` the first ``reg_clk``
+edge that samples ``reg_rst_n`` high, the port's registers leave reset on
+edge ``m+2``, and a request sampled then is taken. ``reg_rst_n`` must be
+held low for at least four ``reg_clk`` cycles.
+
+============================ ==================================================
+Event                        Effect
+============================ ==================================================
+core reset (``rst_n`` low)   All core state is cleared: alignment, history,
+                             round parity, BIST results, sticky bits and the
+                             pipeline. Masks are set to all ones and ``G`` to
+                             255; commits are dropped. Rows are dropped and
+                             ``event_valid`` is 0. No register access starts
+                             while the core is in reset; a request held
+                             through it is performed after it. An access that
+                             was already performed is still acknowledged,
+                             with its read data.
+register reset (``reg_rst_n`` ``reg_ack`` and ``reg_rdata`` go to 0, and the
+low)                         port's request and acknowledge registers on both
+                             sides are cleared. No access starts during it.
+                             A request held through the reset is performed
+                             again after it. Traffic, masks and BIST are not
+                             affected.
+============================ ==================================================
+
+Tile ports
+----------
+
+The tile ``predecoder_tile`` serves one band. Every port is on ``clk``,
+and every input is registered in the tile except the configuration
+strobes. Numbers of the edges are those of the pipeline in the
+specification, counted from the edge that samples the row at the top.
+
+======================== ===== ===== ==========================================================
+Port                     Dir   Width Description
+======================== ===== ===== ==========================================================
+``clk``                  in    1     core clock
+``rst_n``                in    1     synchronous core reset, active low
+``row_valid``            in    1     a row is taken, sampled on edge 1
+``row_index``            in    6     its row number
+``row_parity``           in    1     round parity: 0 reads macro A and writes B, 1 the reverse
+``row_history``          in    1     the previous round's state is valid
+``row_syndrome``         in    W     the row
+``state_in``             in    256   the previous round's state of this row, from macro A or B
+``state_write``          out   1     write ``state_out`` to word ``state_write_index``
+``state_write_index``    out   6     row number of the write, 0 to 57
+``state_write_parity``   out   1     the round parity of that row: write macro B if 0, A if 1
+``state_out``            out   256   syndrome in ``[W-1:0]``, unclaimed bits in ``[128+W-1:128]``
+``event_valid``          out   1     event word of a row, at edge 7
+``event_overflow``       out   1     as at the top
+``event_first``          out   1     as at the top
+``event_data``           out   128   as at the top
+``config_valid``         in    1     one-edge strobe: a register access to this tile
+``config_write``         in    1     1 for a write
+``config_address``       in    4     band register offset
+``config_wdata``         in    32    write data
+``config_rdata``         out   32    read data, loaded on the edge that samples a read strobe
+``scan_en``              in    1     scan shift enable, also the clock gates' test enable
+``scan_in``              in    8     chain inputs
+``scan_out``             out   8     chain outputs, 0 in the RTL
+======================== ===== ===== ==========================================================
+
+Word ``j`` of a macro holds row ``j``: syndrome bits in ``[W-1:0]`` and
+unclaimed bits in ``[128+W-1:128]``; other bits are written 0 and never
+read. Rows 58 to 63 are never written to the macros; the tile keeps them
+in its own tail store. ``state_in`` is sampled with the row on edge 1 and
+is used only for rows 0 to 57 with ``row_history`` = 1. The top reads the
+macro of the row's round on the edge that samples the row, at the row's
+index. The write of row ``j-1`` is driven from edge 4 of row ``j`` and is
+captured by the macro on edge 5.
+
+``config_valid`` is 1 for exactly one edge for every access. For a read,
+``config_rdata`` is loaded with the addressed register on the edge that
+samples the strobe and holds it until the next read. A write takes effect
+on the strobe's edge.
