@@ -117,15 +117,15 @@ overflowed row leaves no unclaimed bit.
 
 An event word without overflow has this format.
 
-============ ======================================================
-Bits         Field
-============ ======================================================
-``9k+6:9k``  column of event ``k`` (``k`` = 0 to 7)
-``9k+8:9k+7`` kind of event ``k``
-``75:72``    event count ``n``, 0 to 8
-``81:76``    row index ``j``
-``127:82``   0
-============ ======================================================
+============== ====================================================
+Bits           Field
+============== ====================================================
+``9k+6:9k``    column of event ``k`` (``k`` = 0 to 7)
+``9k+8:9k+7``  kind of event ``k``
+``75:72``      event count ``n``, 0 to 8
+``81:76``      row index ``j``
+``127:82``     0
+============== ====================================================
 
 Events are in ascending column order, and slots from ``n`` up are 0. At
 one column a time-like pair and a row pair or free defect can't both
@@ -232,8 +232,9 @@ BIST
 Writing ``BIST`` bit 0 starts a March C- test of all 16 macros at once.
 Every band stops taking rows at once, and rows that arrive during BIST
 are dropped and set that band's sticky ``bist_drop`` bit. BIST waits 16
-edges for write-backs in flight, then runs 10 passes over the 64 words
-with solid all-0 and all-1 data: up 0, up (read 0, write 1), up (read 1,
+edges for write-backs in flight, then runs the six March elements, ten
+operations a word in all, over the 64 words with solid all-0 and all-1
+data: up 0, up (read 0, write 1), up (read 1,
 write 0), down (read 0, write 1), down (read 1, write 0), up (read 0).
 A macro's fail bit is set at the first read that differs from the
 expected data, and at the end every macro without a fail bit gets its
@@ -252,28 +253,28 @@ first edge that samples ``rst_n`` high, core registers take their first
 non-reset value on edge ``k+3``; a row sampled on edge ``k+3`` or later is
 handled by the alignment rules above. With ``m`` the first ``reg_clk``
 edge that samples ``reg_rst_n`` high, the port's registers leave reset on
-edge ``m+2``, and a request sampled then is taken. ``reg_rst_n`` must be
-held low for at least four ``reg_clk`` cycles.
+edge ``m+2``, and a request sampled then is taken. ``rst_n`` must be held
+low for at least four ``clk`` cycles and ``reg_rst_n`` for at least four
+``reg_clk`` cycles, with both clocks running, because every register is
+reset synchronously.
 
-============================ ==================================================
-Event                        Effect
-============================ ==================================================
-core reset (``rst_n`` low)   All core state is cleared: alignment, history,
-                             round parity, BIST results, sticky bits and the
-                             pipeline. Masks are set to all ones and ``G`` to
-                             255; commits are dropped. Rows are dropped and
-                             ``event_valid`` is 0. No register access starts
-                             while the core is in reset; a request held
-                             through it is performed after it. An access that
-                             was already performed is still acknowledged,
-                             with its read data.
-register reset (``reg_rst_n`` ``reg_ack`` and ``reg_rdata`` go to 0, and the
-low)                         port's request and acknowledge registers on both
-                             sides are cleared. No access starts during it.
-                             A request held through the reset is performed
-                             again after it. Traffic, masks and BIST are not
-                             affected.
-============================ ==================================================
+======================== ======================================================
+Event                    Effect
+======================== ======================================================
+core reset               All core state is cleared: alignment, history, round
+(``rst_n`` low)          parity, BIST results, sticky bits and the pipeline.
+                         Masks are set to all ones and ``G`` to 255, and
+                         commits are dropped. Rows are dropped and
+                         ``event_valid`` is 0. No register access starts while
+                         the core is in reset, and a request held through it is
+                         performed after it. An access that was already
+                         performed is still acknowledged, with its read data.
+register reset           ``reg_ack`` and ``reg_rdata`` go to 0, and the port's
+(``reg_rst_n`` low)      request and acknowledge registers on both sides are
+                         cleared. No access starts during it. A request held
+                         through the reset is performed again after it.
+                         Traffic, masks and BIST are not affected.
+======================== ======================================================
 
 Tile ports
 ----------

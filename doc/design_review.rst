@@ -1,0 +1,160 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work began by reviewers
+who had no part in it and were given only the requirements and the plan.
+They worked concrete cases through it step by step, recomputed its budgets
+and reported only faults they could show with a failing case (R1 to R11).
+A later reading of the plan against the requirements gave a second set of
+cases (C1 to C6). Each fault was fixed in the plan unless the table says
+otherwise, and Specification and Interface describe the result.
+
+Bench runs are named as in the testbench. The run records are kept in
+runs/: the sizing record after the first synthesis, the placed timing
+record and the IR record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - Core reset ends while row 37 of a burst is on the stream. The band
+       counts it as row 0, so every later round is shifted by 37 rows and
+       pairs across band and patch edges. BIST ending inside a burst does
+       the same.
+     - A band aligns its row count on an idle gap of ``G`` edges after core
+       reset and after BIST. A gap of ``G`` in mid-round cuts the round,
+       realigns and sets the sticky ``align_error`` bit.
+     - ``reset_burst``, ``cut_round``
+   * - R2
+     - medium
+     - Rows 0 to 19 arrive, BIST runs in the pause, rows 20 to 63 follow.
+       The round looks whole, history is set, and the next round compares
+       with March data as its previous state.
+     - Armed bit: history is set at row 63 only if row 0 of that round was
+       taken after history was cleared.
+     - ``bist_gap``
+   * - R3
+     - high
+     - Core reset alone cleared the edge masks to 0, so the first rows after
+       it paired across every patch edge (defects at columns 24 and 25 with
+       patches 25 wide).
+     - Masks reset to all ones, so nothing pairs until the patches are
+       written.
+     - ``reset_masks``
+   * - R4
+     - medium
+     - A patch change written word by word spans several back-to-back
+       rounds, and one of them runs with masks half old and half new.
+     - Shadow masks and a commit that copies the whole set at the next
+       row 0.
+     - ``commit``
+   * - R5
+     - medium
+     - Register reset alone while the host raises a BIST start: the
+       ``reg_req`` pin fed the core synchronizer directly, so the write was
+       done with the port in reset. Core reset just after an access:
+       ``reg_ack`` still rose, with cleared read data.
+     - ``reg_req`` is registered in a flop that ``reg_rst_n`` clears, and
+       that flop is synchronized. A core-domain copy of ``reg_rst_n`` clears
+       the core-side acknowledge and read data. No access starts while the
+       core is in reset. Interface, Resets gives each outcome.
+     - ``reg_reset``, ``reset_burst``
+   * - R6
+     - medium
+     - At ``ROW_WIDTH`` 96 a round covers 49,152 checks, not 65,536.
+     - None. Widths from 96 to 128 are accepted because the width sets size
+       and throughput. Specification, Sizing states the coverage at the
+       chosen width.
+     - sizing record
+   * - R7
+     - medium
+     - Under the virus set every row overflows, so the pairing and compactor
+       flops hold still, while a legal pattern with eight events a row draws
+       more.
+     - ``workload`` stays the virus. A second run, ``peak``, is measured for
+       power and drop through the same configuration, and each instance's
+       IR map is drawn at the larger of the two.
+     - ``workload``, ``peak``, IR record
+   * - R8
+     - medium
+     - The macros need about 50 ps of hold at every input. Met with delay
+       buffers, that costs 10,000 to 20,000 cells at a top planned at
+       18,000.
+     - Macro clock pins hang on the register tree about 50 ps early, inside
+       the 100 ps skew budget. Any hold buffers are counted in the top's
+       cells.
+     - placed timing record (hold at FF, buffer count)
+   * - R9
+     - high
+     - Stage 3 held the run scan, a 128-input count and the overflow test in
+       series, about 1,025 ps of logic against about 763 ps at SS with OCV.
+     - Run scan in stage 2, group counts and prefixes in stage 3, overflow
+       at the claim loop's input in stage 4, slot index in stage 5. Latency
+       9 of 13, write distance and tail store unchanged.
+     - placed timing record (worst paths by stage)
+   * - R10
+     - high
+     - A top share of 1.7% at virus power is too small for the density over
+       a tile, and the checkerboard doubles the current of each bump.
+     - Split changed to 0.4% tile and 2.0% top. The top's mesh is sized for
+       the density over a tile, with wide M8 and M9 straps and M7 straps over
+       the tiles.
+     - IR record (both levels, every instance)
+   * - R11
+     - medium
+     - The tile was taken as 3,000 um2 of cells, but 5,000 flops and 20,000
+       small cells need about 3,500 um2. A column of macros under each tile
+       then leaves gaps of 25 um or more, over the 10 um channel limit.
+     - Tile sized from the flop count, about 92 x 62 um. The spine holds two
+       rows of eight macros with channels of at most 10 um, centred under the
+       tile rows, and the shared logic at the west end.
+     - floorplan check in CI, sizing record, placed timing record
+   * - C1
+     - medium
+     - With identical rows inside a round, the power runs leave most data
+       flops still: the row registers and the syndrome half of the state
+       buses change once in 64 cycles.
+     - Rows alternate in ``workload`` (each row the complement of the one
+       before), and ``peak`` keeps the same row-to-row alternation.
+     - ``workload``, ``peak``, IR record
+   * - C2
+     - high
+     - After a short round the band realigned but kept its history flag, so
+       the next round compared with state shifted by the missing rows.
+     - A cut round clears history and armed.
+     - ``cut_round``
+   * - C3
+     - high
+     - An overflow word carries no row index, so after a reset or a
+       realignment the main decoder cannot tell which row a word belongs to.
+     - ``event_first`` per band, set with the word of row 0 and carried
+       through the tile.
+     - ``reset_burst``, ``cut_round``, ``overflow``
+   * - C4
+     - medium
+     - Shadow writes made while a commit was pending were copied with it,
+       giving a mask partly from the old set and partly from the new.
+     - A shadow write cancels the band's pending commit, and the pending bit
+       can be read. A write on the edge of the copy does not change the copy.
+     - ``commit``
+   * - C5
+     - high
+     - Core reset cleared ``G``, so a band released in mid-round aligned at
+       once and took a mid-round row as row 0.
+     - ``G`` resets to 255, its largest value, and the source keeps gaps
+       inside a round shorter than ``G``.
+     - ``reset_masks``, ``reset_burst``
+   * - C6
+     - medium
+     - With rounds back to back, a band never sees a gap after core reset
+       and never restarts.
+     - The source leaves each stream idle for ``G`` edges after core reset
+       and after BIST. ``BAND_STATUS`` has an ``aligned`` bit per band.
+     - ``reset_burst`` (reset under back-to-back traffic)

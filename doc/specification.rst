@@ -1,0 +1,728 @@
+Specification
+=============
+
+The predecoder sits between the readout discriminators and the main
+decoder of a surface-code controller that serves about 100 logical qubits
+at code distance 25. Every round it takes the syndrome of 65,536 checks,
+removes the defect pairs that can be explained locally, and sends the rest
+to the main decoder as a few events a row. A pair is explained locally when
+one check fires in two consecutive rounds (a measurement error) or when two
+neighbouring checks fire in one row or in two neighbouring rows of the same
+patch.
+
+The checks of a round come in eight bands, one readout stream a band. A
+band is 64 rows of ``ROW_WIDTH`` checks and is served by one tile. The
+design is built in ASAP7 as two levels: the tile ``predecoder_tile``,
+hardened once and placed eight times, and the top ``predecoder``, which
+holds the tiles, 16 SRAM macros and the logic shared by the bands. The core
+clock is 1.06 GHz. Ports, stream rules, the event word, the registers, BIST
+and the resets as seen from outside are given in Interface. This document
+explains how the design meets them and how it is built.
+
+Sizing
+------
+
+``ROW_WIDTH`` (``W`` below) sets both the size and the coverage of the
+design. The macros are 256 bits wide and hold two bits a check, so ``W``
+cannot exceed 128. Widths from 96 to 128 are accepted.
+
+=========== ============== =============== ========================
+``W``       Checks a band  Checks a round  Tail store, flops a tile
+=========== ============== =============== ========================
+128         8,192          65,536          1,536
+96          6,144          49,152          1,152
+=========== ============== =============== ========================
+
+We build at 128 until the sizing record in runs/, written after the first
+synthesis, confirms that width or sets a smaller one. Figures below that
+depend on the width are given for 128. At 96 a round covers three quarters of
+the checks, so the controller serves fewer logical qubits.
+
+Algorithm
+---------
+
+For row ``j`` of a round, check ``c`` has its syndrome bit ``s``. The
+ring buffer supplies the same check's syndrome ``sp`` and unclaimed bit
+``u`` from the previous round, both 0 while the band has no history. The
+column mask ``col_edge`` and the row mask ``row_edge`` mark patch
+boundaries (Interface, Register port). The tile works through six steps.
+
+1. **Defects and time-like pairs.** The defect is ``d = s ^ sp``. A defect
+   at a check that left an unclaimed free defect in the previous round is a
+   time-like pair, ``t = d & u``.
+
+2. **Runs in the row.** The other defects, ``e = d & ~t``, form runs of
+   neighbours. Checks ``c`` and ``c+1`` are linked when both are in ``e``
+   and ``col_edge[c]`` is 0. A segmented scan over the row gives each
+   defect its place in its run, even or odd, in log2(``W``) levels.
+
+3. **Arbitration.** A time-like pair wins over a row pair, which step 1
+   already settles by taking ``t`` out of ``e``. Runs are paired from their
+   left end. A defect at an even place that is linked to its right starts a
+   row pair, marked at that check. A defect at an even place with no link to
+   its right is left over. The left-over defects form the local free mask
+   ``L``, so an odd run leaves its last defect and a lone defect is a run of
+   one.
+
+4. **Count.** Each marked position gives one event:
+   ``n = popcount(t) + popcount(row pairs) + popcount(L)``. A local free
+   defect gives one event whether or not it pairs with the row above, so the
+   count is known before the claim loop runs. With ``n`` above 8 the row
+   overflows. It is sent as its defect vector, takes part in no claim and
+   leaves no free defect and no unclaimed bit.
+
+5. **Claim loop.** A local free defect pairs with a free defect at the same
+   check of the previous row of the round when the two rows lie in one
+   patch: ``v = L & ~overflow & F_prev & ~row_edge[j-1]``. The row's free
+   mask is ``F = L & ~overflow & ~v``, and it becomes ``F_prev`` of the next
+   row. Row 0 does not pair with row 63 of the round before.
+
+6. **Write-back.** Once row ``j`` has claimed, the unclaimed bits of row
+   ``j-1`` are final, ``U = F_prev & ~v``. They are written back with that
+   row's syndrome for the next round. Row 63 is final as soon as its
+   ``F`` is known, because row 0 never claims from it.
+
+The claim loop is the only path that closes on itself from one row to the
+next. It is fixed at one cycle by the architecture and cannot be pipelined,
+but it is one AND gate a check from the ``F`` register back to itself, so
+it has nearly a whole cycle of slack. Event kinds and the rule by which a
+later vertical or time-like pair takes back a free defect already reported
+are given in Interface, Events.
+
+Worked example
+~~~~~~~~~~~~~~
+
+Take columns 20 to 31 of row 5 with patches 25 checks wide, so that
+``col_edge[24]`` is 1 and the other column bits shown are 0. Rows 4 and 5
+lie in one patch (``row_edge[4]`` is 0). In the previous round, row 5 left
+an unclaimed free defect at column 20, and in this round row 4 left a free
+defect at column 25. Column 32 has no defect.
+
+================ == == == == == == == == == == == ==
+Column           20 21 22 23 24 25 26 27 28 29 30 31
+================ == == == == == == == == == == == ==
+``s``            1  1  0  1  1  1  0  0  1  0  1  1
+``sp``           0  1  0  0  0  0  0  0  1  1  0  0
+``u``            1  0  0  0  0  0  0  0  0  0  0  0
+``d``            1  0  0  1  1  1  0  0  0  1  1  1
+``t``            1  0  0  0  0  0  0  0  0  0  0  0
+``e``            0  0  0  1  1  1  0  0  0  1  1  1
+``col_edge``     0  0  0  0  1  0  0  0  0  0  0  0
+odd place        0  0  0  0  1  0  0  0  0  0  1  0
+row pair         0  0  0  1  0  0  0  0  0  1  0  0
+``L``            0  0  0  0  0  1  0  0  0  0  0  1
+``F_prev``       0  0  0  0  0  1  0  0  0  0  0  0
+``v``            0  0  0  0  0  1  0  0  0  0  0  0
+``F``            0  0  0  0  0  0  0  0  0  0  0  1
+================ == == == == == == == == == == == ==
+
+The run 23, 24 ends at the patch edge, so 24 and 25 are not linked and
+25 is a run of one. The run 29 to 31 pairs 29 with 30 and leaves 31. The
+count is 1 + 2 + 2 = 5, so the row does not overflow, and its word holds
+five events in column order:
+
+==== ====== ==== ===================================================
+Slot Column Kind Meaning
+==== ====== ==== ===================================================
+0    20     0    time-like pair, takes back row 5's free defect of the previous round
+1    23     1    row pair 23 and 24
+2    25     2    vertical pair, takes back row 4's free defect at 25
+3    29     1    row pair 29 and 30
+4    31     3    free defect
+==== ====== ==== ===================================================
+
+Row 4 is written back with its unclaimed bit at column 25 cleared. Row 5
+keeps its unclaimed bit at column 31 unless row 6 claims it with a free
+defect at column 31.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the edge that samples the row at the top's input
+register. No stage holds two 128-wide log-depth structures in series.
+
+==== ===== ====================================================================
+Edge Level Registered on this edge
+==== ===== ====================================================================
+0    top   row and valid, and the ring-buffer read of the row is issued
+1    tile  row, previous state (``state_in``), index, parity, history and the
+           row mask bit ``row_edge[j-1]``
+2    tile  defects, time-like flags and run places (steps 1 and 2)
+3    tile  row pairs and ``L`` (step 3), group counts of sixteen checks and
+           in-group prefix counts (step 4)
+4    tile  overflow, ``v`` and ``F`` (step 5), write of the previous row
+           driven to the macro, group offsets
+5    tile  slot index of each marked position, and the macro captures the write
+6    tile  compactor slot select
+7    tile  event output register
+8    top   event port register
+9    bench word sampled at the ports
+==== ===== ====================================================================
+
+The read on edge 0 cannot wait for the row's valid bit, which is sampled on
+the same edge, so its address comes from the band's row counter, which
+already points at the row expected next. The overflow test sums the eight
+group counts at the input of the claim loop, and the slot index of each
+position is its group offset plus its prefix within the group.
+
+The latency is 9 cycles against a bound of 13. We keep the four spare
+cycles for timing fixes found in layout, not for new function. A stage
+added after edge 4 costs only latency. A stage added before it also delays
+the write-back, which raises the write distance ``D`` (next section) by one
+and adds 2 ``W`` flops (256 at 128) to the tail store of each tile.
+
+Ring buffer and tail store
+--------------------------
+
+Each band has two ``fakeram7_64x256`` macros, A and B, behind a wrapper. A
+round reads the previous round's state from one macro and writes its state to
+the other. The round parity picks them: parity 0 reads A and writes B,
+parity 1 reads B and writes A. Word ``j`` holds row ``j`` (syndrome in
+``[W-1:0]``, unclaimed bits in ``[128+W-1:128]``). The macros have no
+write mask, so a row is written whole once both halves are final.
+
+Row ``j`` is sampled on edge 0 and claims on edge 4, and the write of row
+``j-1`` is captured by the macro on edge 5. The write distance is then
+``D`` = 5 edges from the row that finishes a write to the macro edge that
+takes it.
+
+The last ``D`` + 1 rows of a round, rows 58 to 63, are not written to the
+macros. The tile keeps their final state in its tail store, six slots of
+2 ``W`` bits (1,536 flops at 128), and row ``58+k`` of the next round reads
+slot ``k`` in place of ``state_in``. A slot is read when its row enters the
+tile and rewritten on edge 4 of the following row (row 63 on its
+own edge 4), so it is read before it is overwritten.
+
+The macros are single-port, so a read and a write must not meet on one
+macro at one edge.
+
+* Within a round they cannot meet, because the round reads one macro and
+  writes the other. Each write carries the parity of its row
+  (``state_write_parity``), so a write still in flight when the parity
+  changes goes to the macro its round wrote.
+* The round parity toggles only when row 63 is taken, so the roles change
+  only between rounds.
+* The last macro write of a round is that of row 57, captured five edges
+  after row 58 is sampled. Row 63 comes at least five edges after row 58,
+  so that write lands no later than the edge that samples row 63. The next
+  round's first read, for its row 0, comes at least one edge later.
+
+With one row fewer in the tail, the write of row 58 would land on the same
+edge as the next round's first read, on the macro that round reads. This is
+why the tail holds ``D`` + 1 rows and not ``D``.
+
+The same holds after the other ways a round can end. A cut round does not
+toggle the parity, so the next round reads the macro the cut round read,
+and writes still in flight go to the other one. Its first write (row 0,
+driven when row 1 arrives) comes later than the cut round's last. BIST
+drains for 16 edges before its first access, longer than any write in
+flight, and leaves none behind. Core reset clears the pipeline and its
+write strobes. History is clear after each of these, so macro contents and
+tail slots left by a cut round, by BIST or by reset are not used as
+state.
+
+History and armed bits
+----------------------
+
+Each band controller keeps a history flag and an armed bit. Both are
+cleared by core reset, by BIST and by a cut round. The armed bit is set
+when row 0 is taken while history is clear, and history is set when row 63
+is taken while armed. The top sends ``row_history`` with each row. While it
+is 0, the tile takes ``sp`` and ``u`` as 0 for all rows, tail rows
+included, so each syndrome 1 is a defect and there is no time-like pair.
+
+The first whole round after a clearing event therefore runs without
+history, and the round after it compares with it. Because alignment (next
+section) makes the first row after any clearing event a row 0, the armed
+bit acts as a second guard. It costs one flop a band and keeps a round that
+began before a clearing event from setting history (Design review, R2).
+
+Row alignment
+-------------
+
+A stream carries no round marker. Rounds are separated by the time the
+readout takes to measure again, so a band finds row 0 as the first row
+after an idle gap of at least ``G`` edges. Once aligned it counts rows, and
+rounds may then arrive back to back. The exact rules are in Interface,
+Syndrome streams. In short:
+
+* After core reset and after BIST a band is not aligned and drops rows
+  until it has counted ``G`` idle edges.
+* An aligned band takes rows 0 to 63 and then expects row 0.
+* A gap of ``G`` idle edges while a row other than 0 is expected cuts the
+  round. The band sets its sticky ``align_error`` bit, clears history and
+  armed, and expects row 0.
+
+This puts two rules on the source. Each gap inside a round must be shorter
+than ``G``, and each stream must stay idle for at least ``G`` edges after
+core reset ends and after BIST ends. A source that sends rounds back to
+back without ever pausing is dropped until it pauses. The ``aligned`` bit
+of ``BAND_STATUS`` shows the state of each band.
+
+The gaps a source leaves inside a round are not known at reset, so ``G``
+resets to its largest value, 255 (240 ns at 1.06 GHz). With a small reset
+value, a core reset released in the middle of a round could align the band
+on an ordinary gap inside the round, and a mid-round row would be taken as
+row 0 (Design review, C5). The host may lower ``G`` once it knows the
+largest gap the source leaves inside a round.
+
+For example, take a source whose rounds come back to back with gaps of up
+to 10 edges inside a round. After core reset the source idles for 255
+edges, the band aligns, and the next row is taken as row 0. The host then
+writes ``G`` = 16. If the stream later pauses for 16 edges after row 20 of
+a round, the round is cut, ``align_error`` is set, history and armed are
+cleared, and the next row is taken as row 0 of a round without history.
+
+Edge masks
+----------
+
+Each tile holds a column mask (``W`` bits) and a row mask (64 bits) that
+mark the patch boundaries of its band, in a shadow set and an active set.
+Both sets reset to all ones, so a band pairs nothing across checks or rows
+until its patches are written.
+
+The shadow set exists because a patch change is slow compared with a
+round. Six mask words and a commit take seven register accesses of about
+six ``reg_clk`` cycles each, about 420 ns, while a round of 64 rows back to
+back takes 60 ns. Written directly, the masks would be half old and half
+new for several rounds. The host writes the shadow set and then commits,
+and the tile copies the whole set into the active set when it registers the
+band's next row 0 (edge 1). The rules for writes and commits that meet are
+in Interface, Register port.
+
+The column mask is used by the scan between edges 1 and 2, so each row sees
+the column mask that was active when it entered the tile. The row mask is
+used later, by the claim that ends on edge 4. To keep the last rows of the
+old round on the old mask, each row picks up its bit ``row_edge[j-1]`` on
+edge 1 and carries it down the pipeline to the claim.
+
+BIST
+----
+
+BIST runs March C- on all 16 macros at speed. A sequencer at the west end
+of the spine drives the macros through their band controllers, and a
+comparator in each band controller checks the two macros of its band. The
+sequence, the result bits and the rules for rows that arrive during BIST
+are in Interface, BIST.
+
+After the start, BIST waits 16 edges. This drain covers the write-backs of
+rows already taken, which land within five edges, with margin for the
+registered command path from the sequencer to the band controllers. The
+March test then makes ten accesses a word, 640 edges for 64 words, and the
+comparators need a few edges more, so BIST takes under 700 edges (under
+0.66 us). At the end no band is aligned or has history.
+
+Resets
+------
+
+No ASAP7 scan flop has an asynchronous reset, so every flop has a
+synchronous reset or none. Each reset pin passes a two-flop synchronizer in
+its own clock domain, behind a wrapper. Because the resets act through
+clocked flops, each clock must run while its reset is low.
+
+The core reset's synchronizer is at the west end. Its output is registered
+once more at each place it is used (each band controller and the west-end
+logic) so that it crosses the spine in one cycle, and the band controller's
+copy drives the tile's ``rst_n`` directly. With ``k`` the first ``clk``
+edge that samples ``rst_n`` high, core registers take their first non-reset
+value on edge ``k+3``. The register port's reset has no such stage. With
+``m`` the first ``reg_clk`` edge that samples ``reg_rst_n`` high, the
+port's registers leave reset on edge ``m+2``.
+
+========= ====================================== ================================
+Edge      Core (``rst_n``)                       Register port (``reg_rst_n``)
+========= ====================================== ================================
+k, m      first synchronizer stage samples 1     first synchronizer stage samples 1
+k+1, m+1  second stage 1                         second stage 1
+k+2, m+2  distribution register 1                first non-reset value
+k+3       first non-reset value
+========= ====================================== ================================
+
+A core-domain copy of ``reg_rst_n``, through its own synchronizer, clears
+the core-side acknowledge and read-data registers of the port. What a reset
+of one domain alone does, and what happens to a transfer that meets it, is
+given in Interface, Resets. No port takes a transfer while the logic behind
+it is in reset.
+
+Clocks and modes
+----------------
+
+========= ============================ ======== =========== ===========
+Mode      Use                          ``clk``  ``reg_clk`` ``scan_en``
+========= ============================ ======== =========== ===========
+``func``  operation, BIST at speed     0.943 ns 10 ns       0
+``shift`` scan shift                   10 ns    10 ns       1
+========= ============================ ======== =========== ===========
+
+``clk`` (1.06 GHz) runs the whole core, both levels. ``reg_clk`` (100 MHz)
+is asynchronous to it and runs only the register port's side of the
+handshake. Scan shifts at 100 MHz on both clocks. Uncertainty is 30 ps for
+setup and 8 ps for hold in both modes.
+
+The clock domains meet only at the register port and at the resets. The
+port's request crosses into the core, and its acknowledge back, through
+two-flop synchronizers. Address, direction, write data and read data cross
+as qualified data, held stable by the four-phase handshake while the other
+side samples them.
+
+Timing budgets
+--------------
+
+Top ports
+~~~~~~~~~
+
+These are the port budgets of this specification's limits. They apply in
+``func`` and are measured from the mean clock arrival at the port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 20 20
+
+   * - Ports
+     - Clock
+     - Input (min, max)
+     - Output (min, max)
+   * - ``syndrome_valid``, ``syndrome_data``
+     - ``clk``
+     - 0, 0.42 ns
+     -
+   * - ``event_valid``, ``event_overflow``, ``event_first``, ``event_data``
+     - ``clk``
+     -
+     - 0, 0.47 ns
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``reg_clk``
+     - 0, 4.5 ns
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``reg_clk``
+     -
+     - 0, 4.5 ns
+
+An input row then has 943 - 420 - 30 = 493 ps to reach the band's input
+register, across its tile on M7 (about 62 um) and the channel below it, and
+an event word has 943 - 470 - 30 = 443 ps from the event port register to
+the pin. The register port has more than 5 ns each way.
+
+Tile ports
+~~~~~~~~~~
+
+The tile is hardened separately, so its ports need budgets that add up, with
+the top's part of each path, to one cycle. We derive them from the top's
+floorplan. For each group of tile ports we take the far end at the top and
+its route, add the launch or capture time of the far end from the libraries
+(flop clock-to-output about 100 ps and setup about 40 ps at SS, macro access
+218 ps from the typical view plus 10% derate, macro setup 50 ps, macro clock
+50 ps early) and a planning allowance for the route. The sum, rounded up, is
+the tile's input or output delay, and what is left of the period less the 30
+ps of setup uncertainty is the tile's. The tile's budgets are measured from
+its clock pin, as the top's are from its port registers, and the flat timing
+run across both levels checks the real skew.
+
+Each tile input except the reset and the configuration strobes is
+registered on edge 1, and each output comes from a register. The tile's
+side of each path is therefore short, and the budgets below favour the
+top. Signals that would otherwise
+cross the spine in one cycle (register accesses, BIST commands and results,
+the core reset) are registered in each band controller, so the far end of
+each tile port is in the band controller or the macro pair next to its
+tile.
+
+The first synthesis uses the planned budgets. The route terms are replaced
+from the first placement, and the budgets follow from them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 20 26 10 10 10
+
+   * - Ports
+     - Far end at the top
+     - Known part (SS)
+     - Route, planned
+     - Budget, planned
+     - Route, placed
+   * - ``row_valid``, ``row_index``, ``row_parity``, ``row_history``,
+       ``row_syndrome`` (in)
+     - input register and row counter in the channel beside the tile
+     - clock-to-output 100 ps
+     - 30 ps
+     - input 0.15 ns
+     - to be set from the first placement
+   * - ``rst_n``, ``config_valid``, ``config_write``, ``config_address``,
+       ``config_wdata`` (in)
+     - band controller registers
+     - clock-to-output 100 ps
+     - 30 ps
+     - input 0.15 ns
+     - to be set from the first placement
+   * - ``state_in`` (in)
+     - macro A or B through the read select
+     - early clock -50 ps, access 240 ps, select 30 ps
+     - 80 ps
+     - input 0.30 ns
+     - to be set from the first placement
+   * - ``state_write``, ``state_write_index``, ``state_write_parity``,
+       ``state_out`` (out)
+     - macro inputs through the enable select
+     - setup 50 ps, early clock 50 ps, select 20 ps
+     - 80 ps
+     - output 0.20 ns
+     - to be set from the first placement
+   * - ``event_valid``, ``event_overflow``, ``event_first``,
+       ``event_data`` (out)
+     - event port register in the channel
+     - setup 40 ps
+     - 30 ps
+     - output 0.10 ns
+     - to be set from the first placement
+   * - ``config_rdata`` (out)
+     - band controller register
+     - setup 40 ps
+     - 30 ps
+     - output 0.10 ns
+     - to be set from the first placement
+
+The minimum budgets are 0 for all ports. At the macros this holds because
+the 50 ps early clock covers their 50 ps hold. ``scan_in``, ``scan_out``
+and ``scan_en`` are timed in ``shift`` only, at 10 ns.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is sized from its flop count. The planned count at 128 checks is
+about 5,000 flops, and the rest of the 25,000 cells planned for the tile
+are about 20,000 small cells.
+
+================================================= ===================
+Group                                             Flops, planned
+================================================= ===================
+input registers (row, state, control)             400
+pipeline, edges 2 to 6                            2,300
+write-back register                               270
+event output register                             130
+tail store (6 rows of 256 bits)                   1,536
+edge masks, shadow and active                     384
+configuration and control                         50
+total                                             about 5,070
+================================================= ===================
+
+With the scan flop ``SDFHx1`` (1.35 x 0.27 um, 0.365 um2), 5,000 flops take
+about 1,820 um2. The other cells average about 0.084 um2 (0.31 um wide,
+between a NAND2 at 0.058 um2 and an AO22 or XOR2 at 0.131 um2), so 20,000
+of them take about 1,680 um2. The tile's cells come to about 3,500 um2. At
+62% utilization the tile needs about 5,650 um2, which at 1.5:1 is
+sqrt(1.5 x 5,650) = 92 um by 61.4 um. Rounded to whole rows of 0.27 um the
+tile is about 92 x 62 um (230 rows). These are planned estimates. The
+sizing record sets the final size.
+
+The tile's long edge is horizontal, and all wide ports are on the long edge
+that faces the spine. The tile is laid out as a bit slice, check ``c`` at
+about 0.72 ``c`` um from its west end, so that the pins of a check (row
+bit, two state bits in and two out) sit over its slice. The signal pins
+come to about 880:
+
+======================================================== =====
+Ports                                                    Pins
+======================================================== =====
+``row_syndrome``                                         128
+``state_in``                                             256
+``state_out``                                            256
+``event_data``                                           128
+``config_wdata``, ``config_rdata``, ``config_address``   68
+``scan_in``, ``scan_out``                                16
+control and clock                                        25
+total                                                    877
+======================================================== =====
+
+They are placed on M3 and M5, which have 2,555 and 1,916 tracks along the
+92 um edge, so there is a pin on one track in four or five on either layer.
+The tile routes M1 to M6 and brings its power out on M6 straps. The tiles
+of the lower row are the same abstract mirrored about the x axis (``MX``).
+
+Top
+~~~
+
+The top is two rows of four tiles with a spine between them:
+
+::
+
+          north edge: stream pins of bands 0-3 on M7, each over its tile
+        [  tile 0  ][  tile 1  ][  tile 2  ][  tile 3  ]    R0, ports south
+        ............ channel: band controllers ............
+   west    [A0>|<B0][A1>|<B1][A2>|<B2][A3>|<B3]             macro row
+   end     ............ middle channel: clock trunk ........
+           [A4>|<B4][A5>|<B5][A6>|<B6][A7>|<B7]             macro row
+        ............ channel: band controllers ............
+        [  tile 4  ][  tile 5  ][  tile 6  ][  tile 7  ]    MX, ports north
+          south edge: stream pins of bands 4-7 on M7
+
+Every gap between blocks at the top (tile to tile, tile to macro, macro to
+macro) is a channel of at most 10 um. The spine holds two rows of eight
+macros, the upper bands' row under the upper tiles and the lower bands' row
+over the lower tiles, with a middle channel between them. The macros are
+not rotated. The two macros of a band face each other (A as ``MY``, B as
+``R0``) across a channel of about 10 um that holds their pins (M4, one
+vertical edge) and the band's read and enable selects. Pairs stand about
+2 um apart, back to back.
+
+A macro is 33.25 x 46.8 um, so a macro row is 8 x 33.25 + 4 x 10 + 3 x 2 =
+312 um long. A tile row is 4 x 92 + 3 x 10 = 398 um, so the macro rows are
+centred under the tile rows with 43 um left at each end of the spine. The
+pair of band ``b`` then lies under tile ``b``, its centre at most about
+35 um from the tile's centre. The west end holds the register port, the
+register block, the BIST sequencer and the reset synchronizers. The band
+controller sits in the channel between its macros and its tile and in the
+channel between its two macros. The die height is 2 x 62 + 2 x 46.8 +
+3 x 10 = 248 um, which gives a first estimate of about 400 x 250 um.
+
+The macros block M1 to M4 only, so the state buses rise from the pair's
+channel on M5 and spread over the macros and the channel on M6 to the
+slices of the tile. The stream pins of band ``b`` are on the die edge over
+tile ``b``, and the top routes them across the tile on M7, which the tile
+leaves free. A band has 129 input and 131 output stream wires, on 92 um of
+M7 at 64 nm pitch (1,437 tracks), so they take about 18% of the tracks over
+the tile and leave the rest for power straps.
+
+The top's logic, about 18,000 cells and 2,400 um2, fits in about
+24,000 um2 of channels and spine ends.
+
+Clock tree
+----------
+
+The ``clk`` trunk enters at the west end and runs along the middle channel.
+At each band it branches north and south to the band controllers, the
+macro pairs and the tiles' clock pins. Each tile builds its own tree to a
+skew of 80 ps. The top balances to the tiles' clock pins using the tile's
+insertion delay from its timing model, to a skew of 100 ps between any two
+registers across the two levels. ``reg_clk`` reaches only the port logic
+at the west end.
+
+The macros need about 50 ps of hold at every input. Meeting that with
+delay buffers would take 2.5 to 5 buffers on each of the 4,224 macro
+inputs (16 x 264), 10,000 to 20,000 cells against a top of 18,000. We take
+the macros' clock pins from the register tree about 50 ps before the
+registers' leaves instead, inside the 100 ps budget (Design review, R8).
+The read path gains those 50 ps, since the macro's output starts earlier.
+The write path gives them up, and it has slack to spare, because a write
+leaves a tile register on edge 4 and only crosses the channel to the macro.
+
+Clock gates are ``ICGx1`` cells behind a wrapper, with ``scan_en`` as the
+test enable. They gate register groups that load once a round or less, the
+tail store slots and the masks among them.
+
+Power and IR drop
+-----------------
+
+There is one supply, VDD and VSS. M8 and M9 carry power from a bump array
+at 50 um pitch, with VDD and VSS bumps in a checkerboard. The nearest bumps
+of one rail are then on the diagonal, 50 x sqrt(2) = 70.7 um apart, and
+each bump feeds 5,000 um2 of its rail, twice the area of one bump site. M7
+straps join M8 to the tiles' M6 straps and to the spine's grid. Over the
+tiles, M7 is shared between straps and the stream wires.
+
+The limit is 3% per rail at 1.25 times virus power. Static drop scales with
+current, so at virus power the limit is 3 / 1.25 = 2.4%. It is shared 0.4%
+to the tile and 2.0% to the top (Design review, R10), which at 0.7 V is
+2.8 mV and 14 mV. The drops of the two levels add, so a project script adds
+the tile's map to the top's drop at each instance and draws one map for
+each of the eight instances.
+
+The virus power is a planned estimate until the power runs:
+
+================================ ================
+Part                             Power, planned
+================================ ================
+tile, each of 8                  12 to 15 mW
+macros, 16 at 4 mW               64 mW
+top logic                        about 10 mW
+total                            170 to 194 mW
+================================ ================
+
+A tile's 12 to 15 mW is 11 to 14 pJ a cycle at 1.06 GHz, about 2.3 to
+2.8 fJ a cycle for each of its 5,000 flops with its share of clock tree and
+logic. Over a 92 x 62 um tile that is 2.1 to 2.6 W/mm2, and a macro at
+4 mW over its 1,556 um2 is 2.6 W/mm2, against 1.8 W/mm2 averaged over a
+400 x 250 um die. The top's mesh is sized for 3.1 W/mm2 over a tile, about
+20% above the upper estimate, with wide M8 and M9 straps and M7 straps over
+the tiles. At that density one bump feeds 15.5 mW, 22 mA at 0.7 V,
+against 13 mA for the die's average.
+
+A tile spans 1.8 bump pitches in x and 1.2 in y, so between none and two
+bumps of a rail land directly over it, depending on its offset to the
+array. The instances therefore differ, the worst one governs, and each
+instance is checked.
+
+Power runs
+----------
+
+Two testbench runs give the activity for power and IR drop. Both feed all
+eight bands back to back, rounds back to back, and are measured once every
+band has history.
+
+``workload`` is the power virus: every check toggles every round. Each row
+is also the complement of the row before it. Each check of row ``j`` in
+round ``r`` is ``(r + j) mod 2``, so the row registers and the syndrome
+half of the state buses toggle on each cycle. All checks are then defects
+in all rows, so each row overflows, its unclaimed bits stay 0 and the
+pairing, claim and compactor stages hold still. The run also measures the
+rows accepted per band per cycle over its bursts (at least 1.0) and the
+largest latency seen (at most 13).
+
+``peak`` keeps the row-to-row alternation and adds defect patterns that give
+exactly eight events in every row, with time-like pairs, row pairs, vertical
+pairs and free defects that change from row to row (for example two
+time-like pairs, three row pairs and three local free defects, two of which
+pair with the row above). The round-to-round toggle of ``workload`` is left
+out, since it would make all checks defects. Check ``c`` of row ``j`` in
+round ``r`` is ``(j mod 2) ^ q``, where ``q`` starts at 0 and flips wherever
+the pattern places a defect. The patterns place an even number of defects at
+each check over a few rounds, so ``q`` stays sparse and each row stays close
+to the complement of the row before it.
+
+Power and drop are measured for both runs through the same configuration,
+and each instance's IR map is drawn at the larger of the two.
+
+Scan
+----
+
+Each chain holds flops of one clock domain. The tile has eight chains of
+about 625 flops on ``clk``. The top joins them into chains 0 to 63 on
+``clk``, chain ``8b+k`` running through chain ``k`` of tile ``b``, and
+spreads its ``clk`` flops (about 3,000) over the same chains, about 50
+a chain. A chain is then about 670 flops long, within the limit of about
+1,000. Chain 64 holds the ``reg_clk`` flops of the port. At 100 MHz a load
+of 670 flops takes 6.7 us.
+
+A synchronizer's first stage samples a signal from the other domain, so its
+captured value is unknown. No chain ends on such a flop, so that the
+output pin never follows a stage that may be metastable after capture.
+
+Targets
+-------
+
+These are the targets of this specification. Those that sign-off measures
+are this specification's limits.
+
+========================================= =====================================================
+Target                                    Value
+========================================= =====================================================
+setup                                     SS, 0.63 V, 100 C, 5% OCV
+hold                                      SS and FF, 5% OCV
+clock uncertainty                         30 ps setup, 8 ps hold, both modes
+``clk``, ``reg_clk``, scan shift          0.943 ns, 10 ns, 10 ns
+port budgets                              as in Timing budgets, Top ports
+tile utilization                          62%
+top channels                              at most 10 um
+SLVT cells                                at most 32% of cells
+clock skew                                80 ps in a tile, 100 ps across the hierarchy
+static IR drop                            3% per rail at 1.25 times virus power in every
+                                          instance (0.4% tile, 2.0% top at virus power)
+latency, syndrome in to event out         at most 13 cycles (planned 9)
+throughput                                one row a cycle in every band, sustained
+cells                                     at most 50,000 a tile and 36,000 of the top's own
+                                          (planned 25,000 and 18,000)
+========================================= =====================================================
