@@ -173,7 +173,10 @@ holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and
 ``reg_ack`` falls after it. A new request may start once ``reg_ack`` is 0.
 ``reg_rdata`` is the read data while ``reg_ack`` is 1 (0 for a write) and
 0 while ``reg_ack`` is 0. The access itself is done in the core clock
-domain, so one access takes about 6 ``reg_clk`` cycles.
+domain. ``reg_ack`` rises on the fifth ``reg_clk`` edge after the edge
+that samples ``reg_req`` high, and the whole handshake takes ten edges.
+A new ``GAP`` value is used by the bands from the second ``clk`` edge
+after the write.
 
 Addresses count 32-bit words. Unmapped addresses read 0 and ignore writes,
 and are acknowledged like the others. Bits not listed read 0.
@@ -188,7 +191,8 @@ Address       Name            Access Fields
 ``0x004``     ``BAND_STATUS`` R/W1C  per band, bits ``4b+3:4b``: 0 ``aligned``,
                                      1 ``history``, 2 ``align_error`` (sticky),
                                      3 ``bist_drop`` (sticky); writing 1 to a
-                                     sticky bit clears it
+                                     sticky bit clears it, unless it is set
+                                     again on the same edge
 ``0x100+16b`` band ``b``      RW     tile registers of band ``b``, below
 ============= =============== ====== ==============================================
 
@@ -240,7 +244,8 @@ A macro's fail bit is set at the first read that differs from the
 expected data, and at the end every macro without a fail bit gets its
 pass bit. Both sets of bits are cleared at the start. While BIST runs, ``busy`` is 1; at the end
 ``done`` is set, every band is not aligned and its history is clear. A
-start while BIST runs is ignored. BIST takes under 700 edges. The host
+start while BIST runs is ignored. ``busy`` is 1 for 659 edges from the
+edge that takes the start write, and the round parity is not changed. The host
 should start it only with every stream idle; mask registers may be
 written during BIST.
 
@@ -272,8 +277,10 @@ core reset               All core state is cleared: alignment, history, round
 register reset           ``reg_ack`` and ``reg_rdata`` go to 0, and the port's
 (``reg_rst_n`` low)      request and acknowledge registers on both sides are
                          cleared. No access starts during it. A request held
-                         through the reset is performed again after it.
-                         Traffic, masks and BIST are not affected.
+                         through the reset is performed again after it, so a
+                         write may be done twice. Every register takes that
+                         without harm. Traffic, masks and BIST are not
+                         affected.
 ======================== ======================================================
 
 Tile ports
