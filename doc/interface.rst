@@ -229,6 +229,10 @@ round runs with masks that are half old and half new. Where requests meet:
 * A commit on the same edge as a row 0 is not pending for that row; the
   copy waits for the next row 0.
 * A commit while one is pending leaves it pending.
+* A ``COMMIT`` write with bit 0 = 0 does nothing. Writes to the read-only
+  and unmapped offsets are ignored and cancel nothing.
+* A read on the same edge as a write or a copy returns the value from
+  before that edge.
 
 BIST
 ----
@@ -332,4 +336,4 @@ captured by the macro on edge 5.
 ``config_valid`` is 1 for exactly one edge for every access. For a read,
 ``config_rdata`` is loaded with the addressed register on the edge that
 samples the strobe and holds it until the next read. A write takes effect
-on the strobe's edge.
+on the strobe's edge. ``config_rdata`` is 0 after reset.

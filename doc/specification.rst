@@ -190,8 +190,9 @@ The last ``D`` + 1 rows of a round, rows 58 to 63, are not written to the
 macros. The tile keeps their final state in its tail store, six slots of
 2 ``W`` bits (1,536 flops at 128), and row ``58+k`` of the next round reads
 slot ``k`` in place of ``state_in``. A slot is read when its row enters the
-tile and rewritten on edge 4 of the following row (row 63 on its
-own edge 4), so it is read before it is overwritten.
+tile and rewritten on edge 5 of the following row (row 63 on its
+own edge 5, because row 0 never claims from it), so it is read before it
+is overwritten.
 
 The macros are single-port, so a read and a write must not meet on one
 macro at one edge.

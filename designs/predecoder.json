@@ -1,0 +1,83 @@
+{
+  "top": "predecoder",
+  "files": [
+    "rtl/predecoder_pkg.sv",
+    "rtl/lib/sync_2ff.sv",
+    "rtl/lib/reset_sync.sv",
+    "rtl/lib/clock_gate.sv",
+    "rtl/tile/predecoder_tile.sv",
+    "rtl/tile/tile_check_unit.sv",
+    "rtl/tile/tile_claim_loop.sv",
+    "rtl/tile/tile_compactor.sv",
+    "rtl/tile/tile_config.sv",
+    "rtl/tile/tile_event_count.sv",
+    "rtl/tile/tile_hazard_arbiter.sv",
+    "rtl/tile/tile_intake.sv",
+    "rtl/tile/tile_row_pairing.sv",
+    "rtl/tile/tile_tail_store.sv",
+    "rtl/tile/tile_write_back.sv",
+    "rtl/top/predecoder.sv",
+    "rtl/top/predecoder_band.sv",
+    "rtl/top/predecoder_bist.sv",
+    "rtl/top/predecoder_ram.sv",
+    "rtl/top/predecoder_reg_port.sv",
+    "rtl/top/predecoder_regs.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "tb_predecoder",
+    "files": [
+      "tb/tb_predecoder.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/model/predecoder_model_pkg.sv",
+  "macros": [
+    "fakeram7_64x256"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/predecoder/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_rows_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
