@@ -1,0 +1,13 @@
+# Tool commands and their common options, for every level
+
+TOOL_THREADS := 4
+
+SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
+LAYOUT = laypnr -threads $(TOOL_THREADS) -no_splash -exit
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit
+EQUIVALENCE = eqcheck --threads $(TOOL_THREADS)
+SIMULATE = poppy sim
+
+# Versions, which the flow's stamps take in, so that a new tool rebuilds
+SYNTHESIZE_VERSION := $(shell gatesyn --version 2>/dev/null)
+LAYOUT_VERSION := $(shell laypnr --version 2>/dev/null)
