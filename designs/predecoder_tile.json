@@ -28,9 +28,29 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
-  "spec": "doc/interface.rst",
-  "model": null,
+  "bench": {
+    "top": "tb_predecoder",
+    "files": [
+      "rtl/lib/sync_2ff.sv",
+      "rtl/lib/reset_sync.sv",
+      "rtl/top/predecoder.sv",
+      "rtl/top/predecoder_band.sv",
+      "rtl/top/predecoder_bist.sv",
+      "rtl/top/predecoder_ram.sv",
+      "rtl/top/predecoder_reg_port.sv",
+      "rtl/top/predecoder_regs.sv",
+      "tb/tb_predecoder.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.g_band[0].u_tile"
+  },
+  "spec": "doc/specification.rst",
+  "model": "tb/model/predecoder_model_pkg.sv",
   "macros": [],
   "platform": "asap7",
   "flow": {

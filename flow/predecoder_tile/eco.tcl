@@ -1,0 +1,1 @@
+# ECO rounds on the routed tile: none so far.

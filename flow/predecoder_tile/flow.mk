@@ -1,0 +1,104 @@
+# Tile flow: synthesis, floorplan and placement of predecoder_tile
+
+ifndef ASAP7_DIR
+include flow/lib/asap7.mk
+endif
+ifndef TOOL_THREADS
+include tools/tools.mk
+endif
+
+TILE := predecoder_tile
+TILE_BUILD := build/$(TILE)
+TILE_DESIGN := designs/$(TILE).json
+TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN))
+TILE_SDC := $(wildcard constraints/$(TILE)/*.sdc)
+TILE_SCRIPTS := flow/$(TILE)/setup.tcl $(wildcard flow/lib/*.tcl)
+
+.PHONY: synth-tile synth-tile-width floorplan-tile place-tile views-tile check-floorplan-tile test-check-floorplan FORCE
+
+synth-tile: $(TILE_BUILD)/synth/$(TILE).v
+floorplan-tile: $(TILE_BUILD)/floorplan/floorplan.odb
+place-tile: $(TILE_BUILD)/place/place.odb $(TILE_BUILD)/place.png
+
+# A stage that fails leaves no database behind for the next call to trust
+.DELETE_ON_ERROR:
+
+# A stage reruns when the content of its inputs or settings changes. Its stamp
+# is rewritten only then, and the stamp of a stage takes in the one before.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(TILE_BUILD)/synth/inputs.sha: $(TILE_DESIGN) FORCE
+	$(call content_stamp,$(TILE_DESIGN) $(TILE_RTL) $(TILE_SDC) tools/synth.tcl,$(SYNTHESIZE_VERSION) $(FLOW_LIBS_SS) $(FLOW_DONT_USE))
+
+$(TILE_BUILD)/synth/$(TILE).v: $(TILE_BUILD)/synth/inputs.sha
+	@mkdir -p $(TILE_BUILD)/logs
+	@echo "synthesis of $(TILE), log in $(TILE_BUILD)/logs/synth.log"
+	@SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_RTL)" SYNTH_LIBS="$(FLOW_LIBS_SS)" SYNTH_LEF="$(ASAP7_TECH_LEF)" \
+	SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_SDC=constraints/$(TILE)/func.sdc SYNTH_RESET=rst_n \
+	SYNTH_OUT=$(TILE_BUILD)/synth $(SYNTHESIZE) > $(TILE_BUILD)/logs/synth.log 2>&1
+
+# Trial synthesis at another row width (make synth-tile-width TILE_ROW_WIDTH=96),
+# from a copy of the package; the flow itself follows the package as written
+TILE_ROW_WIDTH ?= 128
+TILE_TRIAL := $(TILE_BUILD)/synth_w$(TILE_ROW_WIDTH)
+synth-tile-width:
+	@mkdir -p $(TILE_TRIAL)
+	sed -E 's/(parameter int ROW_WIDTH = )[0-9]+;/\1$(TILE_ROW_WIDTH);/' rtl/predecoder_pkg.sv > $(TILE_TRIAL)/predecoder_pkg.sv
+	@SYNTH_TOP=$(TILE) SYNTH_FILES="$(TILE_TRIAL)/predecoder_pkg.sv $(filter-out rtl/predecoder_pkg.sv,$(TILE_RTL))" \
+	SYNTH_LIBS="$(FLOW_LIBS_SS)" SYNTH_LEF="$(ASAP7_TECH_LEF)" SYNTH_DONT_USE="$(FLOW_DONT_USE)" \
+	SYNTH_SDC=constraints/$(TILE)/func.sdc SYNTH_RESET=rst_n SYNTH_OUT=$(TILE_TRIAL) \
+	$(SYNTHESIZE) > $(TILE_TRIAL)/synth.log 2>&1
+	@head -8 $(TILE_TRIAL)/summary.txt
+
+$(TILE_BUILD)/floorplan/inputs.sha: $(TILE_BUILD)/synth/$(TILE).v FORCE
+	$(call content_stamp,$< $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/floorplan.tcl flow/$(TILE)/power.tcl,$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/floorplan/floorplan.odb: $(TILE_BUILD)/floorplan/inputs.sha
+	@mkdir -p $(TILE_BUILD)/logs
+	$(LAYOUT) flow/$(TILE)/floorplan.tcl > $(TILE_BUILD)/logs/floorplan.log 2>&1
+
+$(TILE_BUILD)/place/inputs.sha: $(TILE_BUILD)/floorplan/floorplan.odb FORCE
+	$(call content_stamp,$(TILE_BUILD)/floorplan/inputs.sha $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/place.tcl,$(LAYOUT_VERSION))
+
+$(TILE_BUILD)/place/place.odb: $(TILE_BUILD)/place/inputs.sha
+	@mkdir -p $(TILE_BUILD)/logs
+	$(LAYOUT) flow/$(TILE)/place.tcl > $(TILE_BUILD)/logs/place.log 2>&1
+
+# Each stage also writes its DEF and netlist
+$(TILE_BUILD)/floorplan/floorplan.def $(TILE_BUILD)/floorplan/floorplan.v: $(TILE_BUILD)/floorplan/floorplan.odb ;
+$(TILE_BUILD)/place/place.def $(TILE_BUILD)/place/place.v: $(TILE_BUILD)/place/place.odb ;
+
+$(TILE_BUILD)/place.png: $(TILE_BUILD)/place/place.odb flow/lib/picture.tcl
+	PICTURE_DEF=$(TILE_BUILD)/place/place.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1
+
+# Abstract and timing views for the top, one session a corner, so that no
+# corner's view takes another's delays. They come from the placed tile until
+# the routed one exists.
+TILE_VIEW_STAGE ?= place
+views-tile: $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
+
+$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE)/$(TILE_VIEW_STAGE).odb flow/$(TILE)/views.tcl
+	@mkdir -p $(TILE_BUILD)/logs
+	VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) $(LAYOUT) flow/$(TILE)/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1
+
+$(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views/$(TILE)_SS.lib ;
+
+# Floorplan and scan targets of the placed tile
+check-floorplan-tile: $(TILE_BUILD)/place/place.odb
+	CHECK_SETUP=flow/$(TILE)/setup.tcl CHECK_DB=$(TILE_BUILD)/place/place.odb \
+	$(LAYOUT) scripts/check_floorplan.tcl > $(TILE_BUILD)/logs/check_floorplan.log 2>&1; \
+	status=$$?; grep -E '^(PASS|FAIL)' $(TILE_BUILD)/logs/check_floorplan.log; exit $$status
+
+# The checker must fail on a tile that breaks the targets
+test-check-floorplan:
+	@mkdir -p build/tests
+	@if CHECK_SETUP=tests/cases/floorplan_bad/setup.tcl CHECK_DEF=tests/cases/floorplan_bad/tile.def \
+	    $(LAYOUT) scripts/check_floorplan.tcl > build/tests/check_floorplan_bad.log 2>&1; then \
+	    echo "check_floorplan passed a bad floorplan"; exit 1; \
+	elif grep -q '^check_floorplan: [0-9]* failed' build/tests/check_floorplan_bad.log; then \
+	    grep '^FAIL' build/tests/check_floorplan_bad.log; echo "check_floorplan failed on the bad floorplan, as it must"; \
+	else echo "check_floorplan did not finish on the bad floorplan"; exit 1; fi

@@ -1,0 +1,52 @@
+# Sign-off of the tile, hardened once and placed eight times in the top
+include = "signoff/predecoder_tile.limits.toml"
+design = "designs/predecoder_tile.json"
+
+[files]
+synth = "build/predecoder_tile/synth/predecoder_tile.v"
+def = "build/predecoder_tile/final/predecoder_tile.def"
+gds = "build/predecoder_tile/final/predecoder_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/predecoder_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/predecoder_tile/shift.sdc"]
+
+# Port budgets of the tile, from the top's floorplan; the SDC gives their derivation
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "state_in*"
+input_ns = [0.05, 0.43]
+
+[[timing.port]]
+name = "row_*"
+input_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["rst_n", "config_valid", "config_write", "config_address*", "config_wdata*", "scan_en", "scan_in*"]
+input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = ["state_write*", "state_out*"]
+output_ns = [0.0, 0.30]
+
+[[timing.port]]
+name = "event_*"
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = ["config_rdata*", "scan_out*"]
+output_ns = [0.0, 0.40]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
