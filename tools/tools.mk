@@ -5,7 +5,7 @@ TOOL_THREADS := 4
 SYNTHESIZE = SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(TOOL_THREADS) -no_splash -exit
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -no_splash -exit
-EQUIVALENCE = eqcheck --threads $(TOOL_THREADS)
+EQUIVALENCE = eqcheck --config
 SIMULATE = poppy sim
 
 # Versions, which the flow's stamps take in, so that a new tool rebuilds
