@@ -298,15 +298,13 @@ module predecoder_band
       event_valid <= 1'b0;
       event_overflow <= 1'b0;
       event_first <= 1'b0;
+      event_data <= '0;
     end else begin
       event_valid <= tile_event_valid;
       event_overflow <= tile_event_overflow;
       event_first <= tile_event_first;
+      event_data <= tile_event_data;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    event_data <= tile_event_data;
   end
 
 endmodule
