@@ -15,7 +15,11 @@ read_liberty {*}[setting SYNTH_LIBS]
 if {[info exists ::env(SYNTH_LEF)]} { read_lef {*}$::env(SYNTH_LEF) }
 set_dont_use [setting SYNTH_DONT_USE]
 
-read_rtl -top $top {*}[setting SYNTH_FILES]
+# A hardened block is read from its RTL as a black box, so the top does
+# not wait for the block's timing views.
+set boxes {}
+foreach box [setting SYNTH_BLACKBOX { }] { lappend boxes -blackbox $box }
+read_rtl -top $top {*}$boxes {*}[setting SYNTH_FILES]
 if {[info exists ::env(SYNTH_RESET)]} { set_reset_inputs $::env(SYNTH_RESET) }
 
 # Registers pair one to one with the RTL, in the same polarity, so that the
@@ -42,7 +46,8 @@ array set vt_count {R 0 L 0 SL 0}
 foreach cell [get_cells *] {
     set lib_cell [get_property $cell ref_name]
     incr cells
-    set area [expr {$area + [get_property $cell area]}]
+    set cell_area [get_property $cell area]
+    if {$cell_area ne ""} { set area [expr {$area + $cell_area}] }
     if {[regexp {_ASAP7_75t_(SL|L|R)$} $lib_cell -> vt]} { incr vt_count($vt) }
     if {[regexp {^(DFF|SDF)} $lib_cell]} { incr registers }
 }
