@@ -1,0 +1,1 @@
+# Clock tree of the top: built after placement, with the routing stage.
