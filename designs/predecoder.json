@@ -50,20 +50,36 @@
   ],
   "bench": {
     "top": "tb_predecoder",
-    "files": [
-      "tb/tb_predecoder.sv"
-    ],
+    "timescale": "1ns/1ps",
+    "seconds": 40,
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "files": [
+      "tb/tb_fault_pkg.sv",
+      "tb/model/predecoder_model_pkg.sv",
+      "tb/model/predecoder_model_selftest_pkg.sv",
+      "tb/tb_predecoder.sv"
+    ],
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peak",
+      "+test=random +seed=1",
+      "+test=overflow",
+      "+test=reset_traffic",
+      "+test=bist_gap",
+      "+test=reset_masks",
+      "+test=commit",
+      "+test=reset_port",
+      "+test=cut_round",
+      "+test=bist_pass",
+      "+test=bist_fault"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/model/predecoder_model_pkg.sv",
   "macros": [
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "predecoder_tile"
   ],
   "platform": "asap7",
   "flow": {

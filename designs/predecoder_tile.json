@@ -30,6 +30,10 @@
   },
   "bench": {
     "top": "tb_predecoder",
+    "timescale": "1ns/1ps",
+    "seconds": 40,
+    "inc": [],
+    "data": [],
     "files": [
       "rtl/lib/sync_2ff.sv",
       "rtl/lib/reset_sync.sv",
@@ -39,13 +43,24 @@
       "rtl/top/predecoder_ram.sv",
       "rtl/top/predecoder_reg_port.sv",
       "rtl/top/predecoder_regs.sv",
+      "tb/tb_fault_pkg.sv",
+      "tb/model/predecoder_model_pkg.sv",
+      "tb/model/predecoder_model_selftest_pkg.sv",
       "tb/tb_predecoder.sv"
     ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=peak",
+      "+test=random +seed=1",
+      "+test=overflow",
+      "+test=reset_traffic",
+      "+test=bist_gap",
+      "+test=reset_masks",
+      "+test=commit",
+      "+test=reset_port",
+      "+test=cut_round",
+      "+test=bist_pass",
+      "+test=bist_fault"
     ],
     "instance": "dut.g_band[0].u_tile"
   },

@@ -7,6 +7,12 @@ synth = "build/predecoder_tile/synth/predecoder_tile.v"
 def = "build/predecoder_tile/final/predecoder_tile.def"
 gds = "build/predecoder_tile/final/predecoder_tile.gds"
 
+# The tile is tested where it stands, in the top's bench, which needs the
+# ring-buffer macro's model (the kit ships only an empty stub)
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/tb_fault_pkg.sv", "tb/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/predecoder_tile/func.sdc"]

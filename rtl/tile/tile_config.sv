@@ -31,11 +31,18 @@ module tile_config
   logic                                row_write;
   logic                                commit;
   logic                                copy;
-  logic [COLUMN_MASK_WIDTH-1:0]        column_written;
-  logic [ROWS_PER_ROUND-1:0]           row_written;
-  logic [COLUMN_MASK_WIDTH-1:0]        column_shadow_word;
-  logic [COLUMN_MASK_WIDTH-1:0]        column_edge_word;
-  logic [CONFIG_DATA_WIDTH-1:0]        read_data;
+  localparam int COLUMN_WORDS = COLUMN_MASK_WIDTH / CONFIG_DATA_WIDTH;
+  localparam int ROW_WORDS = ROWS_PER_ROUND / CONFIG_DATA_WIDTH;
+
+  // Masks seen as register words, so that a word is picked by index alone
+  logic [COLUMN_WORDS-1:0][CONFIG_DATA_WIDTH-1:0] column_written;
+  logic [ROW_WORDS-1:0][CONFIG_DATA_WIDTH-1:0]    row_written;
+  logic [COLUMN_WORDS-1:0][CONFIG_DATA_WIDTH-1:0] column_shadow_words;
+  logic [COLUMN_WORDS-1:0][CONFIG_DATA_WIDTH-1:0] column_edge_words;
+  logic [ROW_WORDS-1:0][CONFIG_DATA_WIDTH-1:0]    row_shadow_words;
+  logic [ROW_WORDS-1:0][CONFIG_DATA_WIDTH-1:0]    row_edge_words;
+  logic [COLUMN_MASK_WIDTH-1:0]                   column_written_bits;
+  logic [CONFIG_DATA_WIDTH-1:0]                   read_data;
 
   assign write = config_valid & config_write;
   assign read = config_valid & ~config_write;
@@ -46,11 +53,13 @@ module tile_config
 
   // Shadow words after a write
   always_comb begin
-    column_written = COLUMN_MASK_WIDTH'(column_shadow);
-    column_written[config_address[1:0]*CONFIG_DATA_WIDTH +: CONFIG_DATA_WIDTH] = config_wdata;
-    row_written = row_shadow;
-    row_written[config_address[0]*CONFIG_DATA_WIDTH +: CONFIG_DATA_WIDTH] = config_wdata;
+    column_written = column_shadow_words;
+    column_written[config_address[1:0]] = config_wdata;
+    row_written = row_shadow_words;
+    row_written[config_address[0]] = config_wdata;
   end
+
+  assign column_written_bits = column_written;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -61,7 +70,7 @@ module tile_config
       pending <= 1'b0;
     end else begin
       if (column_write) begin
-        column_shadow <= column_written[ROW_WIDTH-1:0];
+        column_shadow <= column_written_bits[ROW_WIDTH-1:0];
       end
       if (row_write) begin
         row_shadow <= row_written;
@@ -79,20 +88,22 @@ module tile_config
   end
 
   // Read-back
-  assign column_shadow_word = COLUMN_MASK_WIDTH'(column_shadow);
-  assign column_edge_word = COLUMN_MASK_WIDTH'(column_edge);
+  assign column_shadow_words = COLUMN_MASK_WIDTH'(column_shadow);
+  assign column_edge_words = COLUMN_MASK_WIDTH'(column_edge);
+  assign row_shadow_words = row_shadow;
+  assign row_edge_words = row_edge;
 
   always_comb begin
     if (config_address[3:2] == CONFIG_COL_EDGE[3:2]) begin
-      read_data = column_shadow_word[config_address[1:0]*CONFIG_DATA_WIDTH +: CONFIG_DATA_WIDTH];
+      read_data = column_shadow_words[config_address[1:0]];
     end else if (config_address[3:1] == CONFIG_ROW_EDGE[3:1]) begin
-      read_data = row_shadow[config_address[0]*CONFIG_DATA_WIDTH +: CONFIG_DATA_WIDTH];
+      read_data = row_shadow_words[config_address[0]];
     end else if (config_address == CONFIG_COMMIT) begin
       read_data = CONFIG_DATA_WIDTH'(pending);
     end else if (config_address[3:2] == CONFIG_COL_ACTIVE[3:2]) begin
-      read_data = column_edge_word[config_address[1:0]*CONFIG_DATA_WIDTH +: CONFIG_DATA_WIDTH];
+      read_data = column_edge_words[config_address[1:0]];
     end else if (config_address[3:1] == CONFIG_ROW_ACTIVE[3:1]) begin
-      read_data = row_edge[config_address[0]*CONFIG_DATA_WIDTH +: CONFIG_DATA_WIDTH];
+      read_data = row_edge_words[config_address[0]];
     end else begin
       read_data = '0;
     end
