@@ -246,8 +246,8 @@ data: up 0, up (read 0, write 1), up (read 1,
 write 0), down (read 0, write 1), down (read 1, write 0), up (read 0).
 A macro's fail bit is set at the first read that differs from the
 expected data, and at the end every macro without a fail bit gets its
-pass bit. Both sets of bits are cleared at the start. While BIST runs, ``busy`` is 1; at the end
-``done`` is set, every band is not aligned and its history is clear. A
+pass bit. Both sets of bits and ``done`` are cleared at the start. While
+BIST runs, ``busy`` is 1. At the end ``done`` is set, every band is not aligned and its history is clear. A
 start while BIST runs is ignored. ``busy`` is 1 for 659 edges from the
 edge that takes the start write, and the round parity is not changed. The host
 should start it only with every stream idle; mask registers may be
@@ -272,9 +272,11 @@ Event                    Effect
 ======================== ======================================================
 core reset               All core state is cleared: alignment, history, round
 (``rst_n`` low)          parity, BIST results, sticky bits and the pipeline.
-                         Masks are set to all ones and ``G`` to 255, and
-                         commits are dropped. Rows are dropped and
-                         ``event_valid`` is 0. No register access starts while
+                         Shadow and active masks are set to all ones and
+                         ``G`` to 255, and commits are dropped. Rows are
+                         dropped and ``event_valid`` is 0. Event words not
+                         yet sent when ``rst_n`` is first sampled low may be
+                         lost. No register access starts while
                          the core is in reset, and a request held through it is
                          performed after it. An access that was already
                          performed is still acknowledged, with its read data.
