@@ -21,10 +21,10 @@ help:
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
-	signoff run signoff/predecoder.toml --only lock,design,bench --out $(CHECK_OUT)/predecoder
+	signoff run signoff/predecoder.toml -j 8 --only lock,design,bench,mutants --out $(CHECK_OUT)/predecoder
 
 lock-design-tile:
-	signoff run signoff/predecoder_tile.toml --only lock,design,bench --out $(CHECK_OUT)/predecoder_tile
+	signoff run signoff/predecoder_tile.toml -j 8 --only lock,design,bench --out $(CHECK_OUT)/predecoder_tile
 
 # Constraints and taps before routing
 early-tile: $(TILE_BUILD)/place/place.def
