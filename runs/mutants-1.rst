@@ -9,11 +9,14 @@ indexed by a product that one RTL reader sized to the address operand and
 so always read as word 0. The mask words are now indexed as register words.
 
 ============================ ======= ======== ========== ========
-Draw                         Drawn   Caught   Equivalent Survived
+Draw                         Counted Caught   Survived   Replaced
 ============================ ======= ======== ========== ========
-All modules                  30      24       3          3
-Control logic                20      14       0          6
+All modules                  30      27       3          3
+Control logic                20      15       5          0
 ============================ ======= ======== ========== ========
+
+Three mutants of the first draw were proved to change no output and were
+replaced by new draws.
 
 The survivors, which the next round of tests takes on:
 
