@@ -9,6 +9,8 @@ include flow/predecoder_tile/flow.mk
 include flow/predecoder/flow.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
+include tools/scan.mk
+include scripts/checks.mk
 
 CHECK_OUT := build/checks
 
@@ -35,7 +37,8 @@ early-top: $(TOP_BUILD)/synth/$(TOP).v
 
 # CI: every step runs, and the tally decides
 CI_STEPS := lock-bench-top lock-design-tile xcheck test-xcheck-bad place-tile check-floorplan-tile \
-	test-check-floorplan equivalence-tile test-equivalence-tile-bad early-tile synth-top early-top
+	test-check-floorplan equivalence-tile test-equivalence-tile-bad scan-shift-tile test-scan-shift-bad \
+	test-check-vt-bad early-tile synth-top early-top
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
