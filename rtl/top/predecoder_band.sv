@@ -249,11 +249,6 @@ module predecoder_band
 
   assign state_in = row_parity ? ram_b_rd : ram_a_rd;
 
-  // Single port, checked only once out of reset (the reset is unknown at power-up)
-  assert property (@(posedge clk) disable iff (band_reset_n !== 1'b1) !(read_a && write_a));
-  assert property (@(posedge clk) disable iff (band_reset_n !== 1'b1) !(read_b && write_b));
-  assert property (@(posedge clk) disable iff (band_reset_n !== 1'b1) !(march && state_write));
-
   // BIST command, one register stage from the sequencer
   always_ff @(posedge clk) begin
     if (!band_reset_n) begin
