@@ -133,18 +133,22 @@ foreach net [list [$block findNet VDD] [$block findNet VSS]] {
         }
     }
 }
-# A pin keeps two tracks from any strap, which covers the wide-wire spacing
-set spacing [expr {2 * [$stream_layer getPitch]}]
+# Pins stand one free track apart and six tracks from any strap. Two tracks
+# would cover the wide-wire spacing, but the global router counts a gcell
+# beside a strap as mostly taken, and where the pins pushed aside by a strap
+# crowd one gcell at the die edge, which has no room across, some of them
+# cannot be reached.
+set spacing [expr {6 * [$stream_layer getPitch]}]
 set grid [$block findTrackGrid $stream_layer]
 lassign [$grid getGridPatternX 0] track_origin track_count track_step
 set taken {}
 
-proc free_track {x} {
+proc free_track {x edge} {
     global blocked spacing track_origin track_count track_step taken
     set index [expr {int(round(($x - $track_origin) / double($track_step)))}]
     for {set step 0} {$step < $track_count} {incr step} {
         foreach candidate [list [expr {$index + $step}] [expr {$index - $step}]] {
-            if {$candidate < 0 || $candidate >= $track_count || [dict exists $taken $candidate]} continue
+            if {$candidate < 0 || $candidate >= $track_count || [dict exists $taken $edge,$candidate]} continue
             set track [expr {$track_origin + $candidate * $track_step}]
             set clear 1
             foreach span $blocked {
@@ -152,7 +156,9 @@ proc free_track {x} {
                 if {$track > $low - $spacing && $track < $high + $spacing} { set clear 0; break }
             }
             if {$clear} {
-                dict set taken $candidate 1
+                foreach neighbour [list [expr {$candidate - 1}] $candidate [expr {$candidate + 1}]] {
+                    dict set taken $edge,$neighbour 1
+                }
                 return $track
             }
         }
@@ -170,7 +176,7 @@ proc tile_pin_x {inst pin} {
 proc place_stream_pin {port x north} {
     set width [to_um [$::stream_layer getWidth]]
     set y [expr {$north ? [to_um $::die_height] - $::pin_length / 2 : $::pin_length / 2}]
-    place_pin -pin_name $port -layer $::stream_pin_layer -location [list [to_um [free_track $x]] $y] \
+    place_pin -pin_name $port -layer $::stream_pin_layer -location [list [to_um [free_track $x $north]] $y] \
         -pin_size [list $width $::pin_length]
 }
 

@@ -7,6 +7,7 @@ read_blocks SS
 read_db $build/floorplan/floorplan.odb
 read_constraints $sdc_flow
 set_routing_layers -signal $signal_layers
+run_hook before_repair
 
 # Wirelength-driven: the timing-driven mode rebuffered the long spine nets
 # twice over (about 15,000 buffers against 8,000) for the same slack after
@@ -14,10 +15,13 @@ set_routing_layers -signal $signal_layers
 global_placement -density $place_density
 
 # Scan chains, by the places of the flops. Chain 8b+k runs from its port
-# through core-clock flops near tile b, those of the k-th eighth of the band
-# from west to east, and ends on the tile's chain k. Chain 64 takes the
-# register-clock flops. A synchronizer's stages stay next to each other, so
-# that its first stage feeds nothing but its second.
+# through the tile's chain k, then through core-clock flops near tile b,
+# those of the k-th eighth of the band from west to east and the nearest to
+# the tile first, to its output port. The tile's scan inputs thus stay on
+# their ports as in the RTL, since the equivalence check compares every
+# input of a block, and only the rewired outputs are left out. Chain 64
+# takes the register-clock flops. A synchronizer's stages stay next to each
+# other, so that its first stage feeds nothing but its second.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $tile_master && [regexp {(\d+)} [$inst getName] -> band]} {
@@ -80,15 +84,21 @@ dict for {band members} $band_units {
     for {set chain 0} {$chain < $tile_chains} {incr chain} {
         set group [lrange $members [expr {$chain * $count / $tile_chains}] [expr {($chain + 1) * $count / $tile_chains - 1}]]
         if {![llength $group]} continue
-        set tile_input [$tile findITerm scan_in\[$chain\]]
         lassign [centre $tile] tile_x tile_y
-        set order [lsort -integer -decreasing -index 0 [lmap member $group {
+        set order [lsort -integer -index 0 [lmap member $group {
             lassign [centre [lindex $member 1 0]] x y
             list [expr {abs($x - $tile_x) + abs($y - $tile_y)}] [lindex $member 1]
         }]]
-        set port_net [$tile_input getNet]
-        $tile_input disconnect
-        $tile_input connect [stitch [lmap member $order { lindex $member 1 }] $port_net]
+        set tile_output [$tile findITerm scan_out\[$chain\]]
+        set port_net [$tile_output getNet]
+        set port [lindex [$port_net getBTerms] 0]
+        $tile_output disconnect
+        set net [odb::dbNet_create $block tile_scan_out_${band}_$chain]
+        $tile_output connect $net
+        set net [stitch [lmap member $order { lindex $member 1 }] $net]
+        $port disconnect
+        $port connect $net
+        odb::dbNet_destroy $port_net
     }
 }
 

@@ -57,3 +57,83 @@ set scan_flop_pattern {SDFHx[1-3]_ASAP7_75t_(R|L|SL)}
 
 # Placement
 set place_density 0.45
+
+# Setup at the slow corner and hold at both, in one session. The macro's
+# typical view serves both corners.
+proc read_corners {corners} {
+    define_corners {*}$corners
+    foreach lef $::env(FLOW_LEFS) { read_lef $lef }
+    read_lef $::ram_lef
+    read_lef $::tile_lef
+    foreach corner $corners {
+        foreach lib $::env(FLOW_LIBS_$corner) { read_liberty -corner $corner $lib }
+        read_liberty -corner $corner $::ram_lib
+        read_liberty -corner $corner $::env(TILE_LIB_$corner)
+    }
+    set_dont_use $::env(FLOW_DONT_USE)
+}
+
+# Clock tree, in SLVT as in the tile. The top's own skew limit leaves room
+# for the spread of the tiles' insertion delays within the 100 ps across
+# both levels.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx12f_ASAP7_75t_SL
+set clock_skew_limit 60
+set clock_layers M4-M6
+
+# Macro clock taps: lead on the registers (ps), reach of a tap (um)
+set ram_clock_lead 50
+set ram_clock_buffer BUFx4_ASAP7_75t_SL
+set ram_clock_buffer_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set ram_tap_reach 80
+set ram_tap_trials 16
+
+# Hold buffers in all and those ahead of the macro inputs, as a line of the
+# stage's summary. Hold repair names its buffers hold*, and a chain of them
+# stands between a macro input and its driver.
+proc report_hold_buffers {summary} {
+    set block [ord::get_db_block]
+    set total 0
+    set ahead {}
+    set deepest 0
+    set inputs 0
+    foreach inst [$block getInsts] {
+        if {[string match hold* [$inst getName]]} { incr total }
+        if {[[$inst getMaster] getName] ne $::ram_master} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getName] eq "clk"} continue
+            incr inputs
+            set depth 0
+            while {1} {
+                set driver {}
+                foreach other [[$iterm getNet] getITerms] {
+                    if {[$other isOutputSignal]} { set driver [$other getInst] }
+                }
+                if {$driver eq "" || ![string match hold* [$driver getName]]} break
+                dict set ahead [$driver getName] 1
+                incr depth
+                foreach iterm [$driver getITerms] { if {[$iterm isInputSignal]} break }
+            }
+            set deepest [expr {max($deepest, $depth)}]
+        }
+    }
+    set file [open $summary a]
+    puts $file [format "hold_buffers   %d" $total]
+    puts $file [format "macro_hold     %d on %d inputs, at most %d on one" [dict size $ahead] $inputs $deepest]
+    close $file
+}
+
+# Repair after the tree (ps)
+set setup_margin 20
+set hold_margin 10
+
+# Routing. M8 and M9 carry the supply alone.
+set routing_adjustment 0.2
+# Each threshold flavour has its own implant, so gaps beside its cells take
+# fillers of the same flavour.
+set fill_cells {}
+foreach flavour {R L SL} {
+    foreach fill {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${fill}_ASAP7_75t_$flavour
+    }
+}
