@@ -54,20 +54,20 @@ $(TOP_BUILD)/synth/$(TOP).v: $(TOP_BUILD)/synth/inputs.sha
 	SYNTH_LEF="$(ASAP7_TECH_LEF)" SYNTH_DONT_USE="$(FLOW_DONT_USE)" SYNTH_SDC=constraints/$(TOP)/func.sdc \
 	SYNTH_OUT=$(TOP_BUILD)/synth $(SYNTHESIZE) > $(TOP_BUILD)/logs/synth.log 2>&1
 
-$(TOP_BUILD)/floorplan/inputs.sha: $(TOP_BUILD)/synth/$(TOP).v FORCE
+$(TOP_BUILD)/floorplan/inputs.sha: $(TOP_BUILD)/synth/$(TOP).v $(TILE_LEF) FORCE
 	$(call top_stamp,$< $(TILE_LEF) $(TOP_SCRIPTS) flow/$(TOP)/floorplan.tcl flow/$(TOP)/power.tcl,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/floorplan/floorplan.odb: $(TOP_BUILD)/floorplan/inputs.sha
 	$(LAYOUT) flow/$(TOP)/floorplan.tcl > $(TOP_BUILD)/logs/floorplan.log 2>&1
 
-$(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/floorplan/floorplan.odb FORCE
+$(TOP_BUILD)/place/inputs.sha: $(TOP_BUILD)/floorplan/floorplan.odb $(TILE_LIB_SS) FORCE
 	$(call top_stamp,$(TOP_BUILD)/floorplan/inputs.sha $(TOP_SDC) $(TILE_LIB_SS) $(TOP_SCRIPTS) flow/$(TOP)/place.tcl,$(LAYOUT_VERSION))
 
 $(TOP_BUILD)/place/place.odb: $(TOP_BUILD)/place/inputs.sha
 	$(LAYOUT) flow/$(TOP)/place.tcl > $(TOP_BUILD)/logs/place.log 2>&1
 
 # Clock tree, routing and the ECO round read both corners' Liberty
-$(TOP_BUILD)/clock/inputs.sha: $(TOP_BUILD)/place/place.odb FORCE
+$(TOP_BUILD)/clock/inputs.sha: $(TOP_BUILD)/place/place.odb $(TILE_LIB_SS) $(TILE_LIB_FF) FORCE
 	$(call top_stamp,$(TOP_BUILD)/place/inputs.sha $(TOP_SDC) $(TILE_LIB_SS) $(TILE_LIB_FF) $(TOP_SCRIPTS) flow/$(TOP)/clock.tcl,$(LAYOUT_VERSION) $(FLOW_LIBS_FF))
 
 $(TOP_BUILD)/clock/clock.odb: private TOOL_THREADS = $(TOP_THREADS)
