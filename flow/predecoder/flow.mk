@@ -145,3 +145,9 @@ test-check-channels:
 	    echo "check_channels passed a bad floorplan"; exit 1; fi
 	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' build/tests/check_channels_bad.log | sort | diff - tests/cases/channels_bad/expected.txt
 	@echo "check_channels failed as expected on $$(wc -l < tests/cases/channels_bad/expected.txt) items"
+
+# Small picture of the routed top for the README
+doc/figures/predecoder.png: $(TOP_BUILD)/final/$(TOP).def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEFS="$(FLOW_LEFS) $(RAM_LEF) $(TILE_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	$(PICTURE) flow/$(TOP)/picture.tcl > $(TOP_BUILD)/logs/picture_readme.log 2>&1

@@ -6,4 +6,6 @@ set options {}
 foreach control {Nets/Power Nets/Ground} {
     lappend options -display_option [list $control false]
 }
-save_image -resolution 0.25 {*}$options $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} { set resolution $::env(PICTURE_RESOLUTION) }
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)
