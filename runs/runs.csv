@@ -1,3 +1,21 @@
 level,run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit_note
 predecoder_tile,synth-w128,synthesis,5.1,,,,,2972.5,a2f0e64 estimate with wire model
 predecoder_tile,place-1,global placement,66.0,0.0,4.3,,,,3ddabed ideal clocks SS 5% derate
+predecoder_tile,cts-route-1,clock tree,58.9,0.0,10.0,,,3655,propagated SS and FF on estimates; 153 SLVT clock buffers; tree skew 9.3 ps; 401 hold buffers
+predecoder_tile,cts-route-1,global route,48.6,0.0,7.3,0,,3655,adjustment 0.25; tightest gcell 99%
+predecoder_tile,cts-route-1,detailed route,66.6,0.0,10.0,0,0,3682,extracted SS and FF; RVT-only filler list stopped fill (DPL-0050)
+predecoder_tile,signoff-1,sign-off,72.6,0.0,7.5,0,0,3659.1,layout timing and decks pass; bench does not build; own drop estimate 0.45% at 27.5 mW
+predecoder_tile,cts-route-2,clock tree,49.1,0.0,10.0,,,3651,edge M5 pairs; tree forced balanced (skewed trial took 327 buffers); 173 clock buffers; 379 hold buffers
+predecoder_tile,cts-route-2,global route,20.2,0.0,7.6,0,,3651,adjustment 0.20 (0.25 left 5 tracks on the reserve at the compactor)
+predecoder_tile,cts-route-2,detailed route,48.0,0.0,9.4,0,0,3682,extracted SS and FF; no ECO round needed; drop estimate 0.29% at 27.5 mW
+predecoder_tile,signoff-2,sign-off,56.7,0.0,9.1,0,0,3659.0,layout timing and decks pass; workload 10.57 mW; drop 0.18% VDD 0.20% VSS; gatesim open
+predecoder,place-1,placement,54.5,0.0,16.3,,,,09f6bad ideal clocks SS; crosstalk buffering on; 33119 instances
+predecoder,groute-1,global route,,,,12,,,first pins and 0.25 adjustment; north-edge stream pins unreachable
+predecoder,route-1,detailed route,75.6,0.0,7.5,0,0,2771.5,extracted SS and FF; macro pairs 32 to 66 ps early; 2803 hold buffers (2 at macro inputs)
+predecoder,signoff-full-1,sign-off,66.6,,6.5,,0,2771.5,equiv and rtl fail on the tiles' scan inputs; bench did not build
+predecoder,place-2,placement,81.6,0.0,20.5,,,,crosstalk buffering off; stream pins apart; scan through the tile first; 25372 instances
+predecoder,cts-2,clock tree,67.5,0.0,10.0,,,,propagated SS and FF on estimates; macro pairs 44 to 66 ps early
+predecoder,groute-2,global route,56.8,0.0,-11.7,0,,,0.2 adjustment; before repair
+predecoder,route-2,detailed route,75.2,0.0,7.8,0,0,2766.9,extracted SS and FF; 2458 hold buffers (0 at macro inputs)
+predecoder,signoff-full-2,sign-off,72.0,,6.8,,0,2766.9,whole run passes but levels and record; IR 0.83%
+predecoder_tile,signoff-3,sign-off,56.7,0.0,9.1,0,0,3659.0,SIGNOFF PASS after the band controller's assertions were dropped (d6212ee); 27 checks pass

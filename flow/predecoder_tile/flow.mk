@@ -12,13 +12,17 @@ TILE_BUILD := build/$(TILE)
 TILE_DESIGN := designs/$(TILE).json
 TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TILE_DESIGN))
 TILE_SDC := $(wildcard constraints/$(TILE)/*.sdc)
-TILE_SCRIPTS := flow/$(TILE)/setup.tcl $(wildcard flow/lib/*.tcl)
+TILE_SCRIPTS := flow/$(TILE)/setup.tcl $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS)
 
-.PHONY: synth-tile synth-tile-width floorplan-tile place-tile views-tile check-floorplan-tile test-check-floorplan FORCE
+.PHONY: synth-tile synth-tile-width floorplan-tile place-tile clock-tile route-tile final-tile views-tile \
+	check-floorplan-tile test-check-floorplan FORCE
 
 synth-tile: $(TILE_BUILD)/synth/$(TILE).v
 floorplan-tile: $(TILE_BUILD)/floorplan/floorplan.odb
 place-tile: $(TILE_BUILD)/place/place.odb $(TILE_BUILD)/place.png
+clock-tile: $(TILE_BUILD)/clock/clock.odb
+route-tile: $(TILE_BUILD)/route/route.odb
+final-tile: $(TILE_BUILD)/final/$(TILE).gds $(TILE_BUILD)/final.png
 
 # A stage that fails leaves no database behind for the next call to trust
 .DELETE_ON_ERROR:
@@ -68,24 +72,68 @@ $(TILE_BUILD)/place/place.odb: $(TILE_BUILD)/place/inputs.sha
 	@mkdir -p $(TILE_BUILD)/logs
 	$(LAYOUT) flow/$(TILE)/place.tcl > $(TILE_BUILD)/logs/place.log 2>&1
 
+# Clock tree and routing read both corners' Liberty
+$(TILE_BUILD)/clock/inputs.sha: $(TILE_BUILD)/place/place.odb FORCE
+	$(call content_stamp,$(TILE_BUILD)/place/inputs.sha $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/clock.tcl,$(LAYOUT_VERSION) $(FLOW_LIBS_FF))
+
+$(TILE_BUILD)/clock/clock.odb: $(TILE_BUILD)/clock/inputs.sha
+	$(LAYOUT) flow/$(TILE)/clock.tcl > $(TILE_BUILD)/logs/clock.log 2>&1
+
+$(TILE_BUILD)/route/inputs.sha: $(TILE_BUILD)/clock/clock.odb FORCE
+	$(call content_stamp,$(TILE_BUILD)/clock/inputs.sha $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/route.tcl,$(LAYOUT_VERSION) $(FLOW_LIBS_FF))
+
+$(TILE_BUILD)/route/route.odb: $(TILE_BUILD)/route/inputs.sha
+	$(LAYOUT) flow/$(TILE)/route.tcl > $(TILE_BUILD)/logs/route.log 2>&1
+
+# The ECO rounds on the routed tile give the final database
+$(TILE_BUILD)/final/inputs.sha: $(TILE_BUILD)/route/route.odb FORCE
+	$(call content_stamp,$(TILE_BUILD)/route/inputs.sha $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/eco.tcl,$(LAYOUT_VERSION) $(FLOW_LIBS_FF))
+
+$(TILE_BUILD)/final/$(TILE).odb: $(TILE_BUILD)/final/inputs.sha
+	$(LAYOUT) flow/$(TILE)/eco.tcl > $(TILE_BUILD)/logs/eco.log 2>&1
+
 # Each stage also writes its DEF and netlist
 $(TILE_BUILD)/floorplan/floorplan.def $(TILE_BUILD)/floorplan/floorplan.v: $(TILE_BUILD)/floorplan/floorplan.odb ;
 $(TILE_BUILD)/place/place.def $(TILE_BUILD)/place/place.v: $(TILE_BUILD)/place/place.odb ;
+$(TILE_BUILD)/clock/clock.def $(TILE_BUILD)/clock/clock.v: $(TILE_BUILD)/clock/clock.odb ;
+$(TILE_BUILD)/route/route.def $(TILE_BUILD)/route/route.v $(TILE_BUILD)/route/route.spef: $(TILE_BUILD)/route/route.odb ;
+$(TILE_BUILD)/final/$(TILE).def $(TILE_BUILD)/final/$(TILE).v: $(TILE_BUILD)/final/$(TILE).odb ;
+
+# Layout stream: the final DEF merged with the kit's cell layouts by the
+# platform's KLayout script. The technology file's LEF paths count from the
+# DEF's folder, or the stream loses its vias.
+TILE_CELL_GDS := $(foreach vt,R L SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TILE_BUILD)/final/klayout.lyt: $(ASAP7_DIR)/KLayout/asap7.lyt
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	--lef-files $(FLOW_LEFS) --reference-dir $(@D)
+
+$(TILE_BUILD)/final/$(TILE).gds: $(TILE_BUILD)/final/$(TILE).def $(TILE_BUILD)/final/klayout.lyt
+	klayout -zz -rd design_name=$(TILE) -rd in_def=$< -rd in_files="$(TILE_CELL_GDS)" -rd seal_file="" \
+	-rd out_file=$@ -rd tech_file=$(TILE_BUILD)/final/klayout.lyt -rd layer_map="" \
+	-r $(FLOW_HOME)/util/def2stream.py > $(TILE_BUILD)/logs/gds.log 2>&1
+
+$(TILE_BUILD)/final.png: $(TILE_BUILD)/final/$(TILE).def flow/$(TILE)/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(PICTURE) flow/$(TILE)/picture.tcl > $(TILE_BUILD)/logs/picture_final.log 2>&1
 
 $(TILE_BUILD)/place.png: $(TILE_BUILD)/place/place.odb flow/lib/picture.tcl
 	PICTURE_DEF=$(TILE_BUILD)/place/place.def PICTURE_PNG=$@ $(PICTURE) flow/lib/picture.tcl > $(TILE_BUILD)/logs/picture.log 2>&1
 
-# Abstract and timing views for the top, one session a corner, so that no
-# corner's view takes another's delays. They come from the placed tile until
-# the routed one exists.
-TILE_VIEW_STAGE ?= place
-views-tile: $(foreach corner,SS TT FF,$(TILE_BUILD)/views/$(TILE)_$(corner).lib)
+# Views of the routed tile for the top, one session a corner, so that no
+# corner's model takes another's delays
+TILE_VIEWS := $(TILE_BUILD)/views
+views-tile: $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib) $(TILE_VIEWS)/$(TILE).gds
 
-$(TILE_BUILD)/views/$(TILE)_%.lib: $(TILE_BUILD)/$(TILE_VIEW_STAGE)/$(TILE_VIEW_STAGE).odb flow/$(TILE)/views.tcl
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_BUILD)/final/$(TILE).odb flow/$(TILE)/views.tcl $(TILE_SDC) $(TILE_SCRIPTS)
 	@mkdir -p $(TILE_BUILD)/logs
-	VIEW_CORNER=$* VIEW_STAGE=$(TILE_VIEW_STAGE) $(LAYOUT) flow/$(TILE)/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1
+	VIEW_CORNER=$* $(LAYOUT) flow/$(TILE)/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1
 
-$(TILE_BUILD)/views/$(TILE).lef: $(TILE_BUILD)/views/$(TILE)_SS.lib ;
+$(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE).v: $(TILE_VIEWS)/$(TILE)_SS.lib ;
+
+$(TILE_VIEWS)/$(TILE).gds: $(TILE_BUILD)/final/$(TILE).gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # Floorplan and scan targets of the placed tile
 check-floorplan-tile: $(TILE_BUILD)/place/place.odb

@@ -17,6 +17,14 @@ set m5_pitch [expr {4 * $column_pitch}]
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch \
     -offset [expr {$m5_pitch - 0.156}]
 
+# Beyond the outer pairs the rails run almost a whole pitch to the core edge,
+# and leaf clock buffers there drew the worst drop. Each side edge gets one
+# more pair, between its two outer columns.
+foreach boundary [list 1 [expr {$columns - 1}]] {
+    add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.072 -pitch $m5_pitch \
+        -offset [expr {$boundary * $column_pitch - 0.156}] -number_of_straps 1
+}
+
 # M6 straps carry the supply across the tile and are its power pins; the
 # top's M7 straps land on them. The southern half, with the per-check logic
 # and the port flops under it, gets a second set between the first.

@@ -1,0 +1,18 @@
+name,figure,value
+predecoder_tile,bench_cycles,689
+predecoder_tile,bench_latency_cycles,9
+predecoder_tile,bench_rows_per_cycle,1
+predecoder_tile,bench_window_end_ns,567
+predecoder_tile,bench_window_start_ns,245
+predecoder_tile,cell_area_um2,3659.01
+predecoder_tile,core_area_um2,5537.48
+predecoder_tile,die_area_um2,5870.26
+predecoder_tile,excepted_endpoints,0
+predecoder_tile,exceptions,2
+predecoder_tile,hold_slack_ns,0.009092
+predecoder_tile,period_ns,0.943
+predecoder_tile,power_mw,10.5689
+predecoder_tile,setup_slack_ns,0.056657
+predecoder_tile,synth_cells,19166
+predecoder_tile,timed_endpoints,25690
+predecoder_tile,wire_length_um,140259
