@@ -33,6 +33,11 @@ module tb_predecoder;
   localparam int STYLE_HEAVY = 5;
   localparam int STYLE_PAIRS = 6;
   localparam int STYLE_STRADDLE = 7;
+  localparam int STYLE_PACKED = 8;
+  localparam int STYLE_RUNS = 9;
+
+  localparam int GROUP_SIZE = 16;
+  localparam int PACKED_PATTERNS = 7;
 
   typedef struct {
     int kind;
@@ -127,6 +132,7 @@ module tb_predecoder;
   vector_t last_driven_defects [BANDS];
   vector_t round_driven_defects [BANDS][ROWS];
   vector_t straddle_columns [BANDS];
+  int packed_rows [BANDS];
 
   int core_reset_hold;
   longint core_live_from;
@@ -326,6 +332,59 @@ module tb_predecoder;
       return defects;
     endfunction
 
+    // Eight defects inside one group of sixteen checks, moving to the next group every row, so that
+    // the in-group prefix counts of every check reach their top values
+    function automatic vector_t packed_defects(int b);
+      vector_t defects;
+      int first;
+      int pattern;
+      int count;
+
+      first = GROUP_SIZE * (packed_rows[b] % ((WIDTH + GROUP_SIZE - 1) / GROUP_SIZE));
+      pattern = (packed_rows[b] / 8) % PACKED_PATTERNS;
+      packed_rows[b]++;
+      defects = '0;
+      case (pattern)
+        0: for (int k = 0; k < 8; k++) defects[first + 2 * k] = 1'b1;
+        1: for (int k = 0; k < 8; k++) defects[first + 2 * k + 1] = 1'b1;
+        2: for (int k = 0; k < 8; k++) defects[first + k] = 1'b1;
+        3: for (int k = 0; k < 8; k++) defects[first + 8 + k] = 1'b1;
+        4: for (int k = 0; k < 8; k++) defects[first + 4 + k] = 1'b1;
+        5: defects = last_driven_defects[b];
+        default: begin
+          count = 0;
+          while (count < 8) begin
+            int c;
+            c = first + random_below(GROUP_SIZE);
+            if (!defects[c]) begin
+              defects[c] = 1'b1;
+              count++;
+            end
+          end
+        end
+      endcase
+      return defects;
+    endfunction
+
+    // One or two runs of adjacent defects at random places, eight events at most without time-like
+    // pairs or patch edges, so that runs cross every block boundary of the run scan
+    function automatic vector_t run_defects();
+      vector_t defects;
+      int events;
+      defects = '0;
+      events = 0;
+      for (int k = 0; k < 2 && events < MAX_EVENTS; k++) begin
+        int first;
+        int length;
+        first = random_below(WIDTH);
+        length = 1 + random_below(2 * (MAX_EVENTS - events));
+        for (int c = first; c < first + length && c < WIDTH; c++)
+          defects[c] = 1'b1;
+        events += (length + 1) / 2;
+      end
+      return defects;
+    endfunction
+
     function automatic vector_t random_defects(band_model model);
       vector_t defects;
       int choice;
@@ -387,6 +446,8 @@ module tb_predecoder;
         end
         STYLE_PAIRS: defects = pair_defects(model, width_mask(WIDTH), 3, 2);
         STYLE_STRADDLE: defects = pair_defects(model, straddle_columns[b], 3, 2);
+        STYLE_PACKED: defects = packed_defects(b);
+        STYLE_RUNS: defects = run_defects();
         default: defects = '0;
       endcase
       defects &= width_mask(WIDTH);
@@ -443,7 +504,7 @@ module tb_predecoder;
 
     // Per-edge steps
 
-    function automatic void drive_streams();
+    function automatic void drive_streams(output logic [7:0] valid_out, output logic [1023:0] data_out);
       for (int b = 0; b < BANDS; b++) begin
         bit valid;
         vector_t data;
@@ -469,6 +530,8 @@ module tb_predecoder;
         if (valid)
           valid_cycles[b]++;
       end
+      valid_out = stream_valid;
+      data_out = stream_data;
     endfunction
 
     function automatic void check_outputs(longint seen);
@@ -484,9 +547,9 @@ module tb_predecoder;
         scoreboard[b].step(sample_edge, syndrome_valid[b], syndrome_data[128*b +: 128]);
     endfunction
 
-    function automatic void core_reset_control();
+    function automatic logic core_reset_control();
       if (core_reset_hold <= 0)
-        return;
+        return core_reset_level;
       // rst_n changes on this falling edge, so the next rising edge is the first to sample it
       if (core_reset_level) begin
         core_reset_level = 1'b0;
@@ -503,6 +566,7 @@ module tb_predecoder;
         core_reset_level = 1'b1;
         core_live_from = edge_count + 1 + 3;
       end
+      return core_reset_level;
     endfunction
 
     // Register accesses
@@ -636,6 +700,43 @@ module tb_predecoder;
       end
       host_req = 1'b0;
       host_write = 1'b0;
+      cycles = 0;
+      do begin
+        @(negedge reg_clk);
+        cycles++;
+        if (cycles > 300)
+          fail($sformatf("acknowledge of %03h never falls", address));
+      end while (reg_ack !== 1'b0);
+    endtask
+
+    // A read whose request is held while reg_ack is 1 and one of the resets acts
+    task automatic read_through_reset(bit [11:0] address, bit port);
+      bit [31:0] data;
+      int cycles;
+      @(negedge reg_clk);
+      host_write = 1'b0;
+      host_addr = address;
+      host_wdata = '0;
+      host_req = 1'b1;
+      for (int pass = 0; pass < (port ? 2 : 1); pass++) begin
+        cycles = 0;
+        do begin
+          @(negedge reg_clk);
+          cycles++;
+          if (cycles > 300)
+            fail($sformatf("no acknowledge for the held read of %03h", address));
+        end while (reg_ack !== 1'b1);
+        data = reg_rdata;
+        after_read(address, data);
+        if (pass == 0) begin
+          if (port)
+            port_reset(4);
+          else
+            core_reset(6);
+          repeat (2) @(negedge reg_clk);
+        end
+      end
+      host_req = 1'b0;
       cycles = 0;
       do begin
         @(negedge reg_clk);
@@ -841,12 +942,17 @@ module tb_predecoder;
       set_gap(gap);
       for (int b = 0; b < BANDS; b += 2)
         set_masks(b, column_patches(5 + random_below(30), random_below(9)), row_patches(3 + random_below(30)));
+
+      // odd bands: one patch across the whole row
+      for (int b = 1; b < BANDS; b += 2)
+        set_masks(b, '0, row_patches(3 + random_below(30)));
+
       for (int b = 0; b < BANDS; b++)
         for (int r = 0; r < rounds; r++) begin
           for (int j = 0; j < ROWS; j++) begin
             if (random_below(100) < 12)
               push_idle(b, 1 + random_below(gap - 1));
-            push_generated(b, STYLE_RANDOM);
+            push_generated(b, (random_below(2) == 0) ? STYLE_RUNS : STYLE_RANDOM);
           end
           case (random_below(4))
             0: push_idle(b, gap + random_below(2 * gap));
@@ -868,8 +974,17 @@ module tb_predecoder;
       void'($value$plusargs("rounds=%d", rounds));
       start();
       set_gap(2);
+
+      // eight events in one group, every check its own patch
+      for (int b = 0; b < BANDS; b++)
+        for (int r = 0; r < 3; r++)
+          push_round(b, STYLE_PACKED);
+      drain();
+
       for (int b = 0; b < BANDS; b += 2)
         set_masks(b, column_patches(9 + b), row_patches(7 + b));
+      for (int b = 0; b < BANDS; b++)
+        push_round(b, STYLE_PACKED);
       for (int b = 0; b < BANDS; b++)
         for (int r = 0; r < rounds; r++)
           for (int j = 0; j < ROWS; j++)
@@ -990,6 +1105,15 @@ module tb_predecoder;
       first_set = column_patches(25);
       set_masks(2, first_set, row_patches(32));
       reg_read_check(band_address(2, OFFSET_COMMIT));
+
+      // writes that cancel nothing: COMMIT with bit 0 clear, read-only and unmapped offsets
+      reg_write_word(band_address(2, OFFSET_COMMIT), 32'hffff_fffe);
+      reg_write_word(band_address(2, OFFSET_COL_ACTIVE), 32'h0f0f_0f0f);
+      reg_write_word(band_address(2, OFFSET_ROW_ACTIVE + 1), 32'h0f0f_0f0f);
+      reg_write_word(band_address(2, 7), 32'h0f0f_0f0f);
+      reg_read_check(band_address(2, OFFSET_COMMIT));
+      reg_read_check(band_address(2, OFFSET_COL_ACTIVE));
+      reg_read_check(band_address(2, OFFSET_ROW_ACTIVE + 1));
       reg_write_word(band_address(2, OFFSET_COL_EDGE + 1), first_set[63:32]);
       reg_read_check(band_address(2, OFFSET_COMMIT));
       push_round(2, STYLE_PAIRS);
@@ -1120,6 +1244,13 @@ module tb_predecoder;
       join
       reg_read_check(ADDRESS_GAP);
 
+      // resets while the acknowledge of a read is high and its request held
+      reg_write_word(ADDRESS_GAP, 23);
+      read_through_reset(ADDRESS_GAP, 1'b0);
+      reg_write_word(ADDRESS_GAP, 29);
+      read_through_reset(ADDRESS_GAP, 1'b1);
+      reg_read_check(ADDRESS_GAP);
+
       // unmapped and read-only addresses
       foreach (unmapped[i])
         reg_write_word(unmapped[i], 32'hdead_beef);
@@ -1175,8 +1306,11 @@ module tb_predecoder;
       start();
       reg_write_word(ADDRESS_BIST, 1);
       reg_transfer(1'b0, ADDRESS_BIST, '0, data);
-      for (int j = 0; j < 3; j++)
-        push_generated(6, STYLE_RANDOM);
+      for (int b = 0; b < BANDS; b++) begin
+        push_idle(b, 3 * b);
+        for (int j = 0; j < 1 + b % 3; j++)
+          push_generated(b, STYLE_RANDOM);
+      end
       reg_write_word(ADDRESS_BIST, 1);
       for (int poll = 0; poll < 40 && bist_running; poll++)
         reg_transfer(1'b0, ADDRESS_BIST, '0, data);
@@ -1218,6 +1352,19 @@ module tb_predecoder;
       run_bist();
       reg_read_check(ADDRESS_BIST_PASS);
       reg_read_check(ADDRESS_BIST_FAIL);
+
+      // the cell repaired: both result sets read 0 while the second run goes, and its fail bit is gone
+      tb_fault_pkg::stuck_enable = 1'b0;
+      fault_mask = '0;
+      reg_write_word(ADDRESS_BIST, 1);
+      reg_read_check(ADDRESS_BIST_PASS);
+      reg_read_check(ADDRESS_BIST_FAIL);
+      for (int poll = 0; poll < 40 && bist_running; poll++)
+        reg_read_check(ADDRESS_BIST);
+      if (bist_running)
+        fail("second BIST never reports done");
+      reg_read_check(ADDRESS_BIST_PASS);
+      reg_read_check(ADDRESS_BIST_FAIL);
       report_figures(0);
     endtask
 
@@ -1227,18 +1374,23 @@ module tb_predecoder;
 
   // Per-edge work: compare, model, reset control, drive. The design's inputs are assigned
   // nonblocking, because a blocking write here was missed by logic that reads them combinationally
-  // in one simulator.
+  // in one simulator. The new values come back from the procedures as arguments, because the same
+  // simulator read the bench variables that they had just written at their old values, and every
+  // generated row then reached the pins one edge after the row it was made for.
 
   always @(negedge clk) begin
+    logic [7:0] next_valid;
+    logic [1023:0] next_data;
+    logic next_reset_n;
     if (ready) begin
       if (checking)
         runner.check_outputs(edge_count + 1);
       runner.step_models(edge_count);
-      runner.core_reset_control();
-      runner.drive_streams();
-      syndrome_valid <= stream_valid;
-      syndrome_data <= stream_data;
-      rst_n <= core_reset_level;
+      next_reset_n = runner.core_reset_control();
+      runner.drive_streams(next_valid, next_data);
+      syndrome_valid <= next_valid;
+      syndrome_data <= next_data;
+      rst_n <= next_reset_n;
       ->cycle_done;
     end
   end
@@ -1256,6 +1408,7 @@ module tb_predecoder;
   // Register port monitor
 
   logic reg_ack_before;
+  logic [31:0] reg_rdata_before;
   logic reg_req_sampled;
   int reg_reset_cycles;
 
@@ -1275,10 +1428,13 @@ module tb_predecoder;
         runner.fail($sformatf("reg_rdata is %08h while reg_ack is 0", reg_rdata));
       else if (reg_ack === 1'b1 && reg_ack_before === 1'b0 && reg_req_sampled !== 1'b1)
         runner.fail("reg_ack rose without a request");
+      else if (reg_ack === 1'b1 && reg_ack_before === 1'b1 && reg_rdata !== reg_rdata_before)
+        runner.fail($sformatf("reg_rdata changed from %08h to %08h while reg_ack is 1", reg_rdata_before, reg_rdata));
       if (reg_reset_cycles >= 3 && reg_ack !== 1'b0)
         runner.fail("reg_ack is not 0 during the register port reset");
     end
     reg_ack_before = reg_ack;
+    reg_rdata_before = reg_rdata;
   end
 
   // Watchdog
@@ -1311,6 +1467,7 @@ module tb_predecoder;
     read_mask = '1;
     last_access_cycles = 0;
     reg_ack_before = 1'b0;
+    reg_rdata_before = '0;
     reg_req_sampled = 1'b0;
     reg_reset_cycles = 0;
     rst_n = 1'b0;
@@ -1345,6 +1502,7 @@ module tb_predecoder;
       valid_cycles[b] = 0;
       last_driven_defects[b] = '0;
       straddle_columns[b] = '0;
+      packed_rows[b] = b;
       for (int j = 0; j < ROWS; j++)
         round_driven_defects[b][j] = '0;
     end
