@@ -11,6 +11,7 @@ include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include scripts/checks.mk
+include flow/checks.mk
 
 CHECK_OUT := build/checks
 
@@ -38,7 +39,7 @@ early-top: $(TOP_BUILD)/synth/$(TOP).v
 # CI: every step runs, and the tally decides
 CI_STEPS := lock-bench-top lock-design-tile xcheck test-xcheck-bad place-tile check-floorplan-tile \
 	test-check-floorplan equivalence-tile test-equivalence-tile-bad scan-shift-tile test-scan-shift-bad \
-	test-check-vt-bad early-tile synth-top early-top
+	test-check-vt-bad test-ir-compose-bad early-tile synth-top early-top
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -58,7 +59,7 @@ signoff-top: final-top
 	signoff run signoff/predecoder.toml -j 8
 
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
-	check-vt check-skew equivalence-tile
+	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-compose flat-timing
 
 own-checks:
 	@scripts/run_steps.sh $(OWN_CHECK_STEPS)

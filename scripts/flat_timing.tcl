@@ -66,30 +66,35 @@ foreach instance $instances {
 report_checks -through $boundary -path_delay max -group_path_count 10 -digits 1 > $out/setup_boundary.rpt
 report_checks -through $boundary -path_delay min -group_path_count 10 -digits 1 > $out/hold_boundary.rpt
 
-# Worst slack of each check, over all paths and over the crossing ones
+# Worst slack of each check, with its start and end, over all paths and over the crossing ones
 proc worst {side args} {
-    set paths [find_timing_paths -path_delay $side -group_path_count 1 {*}$args]
-    if {[llength $paths] == 0} { return "" }
-    set slack ""
-    foreach path $paths {
-        set value [sta::time_sta_ui [$path slack]]
-        if {$slack eq "" || $value < $slack} { set slack $value }
+    set found {}
+    foreach path [find_timing_paths -path_delay $side -group_path_count 1 {*}$args] {
+        set slack [sta::time_sta_ui [$path slack]]
+        if {[llength $found] == 0 || $slack < [lindex $found 0]} {
+            set found [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
     }
-    return $slack
+    return $found
 }
 
+set failed 0
 set summary [open $out/summary.txt w]
 foreach check {setup hold} side {max min} {
     set all [worst $side]
     set crossing [worst $side -through $boundary]
-    if {$all eq "" || $crossing eq ""} {
-        set line "FAIL $mode $corner $check: no timed path found"
+    if {[llength $all] == 0 || [llength $crossing] == 0} {
+        set lines [list "FAIL $mode $corner $check: no timed path found"]
     } else {
-        set verdict [expr {$all >= 0 ? "PASS" : "FAIL"}]
-        set line [format "%s %s %s %s worst %.1f ps, across the tile boundary %.1f ps" \
-            $verdict $mode $corner $check $all $crossing]
+        set verdict [expr {[lindex $all 0] >= 0 ? "PASS" : "FAIL"}]
+        set lines [list [format "%s %s %s %s worst %.1f ps, %s to %s" $verdict $mode $corner $check {*}$all] \
+            [format "     %s %s %s across the tile boundary %.1f ps, %s to %s" $mode $corner $check {*}$crossing]]
     }
-    puts $line
-    puts $summary $line
+    if {[string match FAIL* [lindex $lines 0]]} { incr failed }
+    foreach line $lines {
+        puts $line
+        puts $summary $line
+    }
 }
 close $summary
+if {$failed} { exit 1 }

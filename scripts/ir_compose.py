@@ -115,13 +115,13 @@ def read_def(path, master=None):
 
 
 def level_maps(runs, supply):
-    """Drop maps of a level's first run, by net, and the scale to its largest power."""
-    ir = Path(runs[0]) / "ir"
+    """Drop maps, by net, of the level's run with the largest power, and each run's power."""
+    powers = [run_power(run) for run in runs]
+    ir = Path(runs[powers.index(max(powers))]) / "ir"
     files = sorted(ir.glob("*.voltage.csv"))
     if not files:
         raise InputError(f"{ir}: no voltage files")
     maps = {file.name.split(".")[0]: read_drops(file, supply) for file in files}
-    powers = [run_power(run) for run in runs]
     return maps, powers
 
 
@@ -232,9 +232,9 @@ def draw(path, images, labels, limit):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", nargs="+", required=True, metavar="RUN",
-                        help="sign-off run folders of the top; the first gives the drop maps, all give power")
+                        help="sign-off run folders of the top at each load; the one of the largest power gives the maps")
     parser.add_argument("--tile", nargs="+", required=True, metavar="RUN",
-                        help="sign-off run folders of the tile, likewise")
+                        help="sign-off run folders of the tile at each load, likewise")
     parser.add_argument("--supply", type=float, default=0.70, help="supply in V")
     parser.add_argument("--limit", type=float, default=3.0, help="drop limit in %% of the supply, per rail")
     parser.add_argument("--load", type=float, default=1.25, help="multiple of the largest measured power")
@@ -258,13 +258,12 @@ def main():
         print("0 passed, 1 failed")
         return 1
 
-    # Drop is linear in the current, so each level's map is scaled from the
-    # power of its own run to the load multiple of its largest run.
-    scales = {}
+    # Each level's maps come from its run of the largest power. Drop is linear
+    # in the current, so they are scaled by the load multiple alone.
     for level, runs, powers in (("top", args.top, top_powers), ("tile", args.tile, tile_powers)):
-        scales[level] = args.load * max(powers) / powers[0]
         listed = ", ".join(f"{Path(run).name} {power:.2f} mW" for run, power in zip(runs, powers))
-        print(f"{level}: maps from {Path(runs[0]).name}; power {listed}; maps scaled by {scales[level]:.3f}")
+        print(f"{level}: power {listed}; maps of {Path(runs[powers.index(max(powers))]).name} "
+              f"scaled by {args.load:g}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
@@ -287,8 +286,8 @@ def main():
                 print(f"FAIL {label} {net}: the top's map has no point inside the outline")
                 rows.append((label, net, math.nan, 0.0, 0.0, math.nan, math.nan, "FAIL"))
                 continue
-            top_pct = 100 * scales["top"] * nearest(x, y, top_x[inside], top_y[inside], top_drop[inside]) / args.supply
-            tile_pct = 100 * scales["tile"] * drop / args.supply
+            top_pct = 100 * args.load * nearest(x, y, top_x[inside], top_y[inside], top_drop[inside]) / args.supply
+            tile_pct = 100 * args.load * drop / args.supply
             total = top_pct + tile_pct
             worst = int(numpy.argmax(total))
             status = "PASS" if total[worst] <= args.limit else "FAIL"

@@ -5,6 +5,7 @@ patience = 4
 
 [vars]
 tile_views = "build/predecoder_tile/views"
+power_run = "test=workload"
 
 [files]
 synth = "build/predecoder/synth/predecoder.v"
@@ -18,6 +19,14 @@ input_ns = [0.0, 0.0]
 output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Power and drop at the specification's virus load. The peak load goes
+# through the same configuration with -D power_run=test=peak. Both runs
+# print the window in which every band takes rows back to back.
+[power]
+workload = "$power_run"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"

@@ -2,6 +2,9 @@
 include = "signoff/predecoder_tile.limits.toml"
 design = "designs/predecoder_tile.json"
 
+[vars]
+power_run = "test=workload"
+
 [files]
 synth = "build/predecoder_tile/synth/predecoder_tile.v"
 def = "build/predecoder_tile/final/predecoder_tile.def"
@@ -12,6 +15,14 @@ gds = "build/predecoder_tile/final/predecoder_tile.gds"
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/tb_fault_pkg.sv", "tb/fakeram7_64x256.sv"]
+
+# Power and drop at the specification's virus load. The peak load goes
+# through the same configuration with -D power_run=test=peak. Both runs
+# print the window in which every band takes rows back to back.
+[power]
+workload = "$power_run"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [[mode]]
 name = "func"
