@@ -24,7 +24,7 @@ help:
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
-	signoff run signoff/predecoder.toml -j 8 --only lock,design,bench,mutants --out $(CHECK_OUT)/predecoder
+	signoff run signoff/predecoder.toml -j 8 --only lock,design,bench,coverage,mutants --out $(CHECK_OUT)/predecoder
 
 lock-design-tile:
 	signoff run signoff/predecoder_tile.toml -j 8 --only lock,design,bench --out $(CHECK_OUT)/predecoder_tile
