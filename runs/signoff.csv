@@ -11,7 +11,7 @@ predecoder_tile,excepted_endpoints,0
 predecoder_tile,exceptions,2
 predecoder_tile,hold_slack_ns,0.009092
 predecoder_tile,period_ns,0.943
-predecoder_tile,power_mw,10.5689
+predecoder_tile,power_mw,11.458
 predecoder_tile,setup_slack_ns,0.056657
 predecoder_tile,synth_cells,19166
 predecoder_tile,timed_endpoints,25690
