@@ -31,7 +31,7 @@ record and the IR record.
      - A band aligns its row count on an idle gap of ``G`` edges after core
        reset and after BIST. A gap of ``G`` in mid-round cuts the round,
        realigns and sets the sticky ``align_error`` bit.
-     - ``reset_burst``, ``cut_round``
+     - ``reset_traffic``, ``cut_round``
    * - R2
      - medium
      - Rows 0 to 19 arrive, BIST runs in the pause, rows 20 to 63 follow.
@@ -65,7 +65,7 @@ record and the IR record.
        that flop is synchronized. A core-domain copy of ``reg_rst_n`` clears
        the core-side acknowledge and read data. No access starts while the
        core is in reset. Interface, Resets gives each outcome.
-     - ``reg_reset``, ``reset_burst``
+     - ``reset_port``, ``reset_traffic``
    * - R6
      - medium
      - At ``ROW_WIDTH`` 96 a round covers 49,152 checks, not 65,536.
@@ -136,7 +136,7 @@ record and the IR record.
        realignment the main decoder cannot tell which row a word belongs to.
      - ``event_first`` per band, set with the word of row 0 and carried
        through the tile.
-     - ``reset_burst``, ``cut_round``, ``overflow``
+     - ``reset_traffic``, ``cut_round``, ``overflow``
    * - C4
      - medium
      - Shadow writes made while a commit was pending were copied with it,
@@ -150,11 +150,11 @@ record and the IR record.
        once and took a mid-round row as row 0.
      - ``G`` resets to 255, its largest value, and the source keeps gaps
        inside a round shorter than ``G``.
-     - ``reset_masks``, ``reset_burst``
+     - ``reset_masks``, ``reset_traffic``
    * - C6
      - medium
      - With rounds back to back, a band never sees a gap after core reset
        and never restarts.
      - The source leaves each stream idle for ``G`` edges after core reset
        and after BIST. ``BAND_STATUS`` has an ``aligned`` bit per band.
-     - ``reset_burst`` (reset under back-to-back traffic)
+     - ``reset_traffic`` (reset under back-to-back traffic)
