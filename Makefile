@@ -52,11 +52,14 @@ signoff/predecoder_power.toml: $(TOP_BUILD)/floorplan/floorplan.odb
 
 # Sign-off: every level from a clean checkout to GDS, the tile first, since
 # the top's check of levels needs the tile's whole run on the same GDS
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 signoff-tile: final-tile views-tile
-	signoff run signoff/predecoder_tile.toml -j 8
+	signoff run signoff/predecoder_tile.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-top: final-top
-	signoff run signoff/predecoder.toml -j 8
+	signoff run signoff/predecoder.toml -j 8 $(SIGNOFF_FLAGS)
 
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
 	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-compose flat-timing
