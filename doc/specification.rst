@@ -690,13 +690,13 @@ and each instance's IR map is drawn at the larger of the two.
 Scan
 ----
 
-Each chain holds flops of one clock domain. The tile has eight chains of
-about 625 flops on ``clk``. The top joins them into chains 0 to 63 on
-``clk``, chain ``8b+k`` running through chain ``k`` of tile ``b``, and
-spreads its ``clk`` flops (about 3,000) over the same chains, about 50
-a chain. A chain is then about 670 flops long, within the limit of about
-1,000. Chain 64 holds the ``reg_clk`` flops of the port. At 100 MHz a load
-of 670 flops takes 6.7 us.
+Each chain holds flops of one clock domain. The tile has 6,202 flops on
+``clk`` in eight chains of 775 or 776. The top joins them into chains 0 to
+63 on ``clk``, chain ``8b+k`` running through chain ``k`` of tile ``b``,
+and spreads its own ``clk`` flops (about 2,560) over the same chains, about
+40 a chain. A chain is then at most about 830 flops long, within the limit
+of about 1,000. Chain 64 holds the 83 ``reg_clk`` flops of the port. At
+100 MHz a load of 830 flops takes 8.3 us.
 
 A synchronizer's first stage samples a signal from the other domain, so its
 captured value is unknown. No chain ends on such a flop, so that the

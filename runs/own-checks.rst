@@ -56,9 +56,9 @@ top          64 on ``clk``: 811 to 830 flops;  2,644 of the top's own,  66 passe
     flops: 2644 of 2644 on chains: PASS
     66 passed, 0 failed
 
-The chains are longer than the specification's Scan section plans (about
-670 flops a chain at the top), because the tile has 6,202 flops against
-the estimated 5,000. The longest, 830 flops, is still within the limit of
+The chains are longer than the first plan of about 670 flops a chain at
+the top, because the tile has 6,202 flops against the estimated 5,000;
+the specification's Scan section now gives the lengths measured here. The longest, 830 flops, is still within the limit of
 about 1,000 and takes 8.3 us to load at 100 MHz. The top's own flops
 spread unevenly over the bands (36 to 54 a chain), as the integration
 notes (Scan) say.
