@@ -150,3 +150,8 @@ test-check-floorplan:
 	elif grep -q '^check_floorplan: [0-9]* failed' build/tests/check_floorplan_bad.log; then \
 	    grep '^FAIL' build/tests/check_floorplan_bad.log; echo "check_floorplan failed on the bad floorplan, as it must"; \
 	else echo "check_floorplan did not finish on the bad floorplan"; exit 1; fi
+
+# The same picture, kept with the documents
+doc/figures/$(TILE).png: $(TILE_BUILD)/final.png
+	@mkdir -p $(@D)
+	cp $< $@
