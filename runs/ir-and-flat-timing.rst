@@ -1,12 +1,17 @@
 Drop at every tile instance, and flat timing
 ============================================
 
-The routed tile (final DEF of 05:56) and the routed top (final DEF of
-06:06) were taken through the two project checks that span both levels:
+The routed tile and the routed top were taken through the two project checks that span both levels:
 the static drop of every tile instance, composed from the two levels' maps,
 and setup and hold of the top with every tile flat. Both checks passed.
 They are ``make ir-compose`` and ``make flat-timing`` in
 ``flow/checks.mk``, and each was also seen to fail on its bad input.
+
+The figures below were first measured on the layouts of d5eadfc. The
+``make signoff`` run of commit 53f9ecd rebuilt both levels from an empty
+build folder (runs ``signoff-4`` and ``signoff-full-3`` in the table of
+runs) and its own checks gave the same figures to the last digit, with
+the whole sign-off runs measured in the window of back-to-back traffic.
 
 Power runs
 ----------
@@ -105,8 +110,8 @@ Flat timing
 netlist with the tile's, reads the top's parasitics and each tile
 instance's under its path (``read_spef -path``), and reads the top's
 constraints of the mode, with their 5% derates, in one session for each
-mode and corner. Inputs were the netlists and parasitics of the whole
-sign-off runs of 06:15 (top) and 06:02 (tile). The layout tool's own
+mode and corner. Inputs are the netlists and parasitics of the whole
+sign-off runs of both levels. The layout tool's own
 timer, which would take half a minute, could not find an instance such as
 ``g_band[0].u_tile`` for ``read_spef -path``. OpenSTA took 6 minutes and
 3.5 GB a session.
@@ -136,9 +141,12 @@ With the core clock cut from 943 ps to 700 ps the check fails::
 Not checked
 -----------
 
-- The power runs are subsets of sign-off, not whole runs, and the whole
-  runs of both levels still measure the whole bench run. Their figures
-  stand until the whole runs use the window and the second load.
+- The ``peak`` power runs are subsets of sign-off (``--only power,ir``),
+  not whole runs. The whole runs of both levels take ``workload`` in the
+  window, and pass their power and IR checks there.
+- Both powers are estimates. The macros have only a typical Liberty view,
+  and each tile is one block of the top's solver at the power of its own
+  run.
 - The top's share of the drop is one value for each instance and rail, as
   above. How the drop varies across the top's M7 straps over a tile is
   not seen.

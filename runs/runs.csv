@@ -19,3 +19,6 @@ predecoder,groute-2,global route,56.8,0.0,-11.7,0,,,0.2 adjustment; before repai
 predecoder,route-2,detailed route,75.2,0.0,7.8,0,0,2766.9,extracted SS and FF; 2458 hold buffers (0 at macro inputs)
 predecoder,signoff-full-2,sign-off,72.0,,6.8,,0,2766.9,whole run passes but levels and record; IR 0.83%
 predecoder_tile,signoff-3,sign-off,56.7,0.0,9.1,0,0,3659.0,SIGNOFF PASS after the band controller's assertions were dropped (d6212ee); 27 checks pass
+predecoder_tile,signoff-4,sign-off,56.7,0.0,9.1,0,0,3659.0,53f9ecd make signoff from an empty build folder; SIGNOFF PASS (26 checks); figures equal to signoff-3
+predecoder,signoff-full-3,sign-off,72.0,,6.8,0,0,2766.9,53f9ecd make signoff from an empty build folder; every check passes but levels and record which fail on the two pending rows that no miss is left under
+predecoder,signoff-full-4,sign-off,72.0,,6.8,0,0,2766.9,pending rows removed; SIGNOFF PASS (29 checks); IR 1.26% VDD 1.13% VSS at 222.7 mW

@@ -1,4 +1,22 @@
 name,figure,value
+predecoder,bench_cycles,689
+predecoder,bench_latency_cycles,9
+predecoder,bench_rows_per_cycle,1
+predecoder,bench_window_end_ns,567
+predecoder,bench_window_start_ns,245
+predecoder,cell_area_um2,2766.93
+predecoder,core_area_um2,45881.5
+predecoder,die_area_um2,95308.4
+predecoder,excepted_endpoints,328
+predecoder,exceptions,14
+predecoder,hold_slack_ns,0.006841
+predecoder,max_delays_ns,0.943
+predecoder,period_ns,0.943
+predecoder,power_mw,222.685
+predecoder,setup_slack_ns,0.071993
+predecoder,synth_cells,15383
+predecoder,timed_endpoints,28356
+predecoder,wire_length_um,600416
 predecoder_tile,bench_cycles,689
 predecoder_tile,bench_latency_cycles,9
 predecoder_tile,bench_rows_per_cycle,1
