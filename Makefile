@@ -15,12 +15,13 @@ include flow/checks.mk
 
 CHECK_OUT := build/checks
 
-.PHONY: help ci signoff signoff-tile signoff-top own-checks lock-bench-top lock-design-tile early-tile early-top equivalence-tile
+.PHONY: help ci handoff signoff signoff-tile signoff-top own-checks lock-bench-top lock-design-tile early-tile early-top equivalence-tile
 
 help:
 	@echo "make ci        what CI runs: lock, design and bench, tile flow to global placement,"
 	@echo "               equivalence, early sign-off of both levels, floorplan checks"
 	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
+	@echo "make handoff   after make signoff: views, constraints and drop maps of both levels in build/handoff"
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
@@ -69,3 +70,17 @@ own-checks:
 
 signoff:
 	@scripts/run_steps.sh signoff-tile signoff-top own-checks
+
+# Hand-off set: GDS, abstract, timing models, netlists, parasitics and
+# constraints of both levels, and the drop map of every tile instance
+HANDOFF := build/handoff
+
+handoff: final-tile views-tile final-top
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/predecoder_tile $(HANDOFF)/predecoder/ir
+	cp $(TILE_VIEWS)/* $(HANDOFF)/predecoder_tile/
+	cp -r constraints/predecoder_tile $(HANDOFF)/predecoder_tile/constraints
+	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/final/$(TOP).spef $(TOP_BUILD)/final/$(TOP).def $(HANDOFF)/predecoder/
+	cp -r constraints/predecoder $(HANDOFF)/predecoder/constraints
+	cp $(CHECKS_OUT)/ir/summary.tsv $(CHECKS_OUT)/ir/instance_*.png $(HANDOFF)/predecoder/ir/
+	@echo "hand-off set in $(HANDOFF)"

@@ -82,3 +82,9 @@ test-flat-timing-bad:
 	    echo "flat timing passed with the clock period cut"; exit 1; fi
 	@grep '^FAIL func SS setup' build/tests/flat_bad/func_SS/summary.txt
 	@echo "flat timing failed as expected with the clock period cut"
+
+# Drop map of the worst instance, kept with the documents
+doc/figures/ir_worst_instance.png: $(CHECKS_OUT)/ir/summary.tsv
+	@mkdir -p $(@D)
+	band=$$(awk -F'\t' 'NR > 1 && $$3 > worst { worst = $$3; name = $$1 } END { gsub(/[^0-9]/, "", name); print name }' $<); \
+	cp $(CHECKS_OUT)/ir/instance_$$band.png $@
