@@ -114,8 +114,16 @@ tile against its RTL, early sign-off (constraints and taps) at both
 levels, and the checkers' runs on bad inputs. It ends with a line
 `N passed, M failed`.
 
-`make signoff` rebuilds every level from a clean checkout to GDS and runs
-the sign-off command on each. `build/` is a scratch folder and may be a
+`make signoff` rebuilds every level from a clean checkout to GDS, runs
+the sign-off command on each, and then the project's own checks.
+`make handoff` then collects the hand-off set in `build/handoff`: GDS,
+abstract, Liberty at SS, TT and FF, netlist and parasitics of the tile,
+GDS, netlist, DEF and parasitics of the top, the constraints of both
+levels, and the drop map of every tile instance at 1.25 times the
+virus load. The map of the worst instance is below (band 2; the top's
+share is one value over the outline, the tile's own map adds to it).
+
+![Drop at the worst tile instance](doc/figures/ir_worst_instance.png) `build/` is a scratch folder and may be a
 link to a cache.
 
 ## Layout of the repository
