@@ -1,4 +1,4 @@
-// Behavioural model of the kit's 64x256 single-port SRAM, with an optional stuck cell
+// Behavioural model of the kit's 64x256 single-port SRAM, with an optional stuck cell and a write log
 
 module fakeram7_64x256 (
    output reg [255:0] rd_out,
@@ -10,6 +10,10 @@ module fakeram7_64x256 (
 );
 
   reg [255:0] mem [0:63];
+  integer macro_number;
+
+  initial
+    macro_number = tb_fault_pkg::macro_number($sformatf("%m"));
 
   function automatic [255:0] cell_fault(input [255:0] data);
     cell_fault = data;
@@ -19,10 +23,12 @@ module fakeram7_64x256 (
 
   always @(posedge clk) begin
     if (ce_in) begin
-      if (we_in)
+      if (we_in) begin
         mem[addr_in] <= cell_fault(wd_in);
-      else
+        tb_fault_pkg::record_write(macro_number, addr_in, wd_in);
+      end else begin
         rd_out <= cell_fault(mem[addr_in]);
+      end
     end
   end
 

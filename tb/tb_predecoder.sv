@@ -138,6 +138,7 @@ module tb_predecoder;
   longint core_live_from;
 
   bit bist_running;
+  bit bist_window;
   bit bist_done;
   bit [15:0] bist_pass;
   bit [15:0] bist_fail;
@@ -540,6 +541,31 @@ module tb_predecoder;
           fail(scoreboard[b].report);
     endfunction
 
+    // Macro writes captured on this edge, judged against the band models
+    function automatic void check_writes(longint capture_edge);
+      seen_write_t seen [BANDS][$];
+      while (tb_fault_pkg::write_log.size() > 0) begin
+        tb_fault_pkg::macro_write_t entry;
+        seen_write_t write;
+        entry = tb_fault_pkg::write_log.pop_front();
+        if (!checking)
+          continue;
+        if (entry.macro < 0 || entry.macro >= 2 * BANDS) begin
+          fail($sformatf("write to word %0d of a macro that names no band", entry.address));
+          continue;
+        end
+        write.macro_b = entry.macro[0];
+        write.address = entry.address;
+        write.data = entry.data;
+        seen[entry.macro / 2].push_back(write);
+      end
+      if (!checking)
+        return;
+      for (int b = 0; b < BANDS; b++)
+        if (!scoreboard[b].check_writes(capture_edge, !bist_window, seen[b]))
+          fail(scoreboard[b].report);
+    endfunction
+
     function automatic void step_models(longint sample_edge);
       if (sample_edge < core_live_from)
         return;
@@ -557,6 +583,7 @@ module tb_predecoder;
         for (int b = 0; b < BANDS; b++)
           scoreboard[b].reset_core(edge_count + 1);
         bist_running = 0;
+        bist_window = 0;
         bist_done = 0;
         bist_pass = '0;
         bist_fail = '0;
@@ -578,6 +605,11 @@ module tb_predecoder;
     function automatic void before_access(bit write, bit [11:0] address, bit [31:0] data);
       int b;
       b = address[7:4];
+
+      // BIST may drive the macros from the edge that takes this write on
+      if (write && address == ADDRESS_BIST && data[0])
+        bist_window = 1;
+
       if (write && is_band_address(address) && address[3:0] == OFFSET_COMMIT && data[0])
         foreach (scoreboard[b].candidates[i])
           scoreboard[b].candidates[i].commit_open();
@@ -634,6 +666,7 @@ module tb_predecoder;
             if (data[0])
               fail("BIST reads busy and done together");
             bist_running = 0;
+            bist_window = 0;
             bist_done = 1;
             bist_pass = ~fault_mask;
             bist_fail = fault_mask;
@@ -880,10 +913,10 @@ module tb_predecoder;
         $display("FIGURE latency_cycles %0d", latency);
       end
       for (int b = 0; b < BANDS; b++)
-        $display("band %0d: %0d words, %0d overflowed, %0d with eight events; time-like %0d, row %0d, vertical %0d, free %0d; %0d commit forks",
+        $display("band %0d: %0d words, %0d overflowed, %0d with eight events; time-like %0d, row %0d, vertical %0d, free %0d; %0d commit forks; %0d macro writes",
                  b, scoreboard[b].words_checked, scoreboard[b].overflow_words, scoreboard[b].full_words,
                  scoreboard[b].kind_count[0], scoreboard[b].kind_count[1], scoreboard[b].kind_count[2],
-                 scoreboard[b].kind_count[3], scoreboard[b].forks);
+                 scoreboard[b].kind_count[3], scoreboard[b].forks, scoreboard[b].writes_checked);
       $display("FIGURE cycles %0d", edge_count);
     endfunction
 
@@ -1385,6 +1418,7 @@ module tb_predecoder;
     if (ready) begin
       if (checking)
         runner.check_outputs(edge_count + 1);
+      runner.check_writes(edge_count);
       runner.step_models(edge_count);
       next_reset_n = runner.core_reset_control();
       runner.drive_streams(next_valid, next_data);
@@ -1460,6 +1494,7 @@ module tb_predecoder;
     core_reset_hold = 0;
     core_live_from = NEVER;
     bist_running = 0;
+    bist_window = 0;
     bist_done = 0;
     bist_pass = '0;
     bist_fail = '0;
@@ -1509,6 +1544,8 @@ module tb_predecoder;
     if ($test$plusargs("inject_model_error"))
       scoreboard[0].inject_error = 1;
 
+    tb_fault_pkg::write_log.delete();
+    tb_fault_pkg::log_writes = 1'b1;
     ready = 1'b1;
 
     selftest_failures = predecoder_model_selftest_pkg::run_all(WIDTH);

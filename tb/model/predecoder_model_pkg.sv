@@ -6,6 +6,8 @@ package predecoder_model_pkg;
   localparam int BANDS = 8;
   localparam int LATENCY = 9;
   localparam int MAX_EVENTS = 8;
+  localparam int TAIL_FIRST_ROW = 58;
+  localparam int WRITE_DELAY = 5;
 
   localparam int KIND_TIME_LIKE = 0;
   localparam int KIND_ROW_PAIR = 1;
@@ -37,6 +39,24 @@ package predecoder_model_pkg;
     longint due;
     bit optional;
   } word_t;
+
+  // One expected ring-buffer write: the row held in the tile, written when the next row is taken
+  typedef struct packed {
+    bit parity;
+    int row;
+    vector_t syndrome;
+    vector_t unclaimed;
+    longint taken;
+    longint due;
+    bit optional;
+  } state_write_t;
+
+  // One write seen at a macro of the band
+  typedef struct packed {
+    bit macro_b;
+    int address;
+    bit [255:0] data;
+  } seen_write_t;
 
   function automatic vector_t width_mask(int width);
     vector_t mask;
@@ -172,7 +192,15 @@ package predecoder_model_pkg;
     vector_t round_unclaimed [ROWS];
     vector_t free_above;
 
+    // round parity and the row whose write waits for the next row
+    bit parity;
+    bit held_valid;
+    int held_row;
+    bit held_parity;
+    vector_t held_syndrome;
+
     word_t expected [$];
+    state_write_t writes [$];
     longint rows_taken;
 
     function new(int band, int width);
@@ -199,6 +227,11 @@ package predecoder_model_pkg;
       commit_pending = 0;
       commit_unsure = 0;
       free_above = '0;
+      parity = 0;
+      held_valid = 0;
+      held_row = 0;
+      held_parity = 0;
+      held_syndrome = '0;
       for (int j = 0; j < ROWS; j++) begin
         last_syndrome[j] = '0;
         last_unclaimed[j] = '0;
@@ -226,6 +259,11 @@ package predecoder_model_pkg;
       copy.commit_pending = commit_pending;
       copy.commit_unsure = commit_unsure;
       copy.free_above = free_above;
+      copy.parity = parity;
+      copy.held_valid = held_valid;
+      copy.held_row = held_row;
+      copy.held_parity = held_parity;
+      copy.held_syndrome = held_syndrome;
       for (int j = 0; j < ROWS; j++) begin
         copy.last_syndrome[j] = last_syndrome[j];
         copy.last_unclaimed[j] = last_unclaimed[j];
@@ -234,6 +272,8 @@ package predecoder_model_pkg;
       end
       foreach (expected[k])
         copy.expected.push_back(expected[k]);
+      foreach (writes[k])
+        copy.writes.push_back(writes[k]);
       copy.rows_taken = rows_taken;
       return copy;
     endfunction
@@ -253,6 +293,14 @@ package predecoder_model_pkg;
         return 0;
       if (free_above != other.free_above || expected.size() != other.expected.size())
         return 0;
+      if (parity != other.parity || held_valid != other.held_valid || held_row != other.held_row ||
+          held_parity != other.held_parity || held_syndrome != other.held_syndrome)
+        return 0;
+      if (writes.size() != other.writes.size())
+        return 0;
+      foreach (writes[k])
+        if (writes[k] != other.writes[k])
+          return 0;
       for (int j = 0; j < ROWS; j++)
         if (last_syndrome[j] != other.last_syndrome[j] || last_unclaimed[j] != other.last_unclaimed[j] ||
             round_syndrome[j] != other.round_syndrome[j] || round_unclaimed[j] != other.round_unclaimed[j])
@@ -353,9 +401,27 @@ package predecoder_model_pkg;
       if (row != 0)
         round_unclaimed[row-1] = free_above & ~result.vertical;
       round_syndrome[row] = syndrome & width_mask(width);
+
+      // the held row goes to the macro of its own round, tail rows excepted
+      if (held_valid && held_row < TAIL_FIRST_ROW) begin
+        state_write_t write;
+        write.parity = held_parity;
+        write.row = held_row;
+        write.syndrome = held_syndrome;
+        write.unclaimed = free_above & ~result.vertical;
+        write.taken = sample_edge;
+        write.due = sample_edge + WRITE_DELAY;
+        write.optional = 0;
+        writes.push_back(write);
+      end
+      held_valid = 1;
+      held_row = row;
+      held_parity = parity;
+      held_syndrome = syndrome & width_mask(width);
       free_above = result.free_mask;
 
       if (row == ROWS - 1) begin
+        parity = !parity;
         round_unclaimed[row] = result.free_mask;
         for (int j = 0; j < ROWS; j++) begin
           last_syndrome[j] = round_syndrome[j];
@@ -444,6 +510,7 @@ package predecoder_model_pkg;
     int band;
     band_model candidates [$];
     longint words_checked;
+    longint writes_checked;
     longint kind_count [4];
     longint overflow_words;
     longint full_words;
@@ -458,6 +525,7 @@ package predecoder_model_pkg;
       first = new(band, width);
       candidates.push_back(first);
       words_checked = 0;
+      writes_checked = 0;
       overflow_words = 0;
       full_words = 0;
       forks = 0;
@@ -575,6 +643,68 @@ package predecoder_model_pkg;
       return 1;
     endfunction
 
+    function string describe_write(bit macro_b, int address, bit [255:0] data);
+      return $sformatf("word %0d of macro %s, syndrome %032h unclaimed %032h", address, macro_b ? "B" : "A",
+                       data[127:0], data[255:128]);
+    endfunction
+
+    // Compare the macro writes captured on one edge with the writes due on it; returns 0 on a mismatch.
+    // While BIST may drive the macros nothing is judged, and the writes due are let go.
+    function bit check_writes(longint capture_edge, bit judged, seen_write_t seen [$]);
+      band_model kept [$];
+      string first_reason;
+
+      first_reason = "";
+      foreach (candidates[i]) begin
+        band_model model;
+        state_write_t due [$];
+        string reason;
+        model = candidates[i];
+        reason = "";
+        while (model.writes.size() > 0 && model.writes[0].due <= capture_edge)
+          due.push_back(model.writes.pop_front());
+
+        if (judged) begin
+          foreach (seen[s]) begin
+            int found;
+            found = -1;
+            foreach (due[k])
+              if (found < 0 && seen[s].macro_b == !due[k].parity && seen[s].address == due[k].row &&
+                  seen[s].data == {due[k].unclaimed, due[k].syndrome})
+                found = k;
+            if (found >= 0) begin
+              due.delete(found);
+            end else if (reason == "") begin
+              reason = $sformatf("unexpected write to %s",
+                                 describe_write(seen[s].macro_b, seen[s].address, seen[s].data));
+              foreach (due[k])
+                reason = {reason, $sformatf("\n  expected row %0d taken at edge %0d: %s", due[k].row, due[k].taken,
+                                            describe_write(!due[k].parity, due[k].row,
+                                                           {due[k].unclaimed, due[k].syndrome}))};
+            end
+          end
+          foreach (due[k])
+            if (!due[k].optional && reason == "")
+              reason = $sformatf("no write of row %0d taken at edge %0d (%s)", due[k].row, due[k].taken,
+                                 describe_write(!due[k].parity, due[k].row, {due[k].unclaimed, due[k].syndrome}));
+        end
+
+        if (reason == "")
+          kept.push_back(model);
+        else if (first_reason == "")
+          first_reason = reason;
+      end
+
+      if (kept.size() == 0) begin
+        report = $sformatf("band %0d edge %0d: %s", band, capture_edge, first_reason);
+        return 0;
+      end
+      if (judged)
+        writes_checked += seen.size();
+      candidates = kept;
+      return 1;
+    endfunction
+
     function void step(longint sample_edge, bit valid, vector_t syndrome);
       int count;
       count = candidates.size();
@@ -600,6 +730,9 @@ package predecoder_model_pkg;
         foreach (model.expected[k])
           if (model.expected[k].due > sample_edge)
             model.expected[k].optional = 1;
+        foreach (model.writes[k])
+          if (model.writes[k].due > sample_edge)
+            model.writes[k].optional = 1;
         model.reset_core();
       end
     endfunction
@@ -618,10 +751,14 @@ package predecoder_model_pkg;
     endfunction
 
     function bit drained();
-      foreach (candidates[i])
+      foreach (candidates[i]) begin
         foreach (candidates[i].expected[k])
           if (!candidates[i].expected[k].optional)
             return 0;
+        foreach (candidates[i].writes[k])
+          if (!candidates[i].writes[k].optional)
+            return 0;
+      end
       return 1;
     endfunction
   endclass
