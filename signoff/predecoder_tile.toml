@@ -67,3 +67,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# The tile's own bench: band registers and read data at the tile's ports,
+# which the top's bench sees only through the register port
+[[extra_bench]]
+top = "tb_predecoder_tile"
+files = ["tb/tb_predecoder_tile.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1"]
