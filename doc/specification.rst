@@ -217,8 +217,13 @@ toggle the parity, so the next round reads the macro the cut round read,
 and writes still in flight go to the other one. Its first write (row 0,
 driven when row 1 arrives) comes later than the cut round's last. BIST
 drains for 16 edges before its first access, longer than any write in
-flight, and leaves none behind. Core reset clears the pipeline and its
-write strobes. History is clear after each of these, so macro contents and
+flight. The row that the tile holds when BIST starts (the last row taken,
+if it is one of rows 0 to 57) is written only when the band takes its
+next row, after BIST. That write goes to the macro of its own round's
+parity, which the next round writes, at least one edge before the next round's
+first write, and the next round overwrites the word before any round
+reads it. Core reset clears the pipeline, the held row and the write
+strobes. History is clear after each of these, so macro contents and
 tail slots left by a cut round, by BIST or by reset are not used as
 state.
 
