@@ -22,3 +22,5 @@ predecoder_tile,signoff-3,sign-off,56.7,0.0,9.1,0,0,3659.0,SIGNOFF PASS after th
 predecoder_tile,signoff-4,sign-off,56.7,0.0,9.1,0,0,3659.0,53f9ecd make signoff from an empty build folder; SIGNOFF PASS (26 checks); figures equal to signoff-3
 predecoder,signoff-full-3,sign-off,72.0,,6.8,0,0,2766.9,53f9ecd make signoff from an empty build folder; every check passes but levels and record which fail on the two pending rows that no miss is left under
 predecoder,signoff-full-4,sign-off,72.0,,6.8,0,0,2766.9,pending rows removed; SIGNOFF PASS (29 checks); IR 1.26% VDD 1.13% VSS at 222.7 mW
+predecoder_tile,signoff-5,sign-off,56.7,0.0,9.1,0,0,3659.0,e790c92 same layout; bench checks every ring-buffer write and the tile's own bench counts; SIGNOFF PASS; mutants 29 of 30 and 20 of 20
+predecoder,signoff-full-5,sign-off,72.0,,6.8,0,0,2766.9,59ba184 same layout and bench as signoff-5; SIGNOFF PASS (29 checks); mutants 29 of 30 and 19 of 20

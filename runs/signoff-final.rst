@@ -30,6 +30,19 @@ whole run again on the same layout (``signoff-full-4``)::
 
 Both runs wrote their figures into ``runs/signoff.csv``.
 
+The testbench then got a check of every ring-buffer write and a bench of
+the tile at its own ports (see *RTL freeze*, Survivors after the freeze).
+We ran both whole runs again on the same layouts with that testbench, at
+commit 59ba184: ``signoff-5`` (tile) and ``signoff-full-5`` (top). Both
+passed, with every figure in ``runs/signoff.csv`` unchanged, and only the
+mutant counts below moved::
+
+    PASS  mutants      2 of 2 items passed, 1390 s
+    PASS  drc          3 of 3 items passed, 1518 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS predecoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS predecoder_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
 Timing
 ------
 
@@ -74,7 +87,8 @@ wire length                 0.140 m                 0.600 m
 DRC, LVS                    pass                    pass
 gate-level bench            24 of 24                24 of 24
 coverage, lines / branches  100% / 100%             100% / 100%
-mutants, all / control      29 of 30 / 19 of 20     29 of 30 / 17 of 20
+mutants, all / control      29 of 30 / 20 of 20     29 of 30 / 19 of 20
+                            (``signoff-5``)         (``signoff-full-5``)
 =========================== ======================= =========================
 
 The gate-level bench runs all twelve bench runs, ``bist_pass`` and
