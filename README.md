@@ -10,7 +10,7 @@ main decoder. It is built in ASAP7 at 1.06 GHz as two levels: the tile
 hardened once and placed eight times, and the top `predecoder`, which holds
 the tiles, 16 ring-buffer SRAM macros and the shared logic.
 
-![Top level, placed](doc/figures/predecoder.png)
+![Top level, routed](doc/figures/predecoder.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), and the
