@@ -63,7 +63,7 @@ signoff-top: final-top
 	signoff run signoff/predecoder.toml -j 8 $(SIGNOFF_FLAGS)
 
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
-	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-compose flat-timing
+	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-instances flat-timing
 
 own-checks:
 	@scripts/run_steps.sh $(OWN_CHECK_STEPS)

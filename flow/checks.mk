@@ -6,7 +6,7 @@ endif
 
 CHECKS_OUT ?= build/checks
 
-.PHONY: power-peak-tile power-peak-top ir-compose test-ir-compose-bad flat-timing test-flat-timing-bad
+.PHONY: power-peak-tile power-peak-top ir-instances test-ir-compose-bad flat-timing test-flat-timing-bad
 
 # Second load for power and drop
 
@@ -34,18 +34,37 @@ $(PEAK_TOP)/report.json: $(PEAK_TOP).toml build/predecoder/final/predecoder.def
 
 # Drop at every tile instance
 
-# The run of the larger power at each level gives its drop maps
+# The run of the larger power at each level gives the loads. The top is
+# solved twice from its routed database: with each tile's current drawn at
+# the points of its M6 straps where the tile's own solution draws it, and
+# with each tile as one block, for comparison.
 IR_TOP_RUNS ?= build/signoff/predecoder $(PEAK_TOP)
 IR_TILE_RUNS ?= build/signoff/predecoder_tile $(PEAK_TILE)
+IR_OUT := $(CHECKS_OUT)/ir
+IR_BUMPS := $(TOP_BUILD)/floorplan/bumps_NET.vsrc
 
-ir-compose:
-	python3 scripts/ir_compose.py --top $(IR_TOP_RUNS) --tile $(IR_TILE_RUNS) --out $(CHECKS_OUT)/ir
+define ir_solution
+	IR_OUT=$(IR_OUT)/$(1) IR_MODE=$(1) IR_POWERS=$(IR_OUT)/inputs/powers.tsv \
+	IR_SINKS_VDD=$(IR_OUT)/inputs/sinks_VDD.csv IR_SINKS_VSS=$(IR_OUT)/inputs/sinks_VSS.csv \
+	IR_TILE_WATTS=$$(cat $(IR_OUT)/inputs/tile_watts) IR_VSRC=$(IR_OUT)/inputs/feeds_NET.vsrc \
+	$(LAYOUT) flow/$(TOP)/ir_instances.tcl > $(IR_OUT)/$(1).log 2>&1
+endef
+
+ir-instances: $(TOP_BUILD)/final/$(TOP).odb
+	rm -rf $(IR_OUT)/inputs $(IR_OUT)/resolved $(IR_OUT)/lumped $(IR_OUT)/instance_* $(IR_OUT)/summary.tsv
+	python3 scripts/ir_inputs.py --top $(IR_TOP_RUNS) --tile $(IR_TILE_RUNS) --limits signoff/$(TOP).limits.toml \
+	    --sources signoff/$(TOP)_power.toml --out $(IR_OUT)/inputs
+	$(call ir_solution,resolved)
+	$(call ir_solution,lumped)
+	python3 scripts/ir_compose.py --resolved $(IR_OUT)/resolved --lumped $(IR_OUT)/lumped \
+	    --command $(IR_TOP_RUNS) --tile $(IR_TILE_RUNS) --bumps $(IR_BUMPS) --out $(IR_OUT) | tee $(IR_OUT)/compose.log
 
 # The composition must fail where one instance's drop is over the limit
 test-ir-compose-bad:
 	@mkdir -p build/tests
-	@if python3 scripts/ir_compose.py --top tests/cases/ir_bad/top --tile tests/cases/ir_bad/tile tests/cases/ir_bad/tile_workload \
-	    --out build/tests/ir_bad > build/tests/ir_compose_bad.log 2>&1; then \
+	@if python3 scripts/ir_compose.py --resolved tests/cases/ir_bad/resolved --lumped tests/cases/ir_bad/lumped \
+	    --command tests/cases/ir_bad/top --tile tests/cases/ir_bad/tile tests/cases/ir_bad/tile_workload \
+	    --bumps tests/cases/ir_bad/bumps_NET.vsrc --out build/tests/ir_bad > build/tests/ir_compose_bad.log 2>&1; then \
 	    echo "ir_compose passed a drop over the limit"; exit 1; fi
 	@sed -n 's/^FAIL \([^ ]* [^ ]*\) .*/\1/p' build/tests/ir_compose_bad.log | diff - tests/cases/ir_bad/expected.txt
 	@echo "ir_compose failed as expected on: $$(paste -sd, tests/cases/ir_bad/expected.txt)"
@@ -88,3 +107,4 @@ doc/figures/ir_worst_instance.png: $(CHECKS_OUT)/ir/summary.tsv
 	@mkdir -p $(@D)
 	band=$$(awk -F'\t' 'NR > 1 && $$3 > worst { worst = $$3; name = $$1 } END { gsub(/[^0-9]/, "", name); print name }' $<); \
 	cp $(CHECKS_OUT)/ir/instance_$$band.png $@
+

@@ -4,8 +4,13 @@ Drop at every tile instance, and flat timing
 The routed tile and the routed top were taken through the two project checks that span both levels:
 the static drop of every tile instance, composed from the two levels' maps,
 and setup and hold of the top with every tile flat. Both checks passed.
-They are ``make ir-compose`` and ``make flat-timing`` in
-``flow/checks.mk``, and each was also seen to fail on its bad input.
+They were ``make ir-compose`` and ``make flat-timing`` in
+``flow/checks.mk``, and each was also seen to fail on its bad input. The
+composition below took the top's share as one value over each tile. It
+has since been replaced by ``make ir-instances``, which solves the top
+with each tile's current entering at its own M6 straps (Drop at every
+tile instance, resolved over each outline). The one-node figures below
+stay as its comparison.
 
 The figures below were first measured on the layouts of d5eadfc. The
 ``make signoff`` run of commit 53f9ecd rebuilt both levels from an empty
@@ -148,8 +153,8 @@ Not checked
   and each tile is one block of the top's solver at the power of its own
   run.
 - The top's share of the drop is one value for each instance and rail, as
-  above. How the drop varies across the top's M7 straps over a tile is
-  not seen.
+  above. How the drop varies across the top's M7 straps over a tile was
+  not seen here, and is now solved by ``make ir-instances``.
 - In flat timing the port budgets count from the mean clock arrival of
   all registers of the clock, those inside the tiles included, whereas
   sign-off at the top counts its own registers only. One driver in each

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static drop at every tile instance: the top's drop plus the tile's own map, with one map per instance."""
+"""Static drop at every tile instance: the top's drop where the tile draws current, plus the tile's own map."""
 
 import argparse
 import json
@@ -229,84 +229,159 @@ def draw(path, images, labels, limit):
     write_png(path, canvas)
 
 
+def read_bumps(path, supply):
+    """Centres of the bumps of one rail, from the floorplan's source file."""
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        raise InputError(f"{path}: {error}")
+    centres = []
+    for number, line in enumerate(lines, 1):
+        try:
+            x, y, _, volts = (float(word) for word in line.split(","))
+        except ValueError:
+            raise InputError(f"{path} line {number}: cannot read '{line}'")
+        centres.append((x, y))
+    if not centres:
+        raise InputError(f"{path}: no bumps")
+    return numpy.array(centres)
+
+
+def sink_drops(folder, net, supply):
+    """Drop at each point where a tile draws current, from the top's solution with the tiles resolved."""
+    names, x, y, drop = read_drops(Path(folder) / f"{net}.voltage.csv", supply)
+    sinks = numpy.array([name.startswith("ir_sink_") for name in names])
+    if not sinks.any():
+        raise InputError(f"{folder}/{net}.voltage.csv: no tile sink points")
+    return x[sinks], y[sinks], drop[sinks]
+
+
+def block_drops(folder, net, supply, instances):
+    """Drop of each tile instance where the solver takes it as one node."""
+    names, _, _, drop = read_drops(Path(folder) / f"{net}.voltage.csv", supply)
+    found = {name.replace("\\", ""): value for name, value in zip(names, drop)}
+    missing = [name for name, _, _, _ in instances if name.replace("\\", "") not in found]
+    if missing:
+        raise InputError(f"{folder}/{net}.voltage.csv: no point for {missing[0]}")
+    return {name.replace("\\", ""): found[name.replace("\\", "")] for name, _, _, _ in instances}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", nargs="+", required=True, metavar="RUN",
-                        help="sign-off run folders of the top at each load; the one of the largest power gives the maps")
+    parser.add_argument("--resolved", required=True, metavar="DIR",
+                        help="the top's solution with each tile's current at its own M6 straps, at the larger load")
+    parser.add_argument("--lumped", required=True, metavar="DIR",
+                        help="the same solution with each tile as one block, for comparison")
+    parser.add_argument("--command", required=True, nargs="+", metavar="RUN",
+                        help="sign-off runs of the top at each load, whose solver takes each tile as one node")
     parser.add_argument("--tile", nargs="+", required=True, metavar="RUN",
-                        help="sign-off run folders of the tile at each load, likewise")
+                        help="sign-off runs of the tile at each load; the one of the largest power gives its own maps")
+    parser.add_argument("--bumps", required=True, help="bump file of each rail, with NET in place of the rail's name")
     parser.add_argument("--supply", type=float, default=0.70, help="supply in V")
-    parser.add_argument("--limit", type=float, default=3.0, help="drop limit in %% of the supply, per rail")
-    parser.add_argument("--load", type=float, default=1.25, help="multiple of the largest measured power")
+    parser.add_argument("--limit", type=float, default=3.0, help="drop limit at every instance, in %% of the supply")
+    parser.add_argument("--top-limit", type=float, default=2.0, help="the top's share of the drop at virus power, in %%")
+    parser.add_argument("--load", type=float, default=1.25, help="multiple of the larger measured power")
     parser.add_argument("--out", default="build/checks/ir", help="folder for the maps and the summary")
     args = parser.parse_args()
 
     try:
-        top_maps, top_powers = level_maps(args.top, args.supply)
         tile_maps, tile_powers = level_maps(args.tile, args.supply)
+        command_powers = [run_power(run) for run in args.command]
+        command_run = Path(args.command[command_powers.index(max(command_powers))])
         _, die, tile_design, _ = read_def(Path(args.tile[0]) / "layout" / "final.def")
-        _, _, _, instances = read_def(Path(args.top[0]) / "layout" / "final.def", tile_design)
+        _, _, _, instances = read_def(command_run / "layout" / "final.def", tile_design)
         if not instances:
             raise InputError(f"the top's layout places no {tile_design}")
-        if set(top_maps) != set(tile_maps):
-            raise InputError(f"the levels' rails differ: top {sorted(top_maps)}, tile {sorted(tile_maps)}")
         for name, _, _, orientation in instances:
             if orientation not in ORIENTATIONS:
                 raise InputError(f"{name} is placed {orientation}, which the maps do not follow")
+        nets = sorted(tile_maps)
+        if nets != ["VDD", "VSS"]:
+            raise InputError(f"the tile's maps are of {nets}, not of VDD and VSS")
+        sinks = {net: sink_drops(args.resolved, net, args.supply) for net in nets}
+        lumped = {net: block_drops(args.lumped, net, args.supply, instances) for net in nets}
+        command = {net: block_drops(command_run / "ir", net, args.supply, instances) for net in nets}
+        bumps = {net: read_bumps(args.bumps.replace("NET", net), args.supply) for net in nets}
     except InputError as error:
         print(f"FAIL input: {error}")
         print("0 passed, 1 failed")
         return 1
 
-    # Each level's maps come from its run of the largest power. Drop is linear
-    # in the current, so they are scaled by the load multiple alone.
-    for level, runs, powers in (("top", args.top, top_powers), ("tile", args.tile, tile_powers)):
-        listed = ", ".join(f"{Path(run).name} {power:.2f} mW" for run, power in zip(runs, powers))
-        print(f"{level}: power {listed}; maps of {Path(runs[powers.index(max(powers))]).name} "
-              f"scaled by {args.load:g}")
+    # Drop is linear in the current, so every solution at the larger measured
+    # load is scaled by the load multiple alone
+    listed = ", ".join(f"{Path(run).name} {power:.2f} mW" for run, power in zip(args.tile, tile_powers))
+    print(f"tile: {listed}; its own maps from the larger, scaled by {args.load:g}")
+    print(f"top: solutions at {max(command_powers):.2f} mW ({command_run.name}) scaled by {args.load:g}")
 
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     width, height = die[2] - die[0], die[3] - die[1]
-    rows = []
+    scale = 100 * args.load / args.supply
+    rows, items = [], []
     for name, place_x, place_y, orientation in instances:
         label = name.replace("\\", "")
+        band = re.search(r"\[(\d+)\]", label)
+        band = band.group(1) if band else label
         box = (place_x, place_y, place_x + width, place_y + height)
+        centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
         mirror_x, mirror_y = ORIENTATIONS[orientation]
-        images, texts = [], []
-        for net in sorted(tile_maps):
+        images, texts, points = [], [], []
+        for net in nets:
             _, x, y, drop = tile_maps[net]
             local_x, local_y = x - die[0], y - die[1]
             x = place_x + (width - local_x if mirror_x else local_x)
             y = place_y + (height - local_y if mirror_y else local_y)
 
-            _, top_x, top_y, top_drop = top_maps[net]
-            inside = (top_x >= box[0]) & (top_x <= box[2]) & (top_y >= box[1]) & (top_y <= box[3])
+            sink_x, sink_y, sink_drop = sinks[net]
+            inside = (sink_x >= box[0]) & (sink_x <= box[2]) & (sink_y >= box[1]) & (sink_y <= box[3])
             if not inside.any():
-                print(f"FAIL {label} {net}: the top's map has no point inside the outline")
-                rows.append((label, net, math.nan, 0.0, 0.0, math.nan, math.nan, "FAIL"))
+                print(f"FAIL {label} {net}: the resolved solution has no sink point inside the outline")
+                items.append("FAIL")
                 continue
-            top_pct = 100 * args.load * nearest(x, y, top_x[inside], top_y[inside], top_drop[inside]) / args.supply
-            tile_pct = 100 * args.load * drop / args.supply
+
+            # Each cell takes the top's drop at the nearest point where its tile
+            # draws current from the M6 straps
+            top_pct = scale * nearest(x, y, sink_x[inside], sink_y[inside], sink_drop[inside])
+            tile_pct = scale * drop
             total = top_pct + tile_pct
             worst = int(numpy.argmax(total))
             status = "PASS" if total[worst] <= args.limit else "FAIL"
             print(f"{status} {label} {net} {total[worst]:.3f}% at ({x[worst]:.2f}, {y[worst]:.2f}) um: "
                   f"top {top_pct[worst]:.3f}%, tile {tile_pct[worst]:.3f}%, limit {args.limit:g}%")
-            rows.append((label, net, total[worst], x[worst], y[worst], top_pct[worst], tile_pct[worst], status))
+            items.append(status)
+
+            top_range = scale * sink_drop[inside]
+            top_virus = top_range.max() / args.load
+            top_status = "PASS" if top_virus <= args.top_limit else "FAIL"
+            print(f"{top_status} {label} {net} top share {top_virus:.3f}% at virus power, "
+                  f"limit {args.top_limit:g}%")
+            items.append(top_status)
+
+            offset = bumps[net][numpy.argmin(numpy.hypot(bumps[net][:, 0] - centre[0], bumps[net][:, 1] - centre[1]))]
+            rows.append((label, net, total[worst], x[worst], y[worst], top_pct[worst], tile_pct[worst],
+                         top_range.min(), top_range.max(), scale * lumped[net][label], scale * command[net][label],
+                         scale * command[net][label] + tile_pct.max(), offset[0] - centre[0], offset[1] - centre[1],
+                         status if top_status == "PASS" else "FAIL"))
+            points.append((net, x, y, top_pct, tile_pct, total))
             images.append(raster(x, y, total, box))
             texts.append(f"{net} {total[worst]:.2f}%")
         if images:
-            band = re.search(r"\[(\d+)\]", label)
-            draw(out / f"instance_{band.group(1) if band else label}.png", images, texts, args.limit)
+            draw(out / f"instance_{band}.png", images, texts, args.limit)
+        with open(out / f"instance_{band}.csv", "w") as table:
+            table.write("net,x_um,y_um,top_pct,tile_pct,total_pct\n")
+            for net, x, y, top_pct, tile_pct, total in points:
+                for values in zip(x, y, top_pct, tile_pct, total):
+                    table.write(net + "," + ",".join(f"{value:.4f}" for value in values) + "\n")
 
+    columns = ("instance", "net", "worst_pct", "x_um", "y_um", "top_pct", "tile_pct", "top_min_pct", "top_max_pct",
+               "one_block_pct", "one_node_pct", "one_node_worst_pct", "bump_dx_um", "bump_dy_um", "status")
     with open(out / "summary.tsv", "w") as summary:
-        summary.write("instance\tnet\tworst_pct\tx_um\ty_um\ttop_pct\ttile_pct\tstatus\n")
+        summary.write("\t".join(columns) + "\n")
         for row in rows:
             summary.write("\t".join(f"{value:.4f}" if isinstance(value, float) else str(value) for value in row) + "\n")
-    passed = sum(row[-1] == "PASS" for row in rows)
-    print(f"{passed} passed, {len(rows) - passed} failed")
-    return 0 if passed == len(rows) else 1
+    passed = items.count("PASS")
+    print(f"{passed} passed, {len(items) - passed} failed")
+    return 0 if passed == len(items) else 1
 
 
 if __name__ == "__main__":
