@@ -64,3 +64,9 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 13
+
+# Outline of eight tiles at 62% utilization and the spine with channels of
+# at most 10 um: 95,308 um2 of die as signed off, with under 1% to spare.
+[[goal]]
+figure = "die_area_um2"
+max = 96000

@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at the planned utilization of 62%, for die cost: the signed-off
+# tile is 5,870 um2 of die, and the bound leaves half a percent for rows.
+[[goal]]
+figure = "die_area_um2"
+max = 5900
