@@ -1,9 +1,14 @@
 Integration notes
 =================
 
-These notes are for the team that places the predecoder in the readout
-controller, and for whoever integrates the tile into the top. The ports and
-registers are specified in Interface, and the floorplan, clocking and power
+The predecoder is delivered as one hard block, ``predecoder``, of
+386.208 x 246.780 um in ASAP7. It contains eight instances of the tile
+``predecoder_tile`` and the 16 ring-buffer macros, routes its signals on M1
+to M7 and carries its own supply mesh on M8 and M9. Both levels are signed
+off, the tile in run ``signoff-5`` and the top in ``signoff-full-5``. The
+figures below come from those runs and the routed layouts they judged,
+unless a figure names another run. Ports, registers, stream rules and
+resets are specified in Interface, and the floorplan, clocking and power
 plan in Specification.
 
 Hand-off views
@@ -13,29 +18,91 @@ Both levels are delivered as the views below, all built by ``make`` from
 the repository. Figures that rest on the fakeram's typical-only timing view
 are estimates.
 
-================ ===================================== ====================================
-View             Tile                                  Top
-================ ===================================== ====================================
-GDS              ``predecoder_tile.gds``               ``predecoder.gds`` (tiles and macros merged)
-LEF abstract     ``predecoder_tile.lef``               ``predecoder.lef``
-Liberty          SS, TT and FF, one session a corner   SS, TT and FF
-Netlist          final, with scan                      final, with scan
-SPEF             per corner                            per corner
-SDC              ``constraints/predecoder_tile/``      ``constraints/predecoder/``
-IR maps          tile's own map at virus load          one map per tile instance
-================ ===================================== ====================================
+================ ========================================= ==========================================
+View             Tile                                      Top
+================ ========================================= ==========================================
+GDS              ``predecoder_tile.gds``                   ``predecoder.gds``, tiles merged, each macro an empty cell
+LEF abstract     ``predecoder_tile.lef``                   ``predecoder.lef``
+Liberty          SS, TT and FF, one session a corner       SS, TT and FF, one session a corner, each with the tiles' view of its corner
+Netlist          final, with scan                          final, with scan
+SPEF             per corner                                per corner
+SDC              func and shift, as the timer reads them   func and shift, as the timer reads them
+SDC sources      ``constraints/``, with their reasons      ``constraints/``, with their reasons
+IR maps          included in the instance maps             map and values of every tile instance
+Manifest         ``MANIFEST.rst``, ``SHA256SUMS``          the same files
+================ ========================================= ==========================================
+
+Placement of the top
+--------------------
+
+The block has signal pins on three edges. The streams of bands 0 to 3 leave
+by the north edge and those of bands 4 to 7 by the south edge. The clocks,
+resets, register port and scan chains are on the west edge, and the east
+edge has no pins. The supply mesh on M8 and M9, and the M7 straps and
+stream wires, cover the whole block, so the surrounding design routes
+nothing across it and meets it only at its pins and bumps. The drop was
+analysed with the block unrotated and the bumps at the offsets given under
+Power. Another orientation or another bump offset needs the drop check run
+again.
+
+Inside the block the tiles and macros stand as below. Corners are the
+lower-left ones, in um from the die's lower-left corner, and the lower
+macro row (bands 4 to 7) stands at y = 72.624 um.
+
+===================== =========== ================================= =======
+Blocks                Orientation x of bands 0 to 3, and of 4 to 7  y
+===================== =========== ================================= =======
+tiles of bands 0 to 3 R0          0, 97.632, 195.264, 292.896       183.870
+tiles of bands 4 to 7 MX          0, 97.632, 195.264, 292.896       0
+macros A              MY          37.260, 115.660, 194.060, 272.460 127.488
+macros B              R0          80.410, 158.810, 237.210, 315.610 127.488
+===================== =========== ================================= =======
+
+Pin map
+-------
+
+Positions are in um from the die's lower-left corner, read from the DEF
+of the routed top, which gives every pin's exact place.
+
+======================= ================================================ ===== ===== ====================
+Interface               Ports                                            Edge  Layer Span, um
+======================= ================================================ ===== ===== ====================
+streams of band 0       ``syndrome_valid[0]``, ``syndrome_data[127:0]``, north M7    x 1.680 to 92.048
+                        ``event_valid[0]``, ``event_overflow[0]``,
+                        ``event_first[0]``, ``event_data[127:0]``
+streams of band 1       the same, bit 1 and bits 255:128                 north M7    x 99.600 to 189.648
+streams of band 2       the same, bit 2 and bits 383:256                 north M7    x 196.176 to 287.312
+streams of band 3       the same, bit 3 and bits 511:384                 north M7    x 293.968 to 385.104
+streams of bands 4 to 7 the same, bits 4 to 7 and 1023:512               south M7    as band ``b-4``
+scan chains 0 to 31     ``scan_in``, ``scan_out``                        west  M4    y 157.932 to 183.372
+register port           ``reg_*``                                        west  M4    y 125.196 to 157.500
+scan chain 64           ``scan_in[64]``, ``scan_out[64]``                west  M4    y 124.380 to 124.812
+core clock              ``clk``                                          west  M4    y 123.468
+core reset              ``rst_n``                                        west  M4    y 122.556
+scan enable             ``scan_en``                                      west  M4    y 121.644
+scan chains 32 to 63    ``scan_in``, ``scan_out``                        west  M4    y 64.332 to 120.780
+======================= ================================================ ===== ===== ====================
+
+Each stream pin stands on the free M7 track nearest the tile pin that it
+feeds or comes from, so the bits of a band run in column order from west
+to east. A few neighbours are swapped where a supply strap pushed a pin
+aside. The narrow stream pins of a band sit near the middle of its span,
+at x 43.5 to 55.1 um for band 0. On the west edge the register port's
+pins follow in name order from north to south, each chain's ``scan_in``
+lies just north of its ``scan_out``, and ``clk`` is level with the middle
+channel, where the clock trunk runs.
 
 Tile in the top
 ---------------
 
-The tile is a 93.3 x 62.9 um rectangle whose long edge faces the spine. All
-its signal pins lie on that edge, which is its south edge in its own frame.
-The upper row of tiles is placed R0 and the lower row MX, so the same
-abstract serves both. Column ``c`` of the row owns a slot of the edge above
-its own logic, so the wide buses of the band controller and the macros run
-straight across the channel without crossing each other. In each slot the
-inputs (``row_syndrome[c]``, ``state_in[c]``, ``state_in[128+c]``) are on
-M3 and the outputs (``state_out[c]``, ``state_out[128+c]``,
+The tile is a 93.312 x 62.910 um rectangle whose long edge faces the spine.
+All its signal pins lie on that edge, which is its south edge in its own
+frame. The upper row of tiles is placed R0 and the lower row MX, so the
+same abstract serves both. Column ``c`` of the row owns a slot of the edge
+above its own logic, so the wide buses of the band controller and the
+macros run straight across the channel without crossing each other. In each
+slot the inputs (``row_syndrome[c]``, ``state_in[c]``, ``state_in[128+c]``)
+are on M3 and the outputs (``state_out[c]``, ``state_out[128+c]``,
 ``event_data[c]``) on M5. The narrow control buses sit near the middle of
 the edge, with ``clk`` on the middle column.
 
@@ -43,6 +110,48 @@ The tile routes signals on M1 to M6 and leaves M7 free, because the top
 carries the stream wires of each band across its tile on M7, from the die
 edge to the band controller. The tile's supply pins are its M6 straps. The
 top joins them from M7 straps, which share M7 with the stream wires.
+
+Timing at the ports
+-------------------
+
+The budgets apply in mode ``func`` and count from the mean clock arrival at
+the top's port registers, so the surrounding design must time its side
+against the same point. That arrival is 280.2 ps after the ``clk`` pin at
+SS, 216.5 ps at TT and 182.3 ps at FF, and 84.2, 63.7 and 53.0 ps after the
+``reg_clk`` pin. The port registers of ``clk`` lie within 11.1 ps of their
+mean at SS.
+
+The slacks are the worst of each group in ``signoff-full-5``, with 5% OCV
+and 30 ps of setup and 8 ps of hold uncertainty. Setup is given at SS and
+hold at FF, where it is tightest.
+
+======================================================= =========== ================== =========== ==========
+Ports                                                   Clock       Delay, max and min Setup slack Hold slack
+======================================================= =========== ================== =========== ==========
+``syndrome_data``                                       ``clk``     input 420 ps, 0    +239.0 ps   +10.4 ps
+``syndrome_valid``                                      ``clk``     input 420 ps, 0    +89.0 ps    +21.8 ps
+``event_*``                                             ``clk``     output 470 ps, 0   +177.5 ps   +63.6 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.31 ns    +8.8 ps
+``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.14 ns    +87.0 ps
+``scan_in[63:0]``                                       ``clk``     input 47 ps, 0     +257.4 ps   +6.8 ps
+``scan_out[63:0]``                                      ``clk``     output 47 ps, 0    +260.4 ps   +80.0 ps
+======================================================= =========== ================== =========== ==========
+
+The scan ports keep only a token budget of 5% of the period in ``func``,
+since no chain is read there. In ``shift`` every scan port has 2 ns on
+either side of the 10 ns cycle, and the worst setup slack there is
++7.36 ns. ``rst_n`` and ``reg_rst_n`` are asynchronous. Each must reach the
+first stage of its synchronizers within one core period (943 ps). In
+``func`` they do so with +524.8 ps and +242.0 ps to spare at SS. In
+``shift`` the token input delay of ``rst_n`` grows to 500 ps, which leaves
++72.0 ps, the top's worst setup slack in that mode. Hold is not checked on
+them.
+
+All minimum delays are 0, so the surrounding design may change an input
+at the clock edge but not before it. The top meets that with hold
+buffers, about 2.3 on each ``syndrome_data`` input, and the margins left
+are small. The least is +6.8 ps, from ``scan_in[0]`` into chain 0 of tile
+0, where flat timing with the tile's own parasitics reads +14.0 ps.
 
 Timing between the levels
 -------------------------
@@ -69,22 +178,197 @@ corner a session, because a view written with several corners loaded takes
 the slow corner's clock-to-output at the fast corner and hides hold misses
 at the top.
 
+Clocks and resets
+-----------------
+
+Both clocks are constrained with a duty cycle of 50%. The pulse-width
+check passed with +377 ps at SS, and the tile's timing view gives a
+minimum period of 0.895 ns at SS, 48 ps under the clock's.
+
+=========== ====================================== ================================================
+Clock       Period                                 Runs
+=========== ====================================== ================================================
+``clk``     0.943 ns (``func``), 10 ns (``shift``) the whole core, both levels, and chains 0 to 63
+``reg_clk`` 10 ns                                  the host side of the register port, and chain 64
+=========== ====================================== ================================================
+
+Each reset acts through clocked flops, so its clock must run while it is
+low. ``reg_rst_n`` also clears registers on the core side, so ``clk`` must
+run during it as well.
+
+============= ===================== ======================== ===============================
+Reset         Held low for at least Logic leaves reset on    Then
+============= ===================== ======================== ===============================
+``rst_n``     4 ``clk`` cycles      ``clk`` edge ``k+3``     streams idle for ``G`` edges
+``reg_rst_n`` 4 ``reg_clk`` cycles  ``reg_clk`` edge ``m+2`` a request sampled then is taken
+============= ===================== ======================== ===============================
+
+Here ``k`` and ``m`` are the first edges that sample the reset pin high.
+After core reset, and again after BIST, no band is aligned. Every stream
+must then stay idle for at least ``G`` edges before the first row of a
+round, and a row that comes sooner is dropped. ``G`` is the ``GAP``
+register, which core reset sets to 255 edges (about 240 ns). For example,
+a source that holds ``syndrome_valid`` low for 300 ``clk`` cycles after
+``rst_n`` rises has its next row taken as row 0, of a round without
+history. The host may lower ``G`` once it knows the longest gap that the
+source leaves inside a round, and every gap inside a round must stay
+shorter than ``G``. BIST leaves ``G`` as it was.
+
+BIST
+----
+
+BIST tests the 16 macros at speed, and it is started and read through
+the register port:
+
+1. Stop every stream. Rows that arrive during BIST are dropped, and each
+   band that drops one sets its sticky ``bist_drop`` bit.
+2. Write 1 to bit 0 of ``BIST`` (``0x000``).
+3. Read ``BIST`` until ``done`` (bit 1) is 1. ``busy`` stays 1 for 659
+   ``clk`` edges, about 0.62 us, from the edge that takes the start.
+4. Read ``BIST_PASS`` (``0x001``) and ``BIST_FAIL`` (``0x002``). Bit ``2b``
+   is macro A of band ``b`` and bit ``2b+1`` its macro B, so a good part
+   reads ``0xffff`` and 0.
+5. Keep every stream idle for ``G`` edges after BIST ends before sending
+   rows. Every band starts again without history.
+
+Mask registers may be written while BIST runs. The testbench's
+``bist_pass`` and ``bist_fault`` runs pass at gate level on the final
+netlists of both levels from four start states (``signoff-5`` and
+``signoff-full-5``).
+
 Scan
 ----
 
-The tile has eight chains on ``clk``. At the top, chain ``8b+k`` runs
-through a few of the band's own flops and then through chain ``k`` of
-tile ``b``, so the chains differ in length from band to band. Chain 64
-holds the flops of ``reg_clk``. A chain never ends on the first stage of a
-synchronizer. Chains shift at 100 MHz with ``scan_en`` at 1, which is also
-the test enable of every clock gate.
+The tile has eight chains on ``clk``. At the top, chain ``8b+k`` enters
+chain ``k`` of tile ``b`` first and then runs through some of the top's
+own flops, so the chains differ in length from band to band. Chain 64
+holds the 83 flops of the register port on ``reg_clk``. Chains shift at
+100 MHz with ``scan_en`` at 1, which is also the test enable of every clock
+gate. The longest chain, 830 flops, loads in 8.3 us. A chain never ends on
+the first stage of a synchronizer. ASAP7's scan flop has only an inverting
+output and no chain passes an inverter, so a chain of odd length comes out
+inverted.
+
+The lengths below come from the trace of the final netlists by
+``make scan-shift-tile scan-shift-top``, in the ``make signoff`` run that
+built the signed-off layouts, and the shift simulation agreed with every
+one.
+
+============ ==== ====================================== =======================
+Chains       Band Lengths, in chain order                Top's own flops a chain
+============ ==== ====================================== =======================
+0 to 7       0    815, 815, 814, 816, 815, 814, 816, 817 39 to 41
+8 to 15      1    829, 829, 829, 830, 829, 829, 829, 830 54
+16 to 23     2    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
+24 to 31     3    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
+32 to 39     4    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
+40 to 47     5    819, 820, 820, 821, 820, 820, 820, 821 44 or 45
+48 to 55     6    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
+56 to 63     7    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
+64                83                                     83
+tile, 0 to 7      775, 775, 775, 776, 775, 775, 775, 776
+============ ==== ====================================== =======================
+
+Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in
+``shift``), so it times no path through a change of the enable. The
+layout leaves it free, so that the shift paths get hold repair as well,
+and times it as an input on each clock with 5% of the period (47 ps on
+``clk``, 500 ps on ``reg_clk``). Because its changes are not signed off,
+the tester should change ``scan_en`` only with the clocks stopped, or with
+one idle shift cycle on either side of the change. The shift simulation
+has no delays, and capture was not simulated.
 
 Power
 -----
 
-There is one supply, VDD and VSS. The static drop limit of 3% at 1.25
-times virus power is 2.4% at virus power, shared as 0.4% in the tile and
-2.0% in the top, and the two add at every instance. The bumps are at a
-50 um pitch in a checkerboard, so the eight tile instances sit at different
-offsets to them. Each instance is checked on its own, and the worst one
-governs.
+There is one supply, VDD and VSS, at 0.70 V. The static drop limit of 3% at
+1.25 times virus power is 2.4% at virus power, shared as 0.4% in the tile
+and 2.0% in the top, and the two add at every instance.
+
+========================================= ======== ============== =============
+Load                                      Power    Current a rail At 1.25 times
+========================================= ======== ============== =============
+``workload``, ``signoff-full-5``          222.7 mW 318 mA         398 mA
+``peak``, power and drop checks run alone 232.0 mW 331 mA         414 mA
+========================================= ======== ============== =============
+
+Both figures are estimates. Each macro counts at its typical Liberty
+power, about 3 mW, plus the specification's 4 mW, and each tile at the
+power of its own run. The limit of 3% applies at 1.25 times the larger
+load, 414 mA a rail, which comes to about 21 mA for each of the 20 bumps
+of a rail.
+
+The bump array assumed by the drop analysis is 8 columns by 5 rows at a
+50 um pitch, centred on the die, with 16 um pads and VDD and VSS in a
+checkerboard. The bump nearest the die's lower-left corner is a VDD bump at
+(18.104, 23.390) um. Each bump feeds the M9 straps of its own net under its
+pad, at 265 points for VDD and 275 for VSS.
+
+Every tile instance then has one VDD and one VSS bump over it, both
+39.52 um from its port edge in its own frame, with VDD to the west. The
+tile pitch of 97.632 um is 2.368 um short of two bump pitches, so the
+bumps move east over the tiles from column to column. These are the
+offsets that the drop check assumed:
+
+============== ===================================== ========
+Tiles of bands VDD bump, x from the tile's west edge VSS bump
+============== ===================================== ========
+0 and 4        18.10 um                              68.10 um
+1 and 5        20.47 um                              70.47 um
+2 and 6        22.84 um                              72.84 um
+3 and 7        25.21 um                              75.21 um
+============== ===================================== ========
+
+Drop at each instance
+---------------------
+
+The drop of each tile instance is its own grid's drop added to the top's
+drop at the points of its M6 straps where the tile draws current. The
+top's drop comes from a solution of the routed top in which each tile's
+current enters at those points, weighted by the tile's own solution
+(Drop at every tile instance, resolved over each outline, in runs/). At
+1.25 times the ``peak`` power:
+
+====== ========== ========== =====================
+Band   VDD, %     VSS, %     Top's share, % of VDD
+====== ========== ========== =====================
+0      0.89       0.96       0.06 to 0.66
+1      0.89       0.82       0.07 to 0.68
+2      0.90       0.79       0.13 to 0.67
+3      1.06       0.79       0.09 to 0.86
+4      0.90       0.94       0.04 to 0.68
+5      0.90       0.79       0.05 to 0.70
+6      0.90       0.79       0.10 to 0.68
+7      **1.08**   0.77       0.06 to 0.88
+====== ========== ========== =====================
+
+The limit is 3% on each rail. The worst point is in the south-east corner
+of band 7, which with band 3 stands at the die's east edge, furthest from
+a VDD bump. The maps of all eight instances are in the hand-off set
+(``ir/instance_B.png``, and point by point ``ir/instance_B.csv``), and
+``ir/summary.tsv`` lists each instance's worst point, the range of the
+top's share, and the bump offsets.
+
+.. image:: figures/ir_worst_instance.png
+   :alt: Drop over the tile of band 7 on VDD and VSS, from 0 to 3%
+
+What rests on estimates
+-----------------------
+
+- The ring-buffer macros have a typical timing view only. It serves every
+  corner with a derate of 10% on its delays and checks, so every path
+  that touches a macro is an estimate. The tile's ``state_in`` and
+  ``state_out`` budgets rest on the same view.
+- Power and drop are estimates, for the same reason. The sign-off
+  command's own drop check of the top takes each tile as one node, and
+  gives each tile 0.96 to 1.27% as its share at 1.25 times the ``peak``
+  power, against 0.04 to 0.88% from
+  the resolved solution. Both pass.
+- The kit has no antenna rules, so antennas were not checked. The antenna
+  check of both runs had nothing to judge.
+- Three mutants survive, and RTL freeze (Survivors after the freeze)
+  argues for each why no legal stimulus shows it in simulation without
+  delays. They are the reset of the tile's stage-2 valid held inactive,
+  the armed bit's set condition inverted, and slot 5 of the tail store
+  clocked through its clock gate from the inverted clock. The last one is
+  a change of timing, which the sign-off timing checks see.

@@ -33,10 +33,28 @@ cannot exceed 128. Widths from 96 to 128 are accepted.
 96          6,144          49,152          1,152
 =========== ============== =============== ========================
 
-We build at 128 until the sizing record in runs/, written after the first
-synthesis, confirms that width or sets a smaller one. Figures below that
-depend on the width are given for 128. At 96 a round covers three quarters of
-the checks, so the controller serves fewer logical qubits.
+The sizing record (Sizing at the first synthesis) kept ``W`` at 128, the
+top of the range, so a round covers all 65,536 checks. Figures below that
+depend on the width are given for 128. At 96 a round would cover three
+quarters of the checks, and the controller would serve fewer logical qubits.
+
+The design's size is the one measured at 128:
+
+================ ================ ====================================
+Level            Cells as placed  Run
+================ ================ ====================================
+tile             21,793           ``signoff-5``
+top, own cells   22,379           ``signoff-full-5``
+design           196,723          eight tiles and the top's own cells
+================ ================ ====================================
+
+Tap, fill and decap cells are not counted. The design is about 10% under
+the requirements' estimate of about 218,000 cells (25,000 a tile and
+18,000 of the top's own), because the tile came out smaller than estimated
+at full width. The top's own cells came out above their estimate, and
+2,458 of them are hold buffers, most of them on the row inputs (Top clock
+tree and routing). No logic was added to reach the estimate, and none was
+cut.
 
 Algorithm
 ---------
@@ -499,9 +517,9 @@ Floorplan
 Tile
 ~~~~
 
-The tile is sized from its flop count. The planned count at 128 checks is
-about 5,000 flops, and the rest of the 25,000 cells planned for the tile
-are about 20,000 small cells.
+The tile was sized from its flop count. The plan counted about 5,000 flops
+at 128 checks and about 20,000 small cells, the requirements' estimate of
+25,000 cells a tile.
 
 ================================================= ===================
 Group                                             Flops, planned
@@ -522,8 +540,13 @@ between a NAND2 at 0.058 um2 and an AO22 or XOR2 at 0.131 um2), so 20,000
 of them take about 1,680 um2. The tile's cells come to about 3,500 um2. At
 62% utilization the tile needs about 5,650 um2, which at 1.5:1 is
 sqrt(1.5 x 5,650) = 92 um by 61.4 um. Rounded to whole rows of 0.27 um the
-tile is about 92 x 62 um (230 rows). These are planned estimates. The
-sizing record sets the final size.
+tile is about 92 x 62 um (230 rows).
+
+The tile as built has more flops than planned (6,202, see Scan) but far
+fewer other cells, 21,793 cells in all as placed. The floorplan script
+takes the core from the synthesized cell area, scan flops included, at 62%
+and 1.5:1, which gave a core of 91.152 x 60.750 um (225 rows) inside a
+margin of 1.08 um. The outline is frozen (Frozen outlines, below).
 
 The tile's long edge is horizontal, and all wide ports are on the long edge
 that faces the spine. The tile is laid out as a bit slice, check ``c`` at
@@ -593,8 +616,36 @@ leaves free. A band has 129 input and 131 output stream wires, on 92 um of
 M7 at 64 nm pitch (1,437 tracks), so they take about 18% of the tracks over
 the tile and leave the rest for power straps.
 
-The top's logic, about 18,000 cells and 2,400 um2, fits in about
-24,000 um2 of channels and spine ends.
+The plan gave the top's logic about 18,000 cells and 2,400 um2, to fit in
+about 24,000 um2 of channels and spine ends. As placed it has 22,379 cells
+and 2,767 um2.
+
+Frozen outlines
+~~~~~~~~~~~~~~~
+
+The outlines of both levels are frozen with the RTL, at commit d6212ee
+(RTL freeze). The tile's die follows from its synthesized cell area and
+its floorplan script, which last changed at 3ddabed. The top's die follows
+from the tile's and from its own floorplan script, which last changed at
+f4ade0e. That change moved stream pins clear of the M7 straps and left the
+die as it was. The sizes are the ``DIEAREA`` records of the routed
+layouts' DEF files, at 1,000 database units a micron.
+
+======= ================= =========== ========================= ================== ==============
+Level   Die, um           Die area    Goal in the locked limits Signed off in      Outline commit
+======= ================= =========== ========================= ================== ==============
+tile    93.312 x 62.910   5,870 um2   at most 5,900 um2         ``signoff-5``      3ddabed
+top     386.208 x 246.780 95,308 um2  at most 96,000 um2        ``signoff-full-5`` f4ade0e
+======= ================= =========== ========================= ================== ==============
+
+The top came out smaller than the first estimate. Its width is three tile
+pitches and one tile, 3 x 97.632 + 93.312 = 386.208 um. The tile pitch is
+the tile and a gap of 4 um, rounded up to the 0.432 um grid on which the
+tile's M3 and M5 pins meet the top's tracks. Its height is two tiles, two
+macros of 46.8 um and three channels of 9.714, 8.064 and 9.582 um, each
+rounded down to the macros' 48 nm pin grid or to a whole row. The goals
+leave less than 1% above each signed-off die, so a change that grows
+either outline fails the sign-off's goal check.
 
 Clock tree
 ----------
@@ -609,9 +660,10 @@ at the west end.
 
 The macros need about 50 ps of hold at every input. Meeting that with
 delay buffers would take 2.5 to 5 buffers on each of the 4,224 macro
-inputs (16 x 264), 10,000 to 20,000 cells against a top of 18,000. We take
-the macros' clock pins from the register tree about 50 ps before the
-registers' leaves instead, inside the 100 ps budget (Design review, R8).
+inputs (16 x 264), 10,000 to 20,000 cells against the 22,379 that the top
+has of its own. We take the macros' clock pins from the register tree about
+50 ps before the registers' leaves instead, inside the 100 ps budget
+(Design review, R8).
 The read path gains those 50 ps, since the macro's output starts earlier.
 The write path gives them up, and it has slack to spare, because a write
 leaves a tile register on edge 4 and only crosses the channel to the macro.
@@ -730,5 +782,5 @@ static IR drop                            3% per rail at 1.25 times virus power 
 latency, syndrome in to event out         at most 13 cycles (planned 9)
 throughput                                one row a cycle in every band, sustained
 cells                                     at most 50,000 a tile and 36,000 of the top's own
-                                          (planned 25,000 and 18,000)
+                                          (21,793 and 22,379 as placed, see Sizing)
 ========================================= =====================================================
