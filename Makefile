@@ -71,16 +71,47 @@ own-checks:
 signoff:
 	@scripts/run_steps.sh signoff-tile signoff-top own-checks
 
-# Hand-off set: GDS, abstract, timing models, netlists, parasitics and
-# constraints of both levels, and the drop map of every tile instance
+# Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
+# constraints of both levels, the drop map of every tile instance, and a
+# manifest that ties each file to its sign-off run and commit
 HANDOFF := build/handoff
 
-handoff: final-tile views-tile final-top
+# Constraints of each mode as the timer reads them on the routed layout. The
+# port budgets there name the register from whose clock arrival they count.
+TILE_MODE_SDC := $(foreach mode,func shift,$(TILE_VIEWS)/$(TILE)_$(mode).sdc)
+TOP_MODE_SDC := $(foreach mode,func shift,$(TOP_VIEWS)/$(TOP)_$(mode).sdc)
+
+$(TILE_VIEWS)/modes.sha: $(TILE_VIEWS)/$(TILE)_SS.lib FORCE
+	$(call content_stamp,$(TILE_BUILD)/final/inputs.sha $(TILE_VIEWS)/$(TILE)_SS.spef $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TILE_MODE_SDC): $(TILE_VIEWS)/$(TILE)_%.sdc: $(TILE_VIEWS)/modes.sha
+	VIEW_MODE=$* $(LAYOUT) flow/$(TILE)/modes.tcl > $(TILE_BUILD)/logs/modes_$*.log 2>&1
+
+$(TOP_VIEWS)/modes.sha: $(TOP_VIEWS)/$(TOP)_SS.lib FORCE
+	$(call content_stamp,$(TOP_VIEWS)/inputs.sha $(TOP_VIEWS)/$(TOP)_SS.spef flow/$(TOP)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TOP_MODE_SDC): $(TOP_VIEWS)/$(TOP)_%.sdc: $(TOP_VIEWS)/modes.sha
+	VIEW_MODE=$* $(LAYOUT) flow/$(TOP)/modes.tcl > $(TOP_BUILD)/logs/modes_$*.log 2>&1
+
+# The tile's parasitics come with its timing view of the same corner
+$(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).spef): $(TILE_VIEWS)/$(TILE)_%.spef: $(TILE_VIEWS)/$(TILE)_%.lib ;
+
+HANDOFF_TILE := $(TILE_VIEWS)/$(TILE).gds $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE).v $(TILE_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib $(TILE_VIEWS)/$(TILE)_$(corner).spef)
+HANDOFF_TOP := $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).def $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v $(TOP_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef)
+
+# Drop maps and tables of the instances, as the drop check leaves them
+IR_MAPS := $(CHECKS_OUT)/ir
+IR_MAPS_MORE = $(filter-out $(IR_MAPS)/summary.tsv $(IR_MAPS)/instance_%.png,$(wildcard $(IR_MAPS)/*.png $(IR_MAPS)/*.csv $(IR_MAPS)/*.tsv))
+
+handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/predecoder_tile $(HANDOFF)/predecoder/ir
-	cp $(TILE_VIEWS)/* $(HANDOFF)/predecoder_tile/
-	cp -r constraints/predecoder_tile $(HANDOFF)/predecoder_tile/constraints
-	cp $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).v $(TOP_BUILD)/final/$(TOP).spef $(TOP_BUILD)/final/$(TOP).def $(HANDOFF)/predecoder/
-	cp -r constraints/predecoder $(HANDOFF)/predecoder/constraints
-	cp $(CHECKS_OUT)/ir/summary.tsv $(CHECKS_OUT)/ir/instance_*.png $(HANDOFF)/predecoder/ir/
+	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP)/ir
+	cp $(HANDOFF_TILE) $(HANDOFF)/$(TILE)/
+	cp $(HANDOFF_TOP) $(HANDOFF)/$(TOP)/
+	cp -r constraints/$(TILE) $(HANDOFF)/$(TILE)/constraints
+	cp -r constraints/$(TOP) $(HANDOFF)/$(TOP)/constraints
+	cp $(IR_MAPS)/summary.tsv $(IR_MAPS)/instance_*.png $(IR_MAPS_MORE) $(HANDOFF)/$(TOP)/ir/
+	python3 scripts/handoff_manifest.py $(HANDOFF) --run $(TILE)=build/signoff/$(TILE) --run $(TOP)=build/signoff/$(TOP)
 	@echo "hand-off set in $(HANDOFF)"

@@ -10,7 +10,8 @@ endif
 TOP := predecoder
 TOP_BUILD := build/$(TOP)
 TOP_DESIGN := designs/$(TOP).json
-TOP_SDC := $(wildcard constraints/$(TOP)/*.sdc)
+# The views' SDC is read by the views alone, so the layout stages leave it out
+TOP_SDC := $(filter-out %/views.sdc,$(wildcard constraints/$(TOP)/*.sdc))
 TOP_SCRIPTS := flow/$(TOP)/setup.tcl $(wildcard flow/lib/*.tcl) $(FLOW_HOOKS)
 
 # The tile is hardened on its own, so the top's synthesis reads its RTL as a
@@ -26,7 +27,7 @@ export FLOW_LIBS_TT ?= $(strip $(call asap7_libs,TT))
 RAM_LEF := $(ASAP7_DIR)/lef/fakeram7_64x256.lef
 RAM_LIB := $(ASAP7_NLDM)/fakeram7_64x256.lib
 
-.PHONY: synth-top floorplan-top place-top clock-top route-top final-top ir-top check-channels-top test-check-channels FORCE
+.PHONY: synth-top floorplan-top place-top clock-top route-top final-top views-top ir-top check-channels-top test-check-channels FORCE
 
 synth-top: $(TOP_BUILD)/synth/$(TOP).v
 floorplan-top: $(TOP_BUILD)/floorplan/floorplan.odb $(TOP_BUILD)/floorplan.png
@@ -109,6 +110,23 @@ $(TOP_BUILD)/final/$(TOP).gds: $(TOP_BUILD)/final/$(TOP).def $(TOP_BUILD)/final/
 	-rd in_files="$(TOP_CELL_GDS) $(TILE_GDS)" -rd seal_file="" -rd out_file=$@ \
 	-rd tech_file=$(TOP_BUILD)/final/klayout.lyt -rd layer_map="" \
 	-r $(FLOW_HOME)/util/def2stream.py > $(TOP_BUILD)/logs/gds.log 2>&1
+
+# Views of the routed top for the controller, one session a corner, so that
+# no corner's model takes another's delays. Each session links the tiles by
+# their view of its own corner.
+TOP_VIEWS := $(TOP_BUILD)/views
+views-top: $(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib)
+
+$(TOP_VIEWS)/inputs.sha: $(TOP_BUILD)/final/$(TOP).odb $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) FORCE
+	$(call top_stamp,$(TOP_BUILD)/final/inputs.sha $(wildcard constraints/$(TOP)/*.sdc) $(TILE_LIB_SS) $(TILE_LIB_TT) $(TILE_LIB_FF) \
+	$(TOP_SCRIPTS) flow/$(TOP)/views.tcl,$(LAYOUT_VERSION) $(FLOW_LIBS_TT))
+
+$(TOP_VIEWS)/$(TOP)_%.lib: $(TOP_VIEWS)/inputs.sha
+	@mkdir -p $(TOP_BUILD)/logs
+	VIEW_CORNER=$* $(LAYOUT) flow/$(TOP)/views.tcl > $(TOP_BUILD)/logs/views_$*.log 2>&1
+
+$(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v: $(TOP_VIEWS)/$(TOP)_SS.lib ;
+$(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).spef): $(TOP_VIEWS)/$(TOP)_%.spef: $(TOP_VIEWS)/$(TOP)_%.lib ;
 
 # Static drop at planned power, from the bump sources of the floorplan
 ir-top: $(TOP_BUILD)/place/ir.summary

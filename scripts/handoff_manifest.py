@@ -1,0 +1,218 @@
+#!/usr/bin/env python3
+"""Manifest of the hand-off set: every file with its size, the step that built it and the sign-off run of its layout."""
+
+import argparse
+import csv
+import hashlib
+import json
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as file:
+        for block in iter(lambda: file.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def git(*arguments):
+    # No optional locks, so that reading the state never rewrites the index
+    result = subprocess.run(["git", "--no-optional-locks", *arguments], capture_output=True)
+    if result.returncode != 0:
+        return None
+    return result.stdout
+
+
+def checkout_state():
+    head = git("rev-parse", "--short", "HEAD")
+    if head is None:
+        return "not a git checkout, so the commit is unknown", []
+    changed = git("status", "--porcelain").decode().splitlines()
+    if not changed:
+        return f"commit ``{head.decode().strip()}``, clean tree", []
+    return f"commit ``{head.decode().strip()}``, tree not clean ({len(changed)} paths differ)", changed
+
+
+def last_signoff(runs_table, level):
+    """Name and commit of the level's last sign-off row in the table of runs."""
+    name, commit = None, None
+    with open(runs_table, newline="") as file:
+        for row in csv.DictReader(file):
+            if row["level"] == level and row["stage"] == "sign-off":
+                name = row["run"]
+                first = (row.get("commit_note") or "").split(" ", 1)[0]
+                commit = first if re.fullmatch(r"[0-9a-f]{7,40}", first) else None
+    return name, commit
+
+
+def sources_at(commit, inputs):
+    """Repository files that the run read, and how many of them equal the commit's"""
+    sources = {path: digest for path, digest in inputs.items() if not path.startswith("build/")}
+    equal = 0
+    for path, digest in sources.items():
+        text = git("show", f"{commit}:{path}")
+        if text is not None and hashlib.sha256(text).hexdigest() == digest:
+            equal += 1
+    return equal, len(sources)
+
+
+class Run:
+    def __init__(self, level, folder, runs_table):
+        self.level = level
+        self.folder = folder
+        report = json.loads((Path(folder) / "report.json").read_text())
+        self.verdict = report["verdict"]
+        self.inputs = report["inputs"]
+        self.name, self.commit = last_signoff(runs_table, level)
+        self.label = self.name or folder
+
+        # The layout that the run judged, against the one on disk now
+        layout = [f"build/{level}/final/{level}.def", f"build/{level}/final/{level}.gds"]
+        self.same_layout = all(path in self.inputs and Path(path).is_file() and sha256(path) == self.inputs[path]
+                               for path in layout)
+
+        if self.name is None:
+            self.record = "no sign-off row in the table of runs"
+        elif self.commit is None:
+            self.record = f"``{self.name}``, no commit in its row"
+        else:
+            equal, total = sources_at(self.commit, self.inputs)
+            self.record = f"``{self.name}`` at ``{self.commit}``, {equal} of {total} sources equal to that commit"
+
+
+def describe(level, relative):
+    """View and the flow step that built it, from the file's name"""
+    name = relative.name
+    if relative.parts[1] == "constraints":
+        return "constraint source, with the reasons for its exceptions", "repository"
+    if relative.parts[1] == "ir":
+        match = re.fullmatch(r"instance_(\d+)\.(png|csv)", name)
+        if match:
+            kind = "map" if match.group(2) == "png" else "values"
+            return f"drop {kind} of tile instance {match.group(1)}", "drop check at every instance"
+        return "drop figures of the tile instances", "drop check at every instance"
+    if name == f"{level}.gds":
+        if level == "predecoder":
+            return "GDS, tiles merged, macros as empty cells (the kit has no memory layout)", "GDS merge of the final DEF"
+        return "GDS", "GDS merge of the final DEF"
+    if name == f"{level}.def":
+        return "DEF", "ECO round (final database)"
+    if name == f"{level}.lef":
+        return "LEF abstract", "views stage, SS session"
+    if name == f"{level}.v":
+        return "netlist with scan, fill and decap left out", "views stage, SS session"
+    match = re.fullmatch(rf"{level}_(SS|TT|FF)\.(lib|spef)", name)
+    if match:
+        corner, kind = match.groups()
+        if kind == "lib":
+            return f"Liberty, {CORNERS[corner]} corner", f"views stage, {corner} session"
+        return f"SPEF, {CORNERS[corner]} corner (one RC corner in the kit's rules)", f"views stage, {corner} session"
+    match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
+    if match:
+        return f"SDC, mode {match.group(1)}", "mode constraints on the final database"
+    return "other", "unknown"
+
+
+def signoff_column(level, relative, digest, runs):
+    judged = [run.label for run in runs.values() if digest in run.inputs.values()]
+    if judged:
+        return "input of " + " and ".join(f"``{label}``" for label in judged)
+    if relative.parts[1] == "constraints":
+        return "not compared"
+    if relative.parts[1] == "ir":
+        return "not tied to a run by checksum"
+    run = runs.get(level)
+    if run is None:
+        return "no sign-off run given"
+    if run.same_layout:
+        return f"from the layout judged in ``{run.label}``"
+    return f"NOT from the layout judged in ``{run.label}``"
+
+
+def table(header, rows):
+    widths = [max(len(str(row[column])) for row in [header, *rows]) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in rows:
+        lines.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+    lines.append(rule)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("handoff", type=Path)
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="whole sign-off run of a level")
+    parser.add_argument("--runs-table", default="runs/runs.csv")
+    arguments = parser.parse_args()
+
+    runs = {}
+    for text in arguments.run:
+        level, folder = text.split("=", 1)
+        try:
+            runs[level] = Run(level, folder, arguments.runs_table)
+        except (OSError, KeyError, ValueError) as error:
+            print(f"handoff_manifest: no readable sign-off run for {level} in {folder}: {error}", file=sys.stderr)
+            return 1
+
+    state, changed = checkout_state()
+
+    # Each level's views first, then its mode constraints, drop figures and constraint sources
+    order = {level: index for index, level in enumerate(runs)}
+    groups = {"ir": 2, "constraints": 3}
+
+    def place(path):
+        relative = path.relative_to(arguments.handoff)
+        group = groups.get(relative.parts[1], 1 if path.suffix == ".sdc" else 0)
+        return order.get(relative.parts[0], len(order)), group, str(relative)
+
+    files = sorted((path for path in arguments.handoff.rglob("*")
+                    if path.is_file() and path.name not in ("MANIFEST.rst", "SHA256SUMS")), key=place)
+    rows = []
+    sums = []
+    for path in files:
+        relative = path.relative_to(arguments.handoff)
+        level = relative.parts[0]
+        digest = sha256(path)
+        view, step = describe(level, relative)
+        rows.append((f"``{relative}``", view, f"{path.stat().st_size:,}", step,
+                     signoff_column(level, relative, digest, runs)))
+        sums.append(f"{digest}  {relative}")
+
+    levels = " and ".join(f"``{level}``" for level in runs)
+    lines = ["Hand-off set", "============", ""]
+    lines += [f"Views of {levels} for chip integration, collected by ``make handoff``",
+              f"from {state}.", ""]
+    if changed:
+        lines += ["Paths that differ from the commit:", ""]
+        lines += [f"- ``{entry[3:]}`` ({entry[:2].strip()})" for entry in changed]
+        lines += [""]
+    lines += ["Sign-off runs", "-------------", ""]
+    lines += table(("Level", "Run folder", "Verdict", "Record in the table of runs", "Judged this layout"),
+                   [(f"``{run.level}``", f"``{run.folder}``", run.verdict, run.record,
+                     "yes" if run.same_layout else "NO") for run in runs.values()])
+    lines += ["", "A run judged this layout when the final DEF and GDS on disk are the files whose",
+              "checksums its report lists.", ""]
+    lines += ["Files", "-----", ""]
+    lines += table(("File", "View", "Size (bytes)", "Built by", "Sign-off"), rows)
+    lines += ["", "The checksums of every file are in ``SHA256SUMS``.", ""]
+
+    (arguments.handoff / "MANIFEST.rst").write_text("\n".join(lines))
+    (arguments.handoff / "SHA256SUMS").write_text("\n".join(sums) + "\n")
+
+    for run in runs.values():
+        layout = "this layout" if run.same_layout else "ANOTHER layout"
+        print(f"{run.level}: {run.folder} ({run.label}) {run.verdict}, judged {layout}")
+    print(f"{len(files)} files, {state.replace('``', '')}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
