@@ -125,7 +125,10 @@ $(TILE_BUILD)/place.png: $(TILE_BUILD)/place/place.odb flow/lib/picture.tcl
 TILE_VIEWS := $(TILE_BUILD)/views
 views-tile: $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib) $(TILE_VIEWS)/$(TILE).gds
 
-$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_BUILD)/final/$(TILE).odb flow/$(TILE)/views.tcl $(TILE_SDC) $(TILE_SCRIPTS)
+$(TILE_VIEWS)/inputs.sha: $(TILE_BUILD)/final/$(TILE).odb FORCE
+	$(call content_stamp,$(TILE_BUILD)/final/inputs.sha $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/views.tcl,$(LAYOUT_VERSION))
+
+$(TILE_VIEWS)/$(TILE)_%.lib: $(TILE_VIEWS)/inputs.sha
 	@mkdir -p $(TILE_BUILD)/logs
 	VIEW_CORNER=$* $(LAYOUT) flow/$(TILE)/views.tcl > $(TILE_BUILD)/logs/views_$*.log 2>&1
 
