@@ -11,7 +11,11 @@ otherwise, and Specification and Interface describe the result.
 
 Bench runs are named as in the testbench. The run records are kept in
 runs/: the sizing record after the first synthesis, the placed timing
-record and the IR record.
+record and the IR record. A planted fault is a patch in tests/cases/faults
+that brings the failing case back. The sign-off command's faults check
+applies each one to a copy of the project, and the named bench run or own
+check must then fail. A row without a fault says why, and names the run
+that shows it.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +35,7 @@ record and the IR record.
      - A band aligns its row count on an idle gap of ``G`` edges after core
        reset and after BIST. A gap of ``G`` in mid-round cuts the round,
        realigns and sets the sticky ``align_error`` bit.
-     - ``reset_traffic``, ``cut_round``
+     - ``reset_traffic``, ``cut_round``, fault ``r1_align_at_reset``
    * - R2
      - medium
      - Rows 0 to 19 arrive, BIST runs in the pause, rows 20 to 63 follow.
@@ -39,7 +43,7 @@ record and the IR record.
        with March data as its previous state.
      - Armed bit: history is set at row 63 only if row 0 of that round was
        taken after history was cleared.
-     - ``bist_gap``
+     - ``bist_gap``, fault ``r2_history_through_bist``
    * - R3
      - high
      - Core reset alone cleared the edge masks to 0, so the first rows after
@@ -47,14 +51,14 @@ record and the IR record.
        patches 25 wide).
      - Masks reset to all ones, so nothing pairs until the patches are
        written.
-     - ``reset_masks``
+     - ``reset_masks``, fault ``r3_masks_reset_zero``
    * - R4
      - medium
      - A patch change written word by word spans several back-to-back
        rounds, and one of them runs with masks half old and half new.
      - Shadow masks and a commit that copies the whole set at the next
        row 0.
-     - ``commit``
+     - ``commit``, fault ``r4_masks_written_live``
    * - R5
      - medium
      - Register reset alone while the host raises a BIST start: the
@@ -65,14 +69,18 @@ record and the IR record.
        that flop is synchronized. A core-domain copy of ``reg_rst_n`` clears
        the core-side acknowledge and read data. No access starts while the
        core is in reset. Interface, Resets gives each outcome.
-     - ``reset_port``, ``reset_traffic``
+     - ``reset_port``, ``reset_traffic``, faults
+       ``r5_request_pin_in_reset`` and ``r5_read_data_core_reset``. The
+       first is caught because the request then reaches the core ahead of
+       its address and data, not by a write in reset.
    * - R6
      - medium
      - At ``ROW_WIDTH`` 96 a round covers 49,152 checks, not 65,536.
      - None. Widths from 96 to 128 are accepted because the width sets size
        and throughput. Specification, Sizing states the coverage at the
        chosen width.
-     - sizing record
+     - sizing record. No fault, since the width is a choice within the
+       accepted range.
    * - R7
      - medium
      - Under the virus set every row overflows, so the pairing and compactor
@@ -81,7 +89,8 @@ record and the IR record.
      - ``workload`` stays the virus. A second run, ``peak``, is measured for
        power and drop through the same configuration, and each instance's
        IR map is drawn at the larger of the two.
-     - ``workload``, ``peak``, IR record
+     - ``workload``, ``peak``, IR record. No fault, since the choice shows
+       only in the power and drop figures.
    * - R8
      - medium
      - The macros need about 50 ps of hold at every input. Met with delay
@@ -90,7 +99,9 @@ record and the IR record.
      - Macro clock pins hang on the register tree about 50 ps early, inside
        the 100 ps skew budget. Any hold buffers are counted in the top's
        cells.
-     - placed timing record (hold at FF, buffer count)
+     - hold at FF in the top's sign-off run, buffer count in the top's
+       clock tree and routing record. No fault, since only a new layout
+       shows it.
    * - R9
      - high
      - Stage 3 held the run scan, a 128-input count and the overflow test in
@@ -98,7 +109,9 @@ record and the IR record.
      - Run scan in stage 2, group counts and prefixes in stage 3, overflow
        at the claim loop's input in stage 4, slot index in stage 5. Latency
        9 of 13, write distance and tail store unchanged.
-     - placed timing record (worst paths by stage)
+     - setup at SS in the tile's sign-off run, worst paths by stage in
+       the placed timing record. No fault, since only a new layout shows
+       it.
    * - R10
      - high
      - A top share of 1.7% at virus power is too small for the density over
@@ -106,7 +119,9 @@ record and the IR record.
      - Split changed to 0.4% tile and 2.0% top. The top's mesh is sized for
        the density over a tile, with wide M8 and M9 straps and M7 straps over
        the tiles.
-     - IR record (both levels, every instance)
+     - ``ir`` in both levels' sign-off runs, and ``make ir-instances`` for
+       every instance (IR record). No fault, since only a new power grid
+       shows it.
    * - R11
      - medium
      - The tile was taken as 3,000 um2 of cells, but 5,000 flops and 20,000
@@ -115,7 +130,9 @@ record and the IR record.
      - Tile sized from the flop count, about 92 x 62 um. The spine holds two
        rows of eight macros with channels of at most 10 um, centred under the
        tile rows, and the shared logic at the west end.
-     - floorplan check in CI, sizing record, placed timing record
+     - ``make check-floorplan-tile``, fault ``r11_tile_sized_small``,
+       sizing record. The channels are held by ``make check-channels-top``,
+       with no fault, since only a new floorplan moves them.
    * - C1
      - medium
      - With identical rows inside a round, the power runs leave most data
@@ -123,38 +140,41 @@ record and the IR record.
        buses change once in 64 cycles.
      - Rows alternate in ``workload`` (each row the complement of the one
        before), and ``peak`` keeps the same row-to-row alternation.
-     - ``workload``, ``peak``, IR record
+     - ``workload``, ``peak``, IR record. No fault, since the stimulus
+       shows only in the power figures.
    * - C2
      - high
      - After a short round the band realigned but kept its history flag, so
        the next round compared with state shifted by the missing rows.
      - A cut round clears history and armed.
-     - ``cut_round``
+     - ``cut_round``, fault ``c2_cut_keeps_history``
    * - C3
      - high
      - An overflow word carries no row index, so after a reset or a
        realignment the main decoder cannot tell which row a word belongs to.
      - ``event_first`` per band, set with the word of row 0 and carried
        through the tile.
-     - ``reset_traffic``, ``cut_round``, ``overflow``
+     - ``reset_traffic``, ``cut_round``, ``overflow``, fault
+       ``c3_overflow_without_first``
    * - C4
      - medium
      - Shadow writes made while a commit was pending were copied with it,
        giving a mask partly from the old set and partly from the new.
      - A shadow write cancels the band's pending commit, and the pending bit
        can be read. A write on the edge of the copy does not change the copy.
-     - ``commit``
+     - ``commit``, fault ``c4_commit_not_cancelled``
    * - C5
      - high
      - Core reset cleared ``G``, so a band released in mid-round aligned at
        once and took a mid-round row as row 0.
      - ``G`` resets to 255, its largest value, and the source keeps gaps
        inside a round shorter than ``G``.
-     - ``reset_masks``, ``reset_traffic``
+     - ``reset_masks``, ``reset_traffic``, fault ``c5_gap_reset_zero``
    * - C6
      - medium
      - With rounds back to back, a band never sees a gap after core reset
        and never restarts.
      - The source leaves each stream idle for ``G`` edges after core reset
        and after BIST. ``BAND_STATUS`` has an ``aligned`` bit per band.
-     - ``reset_traffic`` (reset under back-to-back traffic)
+     - ``reset_traffic`` (reset under back-to-back traffic), fault
+       ``c6_aligned_always_read``

@@ -71,3 +71,32 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by place after global placement"
+
+# Planted faults of the design review's rows
+[[fault]]
+patch = "tests/cases/faults/r1_align_at_reset.patch"
+fails = "bench:run/test=reset_traffic"
+
+[[fault]]
+patch = "tests/cases/faults/r2_history_through_bist.patch"
+fails = "bench:run/test=bist_gap"
+
+[[fault]]
+patch = "tests/cases/faults/r5_request_pin_in_reset.patch"
+fails = "bench:run/test=reset_port"
+
+[[fault]]
+patch = "tests/cases/faults/r5_read_data_core_reset.patch"
+fails = "bench:run/test=reset_port"
+
+[[fault]]
+patch = "tests/cases/faults/c2_cut_keeps_history.patch"
+fails = "bench:run/test=cut_round"
+
+[[fault]]
+patch = "tests/cases/faults/c5_gap_reset_zero.patch"
+fails = "bench:run/test=reset_masks"
+
+[[fault]]
+patch = "tests/cases/faults/c6_aligned_always_read.patch"
+fails = "bench:run/test=reset_traffic"

@@ -75,3 +75,27 @@ top = "tb_predecoder_tile"
 files = ["tb/tb_predecoder_tile.sv"]
 timescale = "1ns/1ps"
 plusargs = ["+seed=1"]
+
+# Planted faults of the design review's rows
+[[fault]]
+patch = "tests/cases/faults/r3_masks_reset_zero.patch"
+fails = "bench:run/test=reset_masks"
+
+[[fault]]
+patch = "tests/cases/faults/r4_masks_written_live.patch"
+fails = "bench:run/test=commit"
+
+[[fault]]
+patch = "tests/cases/faults/c3_overflow_without_first.patch"
+fails = "bench:run/test=overflow"
+
+[[fault]]
+patch = "tests/cases/faults/c4_commit_not_cancelled.patch"
+fails = "bench:run/test=commit"
+
+# The floorplan check reads the placed tile, which is not rebuilt
+[[fault]]
+patch = "tests/cases/faults/r11_tile_sized_small.patch"
+command = "make check-floorplan-tile -o build/predecoder_tile/place/place.odb"
+says = "FAIL utilization_setting"
+needs = ["build/predecoder_tile/place/place.odb"]
