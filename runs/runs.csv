@@ -24,3 +24,9 @@ predecoder,signoff-full-3,sign-off,72.0,,6.8,0,0,2766.9,53f9ecd make signoff fro
 predecoder,signoff-full-4,sign-off,72.0,,6.8,0,0,2766.9,pending rows removed; SIGNOFF PASS (29 checks); IR 1.26% VDD 1.13% VSS at 222.7 mW
 predecoder_tile,signoff-5,sign-off,56.7,0.0,9.1,0,0,3659.0,e790c92 same layout; bench checks every ring-buffer write and the tile's own bench counts; SIGNOFF PASS; mutants 29 of 30 and 20 of 20
 predecoder,signoff-full-5,sign-off,72.0,,6.8,0,0,2766.9,59ba184 same layout and bench as signoff-5; SIGNOFF PASS (29 checks); mutants 29 of 30 and 19 of 20
+predecoder_tile,release-bars,sign-off --release,56.7,0.0,9.1,0,0,3659.0,53f9ecd layout with the outline goals; SIGNOFF PASS (28 checks); control mutants 19 of 20 without the tile's own bench
+predecoder,release-bars,sign-off --release,72.0,,6.8,0,0,2766.9,53f9ecd layout with the outline goals; SIGNOFF PASS (30 checks)
+predecoder_tile,signoff-6,sign-off,56.7,0.0,9.1,0,0,3659.0,9820e33 make signoff from an empty build folder; layout equal to signoff-5; SIGNOFF PASS (28 checks); faults 5 of 5
+predecoder,signoff-full-6,sign-off,72.0,,6.8,0,0,2766.9,9820e33 same run; layout equal to signoff-full-5; SIGNOFF PASS (30 checks); faults 7 of 7; own checks 12 passed
+predecoder_tile,release-1.0,sign-off --release,56.7,0.0,9.1,0,0,3659.0,9820e33 after make handoff; SIGNOFF PASS (29 checks)
+predecoder,release-1.0,sign-off --release,72.0,,6.8,0,0,2766.9,9820e33 after make handoff; SIGNOFF PASS (31 checks); drop at every instance 1.08% resolved

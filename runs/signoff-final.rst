@@ -111,3 +111,11 @@ Not checked here
 - Flat timing, skew across the hierarchy, scan shift, the SLVT share and
   the drop at every instance are the project's own checks. They ran in
   the same ``make signoff`` and passed (12 passed, 0 failed).
+
+Release 1.0
+-----------
+
+The release commit 9820e33 was rebuilt again from an empty build folder
+(``signoff-6`` and ``signoff-full-6``), with the planted faults of the
+design review and the outline goals, and gave the same layouts and
+figures. Its record is Release 1.0.
