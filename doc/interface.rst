@@ -193,8 +193,43 @@ Address       Name            Access Fields
                                      3 ``bist_drop`` (sticky); writing 1 to a
                                      sticky bit clears it, unless it is set
                                      again on the same edge
+``0x008+b``   ``OVERFLOW_``   R/WC   bits 15:0: overflowed event words of band
+              ``COUNT_b``            ``b``, saturating at 65,535; a write of any
+                                     value clears it (added in release 1.1)
 ``0x100+16b`` band ``b``      RW     tile registers of band ``b``, below
 ============= =============== ====== ==============================================
+
+Addresses ``0x005`` to ``0x007`` and ``0x010`` to ``0x0FF`` are unmapped.
+
+Overflow counts
+~~~~~~~~~~~~~~~
+
+Release 1.1 adds a 16-bit count for each band of the event words sent with
+``event_overflow`` = 1, so that the controller's software can measure how
+often a band overflows. The count of band ``b`` goes up by one on every
+``clk`` edge at which ``event_valid[b]`` and ``event_overflow[b]`` are
+both 1, that is, on the edge at which the decoder takes the word. At
+65,535 it stays there. Words without ``event_overflow`` are not counted.
+
+A read or write of a count is performed on one ``clk`` edge, the perform
+edge of the access (the third core edge after the request is taken, as
+for every register). Where two things meet on one count:
+
+* A read returns the count as it stood before the perform edge. A word
+  counted on that same edge is not in the value read, and a read on the
+  edge at which the count reaches 65,535 returns 65,534.
+* A write clears the count on its perform edge. If a word is counted on
+  the same edge, the count is 1 after that edge, so that no word is lost
+  or counted twice across a clear.
+* A write at 65,535 clears it like any other value, and counting starts
+  again.
+
+Each count lives in the core clock domain. Core reset clears every count,
+and a register port reset alone leaves them counting. A write that is
+held through a register port reset is performed again after it, so the
+count is cleared twice, and words counted between the two clears are not
+seen. The host that must not lose any reads the count, clears it, and
+reads it again.
 
 Band registers, at ``0x100 + 16b + offset``:
 
@@ -273,7 +308,8 @@ Event                    Effect
 core reset               All core state is cleared: alignment, history, round
 (``rst_n`` low)          parity, BIST results, sticky bits and the pipeline.
                          Shadow and active masks are set to all ones and
-                         ``G`` to 255, and commits are dropped. Rows are
+                         ``G`` to 255, and commits are dropped. The overflow
+                         counts are cleared. Rows are
                          dropped and ``event_valid`` is 0. Event words not
                          yet sent when ``rst_n`` is first sampled low may be
                          lost. No register access starts while
@@ -286,7 +322,7 @@ register reset           ``reg_ack`` and ``reg_rdata`` go to 0, and the port's
                          through the reset is performed again after it, so a
                          write may be done twice. Every register takes that
                          without harm. Traffic, masks and BIST are not
-                         affected.
+                         affected, and the overflow counts keep counting.
 ======================== ======================================================
 
 Tile ports
