@@ -28,7 +28,8 @@ SCAN_KIT_MODELS := $(wildcard $(ASAP7_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v
 SCAN_CELLS := $(SCAN_BUILD)/cells
 SCAN_MODELS := $(SCAN_KIT_MODELS) $(foreach flavour,L SL,$(patsubst %,$(SCAN_CELLS)/$(flavour)_%,$(notdir $(SCAN_KIT_MODELS))))
 SCAN_SIMULATION := --seed 1 --threads $(TOOL_THREADS) --timescale 1ns/1ps -nospecify $(addprefix -v ,$(SCAN_MODELS))
-SCAN_BENCH := tests/scan/scan_shift_driver.sv
+SCAN_TESTS := tests/scan
+SCAN_BENCH = $(SCAN_TESTS)/scan_shift_driver.sv
 SCAN_RAM_MODEL := tb/tb_fault_pkg.sv tb/fakeram7_64x256.sv
 
 $(SCAN_CELLS)/L_%.v: $(ASAP7_DIR)/verilog/stdcell/%.v
@@ -50,7 +51,7 @@ define scan_shift
 	traced=$$?; grep -v '^chain ' $(1)/trace.log; \
 	cycles=$$(python3 scripts/scan_chains.py cycles --chains $(1)/chains.json) || exit 1; \
 	echo "shift of $(3) for $$cycles cycles, log in $(1)/shift.log"; \
-	$(SIMULATE) $(SCAN_SIMULATION) --top $(3) $(4) $(SCAN_BENCH) tests/scan/$(3).sv +cycles=$$cycles \
+	$(SIMULATE) $(SCAN_SIMULATION) --top $(3) $(4) $(SCAN_BENCH) $(SCAN_TESTS)/$(3).sv +cycles=$$cycles \
 	    > $(1)/shift.log 2>&1; \
 	simulated=$$?; grep -iE '(^|: )error' $(1)/shift.log | head -5; \
 	python3 scripts/scan_chains.py compare --chains $(1)/chains.json --log $(1)/shift.log; \
@@ -101,3 +102,30 @@ test-scan-shift-bad: $(SCAN_MODELS)
 
 scan-shift-cut:
 	$(call scan_shift,$(SCAN_BAD),--netlist $(SCAN_BAD)/cut.v --top $(TILE),tb_scan_tile,$(SCAN_BAD)/tile.v)
+
+# The same at the top: a copy with the scan input of one of the top's own
+# flops on chain 11 left open, behind the chain of tile 1 that it runs through
+.PHONY: test-scan-shift-top-bad scan-shift-top-cut
+
+SCAN_TOP_BAD = $(SCAN_BUILD)/top_bad
+test-scan-shift-top-bad: $(SCAN_BUILD)/top/tile.v $(SCAN_MODELS)
+	@mkdir -p $(SCAN_TOP_BAD)/tile $(SCAN_TOP_BAD)/good
+	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) \
+	    --json $(SCAN_TOP_BAD)/tile/chains.json > $(SCAN_TOP_BAD)/tile/trace.log 2>&1 || \
+	    { tail -3 $(SCAN_TOP_BAD)/tile/trace.log; exit 1; }
+	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TOP_NETLIST) --top $(TOP) \
+	    --block $(TILE)=$(SCAN_TOP_BAD)/tile/chains.json --json $(SCAN_TOP_BAD)/good/chains.json \
+	    > $(SCAN_TOP_BAD)/good/trace.log 2>&1 || { tail -3 $(SCAN_TOP_BAD)/good/trace.log; exit 1; }
+	@python3 $(SCAN_TESTS)/cut_chain.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_BAD)/cut.v --chains $(SCAN_TOP_BAD)/good/chains.json --chain 11
+	@python3 scripts/netlist_copy.py $(SCAN_TOP_BAD)/cut.v $(SCAN_TOP_BAD)/top.v --top $(TOP) --drop-pinless > /dev/null
+	@if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-top-cut > $(SCAN_TOP_BAD)/check.log 2>&1; then \
+	    cat $(SCAN_TOP_BAD)/check.log; echo "the scan shift passed a cut chain of the top"; exit 1; \
+	elif grep -q '^chain 11: netlist: the chain ends after .*; simulation no shift explains .*: FAIL$$' $(SCAN_TOP_BAD)/check.log && \
+	     [ $$(grep -c '^chain .*: FAIL$$' $(SCAN_TOP_BAD)/check.log) -eq 1 ] && \
+	     grep -q '^64 passed, 2 failed$$' $(SCAN_TOP_BAD)/check.log; then \
+	    grep -E 'FAIL|passed' $(SCAN_TOP_BAD)/check.log; echo "the scan shift failed on the cut chain of the top, as it must"; \
+	else cat $(SCAN_TOP_BAD)/check.log; echo "the scan shift did not fail as expected on the cut chain of the top"; exit 1; fi
+
+scan-shift-top-cut:
+	$(call scan_shift,$(SCAN_TOP_BAD),--netlist $(SCAN_TOP_BAD)/cut.v --top $(TOP) \
+	    --block $(TILE)=$(SCAN_TOP_BAD)/tile/chains.json,tb_scan_top,$(SCAN_TOP_BAD)/top.v $(SCAN_BUILD)/top/tile.v $(SCAN_RAM_MODEL))
