@@ -178,3 +178,102 @@ that shows it.
        and after BIST. ``BAND_STATUS`` has an ``aligned`` bit per band.
      - ``reset_traffic`` (reset under back-to-back traffic), fault
        ``c6_aligned_always_read``
+
+Release 1.1
+-----------
+
+The ECO that adds the overflow counts (ECO plan) had the same review: a
+reviewer with no part in the change read the requirements, the
+specification change and the plan, worked the cases of each reset alone in
+mid-traffic, the read path, the load on the event outputs, the room in the
+spine and the scan chains, and reported seven faults (E1 to E7). The first
+ECO layout was at hand, and E3 to E5 use its figures. The reviewer found no
+fault in the resets of each domain alone, the address decode, the clear and
+increment on one edge, or the event outputs' budget, which the tap rule
+keeps (every event port at +163.8 ps or more in that layout). The planted
+faults of these rows are edits of the patched register block, and the
+ECO's configuration lists them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - medium
+     - Interface put a read and a write of a count on one perform edge, and
+       said a read returns the count from before it. A top register's read
+       data is taken on the edge after the perform edge, so a word counted on
+       the perform edge is in the value read (5 reads as 6), and a read whose
+       perform edge saturates the count returns 65,535, not 65,534.
+     - Interface, Overflow counts, and Specification now say that a read
+       returns the count as it stands after the perform edge, taken on the
+       next edge. The RTL was not changed.
+     - ``overflow`` (reads and clears aimed at the edges around the perform
+       edge, a read one edge before and on the saturating edge), fault
+       ``e1_clear_one_edge_late``
+   * - E2
+     - medium
+     - Interface promised that a read, a clear and a second read lose no
+       word. Words counted between the first read's capture and the clear are
+       in neither read: 94 words at one overflowed word a cycle.
+     - The promise is gone. Interface says which words a read followed by a
+       clear loses, and that exact totals come from reads alone, at most
+       61.8 us apart at full rate.
+     - ``overflow`` (clears of bands 1 and 6 in mid-traffic, every read
+       checked exactly), fault ``e2_clear_drops_word_on_its_edge``
+   * - E3
+     - medium
+     - The first layout hung the eight new leaf buffers, placed at their
+       flops, on parent nets whose drivers lay 20 to 159 um away. Six 1.0
+       parent nets grew by 38 to 142 um, about 1,800 1.0 registers' clocks
+       came up to 13.5 ps later, and a 1.0 hold path fell from +13.9 to
+       +6.6 ps at FF. The frozen clock tree check compares cells, places
+       and sinks, not arrivals.
+     - Each new leaf buffer is a copy of the 1.0 leaf nearest its flops,
+       placed beside it on the same parent, at most two on a parent, and
+       the parents keep their wires. The 1.0 registers' clocks now move by
+       +0.2 to +5.8 ps (mean +1.7).
+     - ECO record (arrival comparison), ``check-skew-eco``, sign-off hold
+       +7.4 ps at FF
+   * - E4
+     - low
+     - Rebuilding ``read_data[15:0]`` from the new synthesis and sweeping
+       the old cones removes 266 1.0 cells, 164 of them repair cells, which
+       must then be excepted by name. The read path loses its 1.0 repair.
+     - None: the ECO copies the synthesized cones, as the rule for ECOs
+       asks. The 266 names stand in the frozen table, which make writes from
+       the script's list. The read path keeps +148.8 ps (1.0: +164.3 ps).
+     - ``frozen``, ``equiv``, ECO record
+   * - E5
+     - low
+     - The plan's figures were on the wrong basis: the synthesis estimate of
+       +7.7 ps on the count's increment takes no OCV (about -36 ps with it),
+       the cell delta was 793 against 769, the room figure counted macro area,
+       and no new cell could be legalized in rows that fill and decap take
+       whole.
+     - The plan now gives the delta of 769, the estimate without OCV, the
+       room as it is, and the fill removed before placement. The ECO's
+       repair aims at 60 ps of setup margin. The 900-cell estimate stays as
+       written before the first run (1,269 built, goal 1,800).
+     - ``goals``, ``slack`` (setup +70.1 ps), ECO record
+   * - E6
+     - low
+     - Interface listed 0x005 to 0x007 and 0x010 to 0x0FF as unmapped and
+       left out 0x180 to 0xFFF.
+     - Interface says that every address the table does not list is
+       unmapped.
+     - ``reset_port`` (writes of all ones to 0x005 to 0x007 and to 0x010 to
+       0x0FF read back 0 and change no register), fault
+       ``e6_counts_on_address_bit_3``
+   * - E7
+     - low
+     - The plan pointed to Specification, Scan for the new chain lengths,
+       which still gave the 1.0 ones (at most about 830).
+     - Specification, Scan gives the chains as the ECO leaves them (chains
+       10 to 14 and 43 to 45 at 16 more flops, longest 846).
+     - ``scan-shift-eco`` (66 passed)

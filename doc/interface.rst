@@ -199,7 +199,8 @@ Address       Name            Access Fields
 ``0x100+16b`` band ``b``      RW     tile registers of band ``b``, below
 ============= =============== ====== ==============================================
 
-Addresses ``0x005`` to ``0x007`` and ``0x010`` to ``0x0FF`` are unmapped.
+Every address that the table does not list is unmapped, ``0x005`` to
+``0x007`` and ``0x010`` to ``0x0FF`` among them.
 
 Overflow counts
 ~~~~~~~~~~~~~~~
@@ -211,25 +212,37 @@ often a band overflows. The count of band ``b`` goes up by one on every
 both 1, that is, on the edge at which the decoder takes the word. At
 65,535 it stays there. Words without ``event_overflow`` are not counted.
 
-A read or write of a count is performed on one ``clk`` edge, the perform
-edge of the access (the third core edge after the request is taken, as
-for every register). Where two things meet on one count:
+An access of a top register is performed on one ``clk`` edge, the perform
+edge: the third core edge after the register block takes the request, the
+same edge on which a write of ``GAP`` or ``BAND_STATUS`` acts. Without
+metastability in the request's synchronizer, that is the fifth ``clk`` edge
+after the ``reg_clk`` edge that samples ``reg_req`` high. A write of a
+count acts on the perform edge. A read returns the count as it stands after
+the perform edge, and the port takes it on the next edge. Where two things
+meet on one count:
 
-* A read returns the count as it stood before the perform edge. A word
-  counted on that same edge is not in the value read, and a read on the
-  edge at which the count reaches 65,535 returns 65,534.
+* A word counted on the perform edge of a read is in the value read, and a
+  word counted on the next edge is not. A read whose perform edge brings
+  the count to 65,535 returns 65,535, and a read performed one edge
+  earlier returns 65,534.
 * A write clears the count on its perform edge. If a word is counted on
   the same edge, the count is 1 after that edge, so that no word is lost
   or counted twice across a clear.
 * A write at 65,535 clears it like any other value, and counting starts
   again.
+* After core reset every count reads 0 until a word is counted. A read or
+  a clear that is the first access after either reset acts as at any other
+  time.
 
 Each count lives in the core clock domain. Core reset clears every count,
 and a register port reset alone leaves them counting. A write that is
 held through a register port reset is performed again after it, so the
 count is cleared twice, and words counted between the two clears are not
-seen. The host that must not lose any reads the count, clears it, and
-reads it again.
+seen. Words counted between a read and a later clear are in neither value
+read either, so a read followed by a clear can lose words. Exact totals
+come from reads alone: the host reads each count often enough that it
+never reaches 65,535 (at most 61.8 us apart at one overflowed word a
+cycle) and takes the difference of successive values.
 
 Band registers, at ``0x100 + 16b + offset``:
 

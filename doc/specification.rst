@@ -19,6 +19,10 @@ clock is 1.06 GHz. Ports, stream rules, the event word, the registers, BIST
 and the resets as seen from outside are given in Interface. This document
 explains how the design meets them and how it is built.
 
+This is release 1.1. It adds a count of the overflowed event words of each
+band (Overflow counts, below), made as an ECO on the signed-off layout of
+release 1.0. The ECO plan says how.
+
 Sizing
 ------
 
@@ -335,6 +339,33 @@ registered command path from the sequencer to the band controllers. The
 March test then makes ten accesses a word, 640 edges for 64 words, and the
 comparators need a few edges more, so BIST takes under 700 edges (under
 0.66 us). At the end no band is aligned or has history.
+
+Overflow counts
+---------------
+
+Release 1.1 adds the registers ``OVERFLOW_COUNT_b`` (Interface, Overflow
+counts). Each is a 16-bit saturating counter in the register block, in the
+core clock domain, reset by the register block's copy of the core reset
+like the other top registers, so it takes its first non-reset value on edge
+``k+3`` (Resets, below). The register port's reset does not reach it.
+
+The count of band ``b`` goes up on an edge at which the band's event output
+registers hold ``event_valid`` and ``event_overflow`` both at 1. Their AND
+is taken from the registers' outputs, so the words on the port are not
+changed. The layout joins every new load to a 1.0 net near a pin that the
+net already has. Where a new gate would lie more than 15 um from all of
+them, a buffer at the nearest pin takes the new loads and drives the wire
+to them. A 1.0 net, the event outputs' included, so gains one gate input
+and a wire of a few micrometres, and its timing is kept.
+
+A write performed to ``0x008 + b`` clears the count on its perform edge, or
+sets it to 1 when an increment falls on that edge. A read selects the count
+in the same read data mux as every other top register (address bits 11:3
+equal to 1, bits 2:0 the band), and the port's ``read_data`` register takes
+it on the edge after the perform edge, as for every top register. The read
+path starts at the count and at the address register and ends at
+``read_data``, one core cycle long. Every other address below ``0x100``
+still decodes to nothing and reads 0.
 
 Resets
 ------
@@ -752,8 +783,10 @@ Each chain holds flops of one clock domain. The tile has 6,202 flops on
 63 on ``clk``, chain ``8b+k`` running through chain ``k`` of tile ``b``,
 and spreads its own ``clk`` flops (about 2,560) over the same chains, about
 40 a chain. A chain is then at most about 830 flops long, within the limit
-of about 1,000. Chain 64 holds the 83 ``reg_clk`` flops of the port. At
-100 MHz a load of 830 flops takes 8.3 us.
+of about 1,000. Release 1.1 adds the 128 count flops, 16 each to chains 10
+to 14 and 43 to 45, which makes those chains 16 flops longer and the longest
+846. Chain 64 holds the 83 ``reg_clk`` flops of the port. At 100 MHz a load
+of 846 flops takes 8.5 us.
 
 A synchronizer's first stage samples a signal from the other domain, so its
 captured value is unknown. No chain ends on such a flop, so that the
