@@ -7,21 +7,26 @@ include flow/lib/asap7.mk
 include tools/tools.mk
 include flow/predecoder_tile/flow.mk
 include flow/predecoder/flow.mk
+include flow/predecoder_eco/flow.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/scan.mk
 include scripts/checks.mk
 include flow/checks.mk
+include flow/predecoder_eco/checks.mk
+include tools/eco_checks.mk
 
 CHECK_OUT := build/checks
 
-.PHONY: help ci handoff signoff signoff-tile signoff-top own-checks lock-bench-top lock-design-tile early-tile early-top equivalence-tile
+.PHONY: help ci handoff signoff signoff-tile signoff-top signoff-eco own-checks lock-bench-top lock-design-tile lock-bench-eco early-tile early-top equivalence-tile
 
 help:
 	@echo "make ci        what CI runs: lock, design and bench, tile flow to global placement,"
 	@echo "               equivalence, early sign-off of both levels, floorplan checks"
-	@echo "make signoff   every level from a clean checkout to GDS, then the sign-off command"
-	@echo "make handoff   after make signoff: views, constraints and drop maps of both levels in build/handoff"
+	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top,"
+	@echo "               then the sign-off command and the own checks"
+	@echo "make handoff   after make signoff: views, constraints and drop maps of the tile and the"
+	@echo "               ECO'd top in build/handoff"
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
@@ -29,6 +34,10 @@ lock-bench-top:
 
 lock-design-tile:
 	signoff run signoff/predecoder_tile.toml -j 8 --only lock,design,bench --out $(CHECK_OUT)/predecoder_tile
+
+# Release 1.1 on its patched sources
+lock-bench-eco: eco-src
+	signoff run signoff/$(ECO).toml -j 8 --only lock,design,bench --out $(CHECK_OUT)/$(ECO)
 
 # Constraints and taps before routing
 early-tile: $(TILE_BUILD)/place/place.def
@@ -38,7 +47,7 @@ early-top: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/predecoder.toml -j 4 --early $< --out $(CHECK_OUT)/predecoder.early
 
 # CI: every step runs, and the tally decides
-CI_STEPS := lock-bench-top lock-design-tile xcheck test-xcheck-bad place-tile check-floorplan-tile \
+CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-bad place-tile check-floorplan-tile \
 	test-check-floorplan equivalence-tile test-equivalence-tile-bad scan-shift-tile test-scan-shift-bad \
 	test-check-vt-bad test-ir-compose-bad early-tile synth-top early-top
 
@@ -62,14 +71,22 @@ signoff-tile: final-tile views-tile
 signoff-top: final-top
 	signoff run signoff/predecoder.toml -j 8 $(SIGNOFF_FLAGS)
 
+# Release 1.1: the ECO on the routed 1.0 top, which make rebuilds first
+signoff-eco: eco-top views-eco signoff/$(ECO)_frozen.toml
+	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_FLAGS)
+
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
 	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-instances flat-timing
 
 own-checks:
 	@scripts/run_steps.sh $(OWN_CHECK_STEPS)
 
+# Release 1.1: the tile, the 1.0 top that the ECO starts from, the ECO'd
+# top, the tile's own checks and those of the ECO'd top
+OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile
+
 signoff:
-	@scripts/run_steps.sh signoff-tile signoff-top own-checks
+	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS)
 
 # Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
 # constraints of both levels, the drop map of every tile instance, and a
@@ -98,11 +115,13 @@ $(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).spef): $(TILE_VIEWS)/$
 
 HANDOFF_TILE := $(TILE_VIEWS)/$(TILE).gds $(TILE_VIEWS)/$(TILE).lef $(TILE_VIEWS)/$(TILE).v $(TILE_MODE_SDC) \
 	$(foreach corner,SS TT FF,$(TILE_VIEWS)/$(TILE)_$(corner).lib $(TILE_VIEWS)/$(TILE)_$(corner).spef)
-HANDOFF_TOP := $(TOP_BUILD)/final/$(TOP).gds $(TOP_BUILD)/final/$(TOP).def $(TOP_VIEWS)/$(TOP).lef $(TOP_VIEWS)/$(TOP).v $(TOP_MODE_SDC) \
-	$(foreach corner,SS TT FF,$(TOP_VIEWS)/$(TOP)_$(corner).lib $(TOP_VIEWS)/$(TOP)_$(corner).spef)
+# The top of release 1.1 is the ECO'd one, with the 1.0 tile
+ECO_MODE_SDC := $(foreach mode,func shift,$(ECO_VIEWS)/$(TOP)_$(mode).sdc)
+HANDOFF_TOP := $(ECO_BUILD)/final/$(TOP).gds $(ECO_BUILD)/final/$(TOP).def $(ECO_VIEWS)/$(TOP).lef $(ECO_VIEWS)/$(TOP).v $(ECO_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(ECO_VIEWS)/$(TOP)_$(corner).lib $(ECO_VIEWS)/$(TOP)_$(corner).spef)
 
-# Drop maps and tables of the instances, as the drop check leaves them
-IR_MAPS := $(CHECKS_OUT)/ir
+# Drop maps and tables of the instances, as the drop check of the ECO'd top leaves them
+IR_MAPS := $(ECO_CHECKS)/ir
 IR_MAPS_MORE = $(filter-out $(IR_MAPS)/summary.tsv $(IR_MAPS)/instance_%.png,$(wildcard $(IR_MAPS)/*.png $(IR_MAPS)/*.csv $(IR_MAPS)/*.tsv))
 
 handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
@@ -113,5 +132,6 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	cp -r constraints/$(TILE) $(HANDOFF)/$(TILE)/constraints
 	cp -r constraints/$(TOP) $(HANDOFF)/$(TOP)/constraints
 	cp $(IR_MAPS)/summary.tsv $(IR_MAPS)/instance_*.png $(IR_MAPS_MORE) $(HANDOFF)/$(TOP)/ir/
-	python3 scripts/handoff_manifest.py $(HANDOFF) --run $(TILE)=build/signoff/$(TILE) --run $(TOP)=build/signoff/$(TOP)
+	python3 scripts/handoff_manifest.py $(HANDOFF) --run $(TILE)=build/signoff/$(TILE) --run $(TOP)=build/signoff/$(ECO) \
+	    --layout $(TOP)=$(ECO_BUILD)/final --record-as $(TOP)=$(ECO)
 	@echo "hand-off set in $(HANDOFF)"

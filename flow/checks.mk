@@ -56,7 +56,7 @@ ir-instances: $(TOP_BUILD)/final/$(TOP).odb
 	    --sources signoff/$(TOP)_power.toml --out $(IR_OUT)/inputs
 	$(call ir_solution,resolved)
 	$(call ir_solution,lumped)
-	python3 scripts/ir_compose.py --resolved $(IR_OUT)/resolved --lumped $(IR_OUT)/lumped \
+	set -o pipefail; python3 scripts/ir_compose.py --resolved $(IR_OUT)/resolved --lumped $(IR_OUT)/lumped \
 	    --command $(IR_TOP_RUNS) --tile $(IR_TILE_RUNS) --bumps $(IR_BUMPS) --out $(IR_OUT) | tee $(IR_OUT)/compose.log
 
 # The composition must fail where one instance's drop is over the limit

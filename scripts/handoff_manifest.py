@@ -63,17 +63,17 @@ def sources_at(commit, inputs):
 
 
 class Run:
-    def __init__(self, level, folder, runs_table):
+    def __init__(self, level, folder, runs_table, layout_folder, record_level):
         self.level = level
         self.folder = folder
         report = json.loads((Path(folder) / "report.json").read_text())
         self.verdict = report["verdict"]
         self.inputs = report["inputs"]
-        self.name, self.commit = last_signoff(runs_table, level)
+        self.name, self.commit = last_signoff(runs_table, record_level)
         self.label = self.name or folder
 
         # The layout that the run judged, against the one on disk now
-        layout = [f"build/{level}/final/{level}.def", f"build/{level}/final/{level}.gds"]
+        layout = [f"{layout_folder}/{level}.def", f"{layout_folder}/{level}.gds"]
         self.same_layout = all(path in self.inputs and Path(path).is_file() and sha256(path) == self.inputs[path]
                                for path in layout)
 
@@ -102,7 +102,7 @@ def describe(level, relative):
             return "GDS, tiles merged, macros as empty cells (the kit has no memory layout)", "GDS merge of the final DEF"
         return "GDS", "GDS merge of the final DEF"
     if name == f"{level}.def":
-        return "DEF", "ECO round (final database)"
+        return "DEF", "final database"
     if name == f"{level}.lef":
         return "LEF abstract", "views stage, SS session"
     if name == f"{level}.v":
@@ -150,14 +150,21 @@ def main():
     parser.add_argument("handoff", type=Path)
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="whole sign-off run of a level")
+    parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FOLDER",
+                        help="folder of a level's final layout, if not build/LEVEL/final")
+    parser.add_argument("--record-as", action="append", default=[], metavar="LEVEL=NAME",
+                        help="name of a level's rows in the table of runs, if not the level's")
     parser.add_argument("--runs-table", default="runs/runs.csv")
     arguments = parser.parse_args()
+    layouts = dict(text.split("=", 1) for text in arguments.layout)
+    records = dict(text.split("=", 1) for text in arguments.record_as)
 
     runs = {}
     for text in arguments.run:
         level, folder = text.split("=", 1)
         try:
-            runs[level] = Run(level, folder, arguments.runs_table)
+            runs[level] = Run(level, folder, arguments.runs_table, layouts.get(level, f"build/{level}/final"),
+                              records.get(level, level))
         except (OSError, KeyError, ValueError) as error:
             print(f"handoff_manifest: no readable sign-off run for {level} in {folder}: {error}", file=sys.stderr)
             return 1

@@ -1,0 +1,10 @@
+# Mode constraints of the ECO'd top: the 1.0 modes script, run on the ECO's folder
+
+source flow/predecoder/setup.tcl
+set build build/predecoder_eco
+
+set file [open flow/predecoder/modes.tcl]
+set script [read $file]
+close $file
+if {![regsub {source \[file join [^\n]*setup\.tcl\]\n} $script {} script]} { error "the modes script no longer reads its setup as expected" }
+eval $script
