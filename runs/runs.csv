@@ -30,3 +30,14 @@ predecoder_tile,signoff-6,sign-off,56.7,0.0,9.1,0,0,3659.0,9820e33 make signoff 
 predecoder,signoff-full-6,sign-off,72.0,,6.8,0,0,2766.9,9820e33 same run; layout equal to signoff-full-5; SIGNOFF PASS (30 checks); faults 7 of 7; own checks 12 passed
 predecoder_tile,release-1.0,sign-off --release,56.7,0.0,9.1,0,0,3659.0,9820e33 after make handoff; SIGNOFF PASS (29 checks)
 predecoder,release-1.0,sign-off --release,72.0,,6.8,0,0,2766.9,9820e33 after make handoff; SIGNOFF PASS (31 checks); drop at every instance 1.08% resolved
+predecoder_eco,eco-1,ECO route,-105,,,,2078,,working tree before 3fe3d33; new cells at the mean of their pins; piled at one place; 618 shorts in extraction; stopped
+predecoder_eco,eco-2,ECO route,47.6,0.0,3.5,0,0,,working tree before 3fe3d33; global placer with 1.0 cells locked; 196 taps; six leaf buffers on one parent put a 1.0 reset path 27.6 ps later
+predecoder_eco,eco-3,ECO route,-28.9,-29.1,-14.8,0,0,,working tree before 3fe3d33; leaf buffers beside a leaf; hold misses on new scan links over held 1.0 nets
+predecoder_eco,eco-4,ECO route,48.6,0.0,6.6,0,0,,working tree before 3fe3d33; scan link taps; leaf buffers at their flops; sign-off failed equiv (48 registers) and SE slew
+predecoder_eco,eco-5,ECO route,24.9,0.0,6.8,0,0,,working tree before 3fe3d33; reuse by logic key; SE taps; 1.0 clock arrivals up to 16.9 ps later
+predecoder_eco,eco-6,ECO route,54.4,0.0,6.6,0,0,,working tree before 3fe3d33; repair margin 60 ps
+predecoder_eco,eco-7,ECO route,59.8,0.0,9.6,0,0,2896.7,working tree before 3fe3d33; leaf buffers beside the nearest 1.0 leaf; 1.0 clock arrivals +0.2 to +5.8 ps
+predecoder_eco,signoff-eco-1,sign-off,70.1,,7.4,0,0,2896.7,working tree before 3fe3d33; layout eco-7; every check passed but record (no row yet)
+predecoder_tile,signoff-7,sign-off,56.7,0.0,9.1,0,0,3659.0,3671010 layout of release 1.0 from the cache; SIGNOFF PASS (29 checks) with record
+predecoder,signoff-full-7,sign-off,72.0,,6.8,0,0,2766.9,3671010 run beside the tile's run; read its emptied folder; levels and record (power 131.0 mW) failed
+predecoder_eco,signoff-eco-2,sign-off,70.1,,7.4,0,0,2896.7,3fe3d33 layout eco-7 with the final benches; SIGNOFF PASS (31 checks); faults 5 of 5; recorded

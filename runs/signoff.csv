@@ -17,6 +17,24 @@ predecoder,setup_slack_ns,0.071993
 predecoder,synth_cells,15383
 predecoder,timed_endpoints,28356
 predecoder,wire_length_um,600416
+predecoder_eco,bench_cycles,689
+predecoder_eco,bench_latency_cycles,9
+predecoder_eco,bench_rows_per_cycle,1
+predecoder_eco,bench_window_end_ns,567
+predecoder_eco,bench_window_start_ns,245
+predecoder_eco,cell_area_um2,2896.71
+predecoder_eco,core_area_um2,45881.5
+predecoder_eco,die_area_um2,95308.4
+predecoder_eco,excepted_endpoints,328
+predecoder_eco,exceptions,14
+predecoder_eco,hold_slack_ns,0.007355
+predecoder_eco,max_delays_ns,0.943
+predecoder_eco,period_ns,0.943
+predecoder_eco,power_mw,223.102
+predecoder_eco,setup_slack_ns,0.070051
+predecoder_eco,synth_cells,16152
+predecoder_eco,timed_endpoints,28868
+predecoder_eco,wire_length_um,615541
 predecoder_tile,bench_cycles,689
 predecoder_tile,bench_latency_cycles,9
 predecoder_tile,bench_rows_per_cycle,1

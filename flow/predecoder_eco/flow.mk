@@ -105,3 +105,16 @@ signoff/$(ECO)_frozen.toml: $(ECO_BUILD)/final/$(TOP).odb
 	  echo 'which drive nothing once those registers take their new cones. No other 1.0 cell moves."""'; \
 	  echo 'except = ["u_regs.overflow_count*", "eco_clock_buffer_*",'; \
 	  sed 's/.*/  "&",/' $(ECO_BUILD)/eco/removed.txt; echo "]"; } > $@
+
+# Small picture of the ECO'd top for the README
+doc/figures/predecoder_eco.png: $(ECO_BUILD)/final/$(TOP).def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D) $(ECO_BUILD)/logs
+	PICTURE_LEFS="$(FLOW_LEFS) $(RAM_LEF) $(TILE_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	$(PICTURE) flow/$(TOP)/picture.tcl > $(ECO_BUILD)/logs/picture_readme.log 2>&1
+
+# Where the ECO's own cells stand (red, drawn larger than they are), over
+# the blocks and the 1.0 cells (grey); fill and taps are left out
+doc/figures/eco_cells.png: $(ECO_BUILD)/final/$(TOP).def scripts/eco_picture.py
+	@mkdir -p $(@D)
+	$${PYTHON_EXE:-python3} scripts/eco_picture.py --def $< $(addprefix --lef ,$(FLOW_LEFS) $(RAM_LEF) $(TILE_LEF)) \
+	    --added $(ECO_BUILD)/eco/added.txt --png $@
