@@ -4,36 +4,56 @@ Integration notes
 The predecoder is delivered as one hard block, ``predecoder``, of
 386.208 x 246.780 um in ASAP7. It contains eight instances of the tile
 ``predecoder_tile`` and the 16 ring-buffer macros, routes its signals on M1
-to M7 and carries its own supply mesh on M8 and M9. Both levels are signed
-off, the tile in run ``signoff-5`` and the top in ``signoff-full-5``. The
-figures below come from those runs and the routed layouts they judged,
-unless a figure names another run. Ports, registers, stream rules and
-resets are specified in Interface, and the floorplan, clocking and power
-plan in Specification.
+to M7 and carries its own supply mesh on M8 and M9.
+
+This is release 1.1. Its tile is the tile of release 1.0 with the same
+views, signed off again in run ``signoff-7`` with the figures of
+``signoff-5``. Its top is the routed 1.0 top with the overflow counts added
+as an ECO (ECO plan), signed off in run ``signoff-eco-2``. The ECO kept the
+ports, pins and outline of 1.0 and the place of every 1.0 cell, and it did
+not touch the tile. The figures below come from those two runs and the
+layouts they judged, unless a figure names another run or check. Ports,
+registers, stream rules and resets are specified in Interface, and the
+floorplan, clocking and power plan in Specification.
+
+Release 1.1 adds one register for each band, ``OVERFLOW_COUNT_b`` at
+``0x008 + b``, a 16-bit saturating count of the event words sent with
+``event_overflow`` at 1 (Interface, Overflow counts). It is read and cleared
+through the register port like every other top register, and it adds no
+port and changes no budget.
 
 Hand-off views
 --------------
 
 Both levels are delivered as the views below, all built by ``make`` from
-the repository. Figures that rest on the fakeram's typical-only timing view
-are estimates.
+the repository. The tile's views are those of release 1.0, unchanged. The
+top's views are those of the ECO'd top, in ``build/predecoder_eco/final``
+and ``build/predecoder_eco/views``, written by the 1.0 views and modes
+scripts run on the ECO's folder. Its LEF abstract is the same file as that
+of 1.0. Figures that rest on the fakeram's typical-only timing view are
+estimates.
 
 ================ ========================================= ==========================================
 View             Tile                                      Top
 ================ ========================================= ==========================================
 GDS              ``predecoder_tile.gds``                   ``predecoder.gds``, tiles merged, each macro an empty cell
+DEF              not delivered                             ``predecoder.def``, the routed ECO'd top
 LEF abstract     ``predecoder_tile.lef``                   ``predecoder.lef``
 Liberty          SS, TT and FF, one session a corner       SS, TT and FF, one session a corner, each with the tiles' view of its corner
-Netlist          final, with scan                          final, with scan
+Netlist          final, with scan                          final, with scan, count flops included
 SPEF             per corner                                per corner
 SDC              func and shift, as the timer reads them   func and shift, as the timer reads them
 SDC sources      ``constraints/``, with their reasons      ``constraints/``, with their reasons
-IR maps          included in the instance maps             map and values of every tile instance
+IR maps          included in the instance maps             map and values of every tile instance, from the ECO'd top
 Manifest         ``MANIFEST.rst``, ``SHA256SUMS``          the same files
 ================ ========================================= ==========================================
 
 Placement of the top
 --------------------
+
+The ECO left the pins, the outline and the place of every tile, macro and
+1.0 cell as they were (the frozen check of ``signoff-eco-2`` found no
+change), so this section and the pin map hold for release 1.1 unchanged.
 
 The block has signal pins on three edges. The streams of bands 0 to 3 leave
 by the north edge and those of bands 4 to 7 by the south edge. The clocks,
@@ -62,7 +82,8 @@ Pin map
 -------
 
 Positions are in um from the die's lower-left corner, read from the DEF
-of the routed top, which gives every pin's exact place.
+of the routed top, which gives every pin's exact place. The ECO'd top has
+the same pins in the same places and order.
 
 ======================= ================================================ ===== ===== ====================
 Interface               Ports                                            Edge  Layer Span, um
@@ -95,16 +116,16 @@ channel, where the clock trunk runs.
 Tile in the top
 ---------------
 
-The tile is a 93.312 x 62.910 um rectangle whose long edge faces the spine.
-All its signal pins lie on that edge, which is its south edge in its own
-frame. The upper row of tiles is placed R0 and the lower row MX, so the
-same abstract serves both. Column ``c`` of the row owns a slot of the edge
-above its own logic, so the wide buses of the band controller and the
-macros run straight across the channel without crossing each other. In each
-slot the inputs (``row_syndrome[c]``, ``state_in[c]``, ``state_in[128+c]``)
-are on M3 and the outputs (``state_out[c]``, ``state_out[128+c]``,
-``event_data[c]``) on M5. The narrow control buses sit near the middle of
-the edge, with ``clk`` on the middle column.
+The tile is that of release 1.0, a 93.312 x 62.910 um rectangle whose long
+edge faces the spine. All its signal pins lie on that edge, which is its
+south edge in its own frame. The upper row of tiles is placed R0 and the
+lower row MX, so the same abstract serves both. Column ``c`` of the row
+owns a slot of the edge above its own logic, so the wide buses of the band
+controller and the macros run straight across the channel without crossing
+each other. In each slot the inputs (``row_syndrome[c]``, ``state_in[c]``,
+``state_in[128+c]``) are on M3 and the outputs (``state_out[c]``,
+``state_out[128+c]``, ``event_data[c]``) on M5. The narrow control buses
+sit near the middle of the edge, with ``clk`` on the middle column.
 
 The tile routes signals on M1 to M6 and leaves M7 free, because the top
 carries the stream wires of each band across its tile on M7, from the die
@@ -116,42 +137,47 @@ Timing at the ports
 
 The budgets apply in mode ``func`` and count from the mean clock arrival at
 the top's port registers, so the surrounding design must time its side
-against the same point. That arrival is 280.2 ps after the ``clk`` pin at
-SS, 216.5 ps at TT and 182.3 ps at FF, and 84.2, 63.7 and 53.0 ps after the
-``reg_clk`` pin. The port registers of ``clk`` lie within 11.1 ps of their
-mean at SS.
+against the same point. In the ECO'd top that arrival is 282.4 ps after
+the ``clk`` pin at SS, 218.1 ps at TT and 183.6 ps at FF, and 84.3, 63.7
+and 53.0 ps after the ``reg_clk`` pin (``signoff-eco-2``). The ECO added no
+port register, but its new leaf buffers and loads made the ``clk`` arrival
+up to 2.2 ps later than in 1.0 (280.2 ps at SS). The port registers of
+``clk`` lie within 12.8 ps of their mean at SS.
 
-The slacks are the worst of each group in ``signoff-full-5``, with 5% OCV
+The slacks are the worst of each group in ``signoff-eco-2``, with 5% OCV
 and 30 ps of setup and 8 ps of hold uncertainty. Setup is given at SS and
-hold at FF, where it is tightest.
+hold at FF, where it is tightest. No group moved by more than 9.2 ps from
+1.0 (``signoff-full-5``), and the largest change is the setup slack of
+``scan_out``, which was +260.4 ps.
 
 ======================================================= =========== ================== =========== ==========
 Ports                                                   Clock       Delay, max and min Setup slack Hold slack
 ======================================================= =========== ================== =========== ==========
-``syndrome_data``                                       ``clk``     input 420 ps, 0    +239.0 ps   +10.4 ps
-``syndrome_valid``                                      ``clk``     input 420 ps, 0    +89.0 ps    +21.8 ps
-``event_*``                                             ``clk``     output 470 ps, 0   +177.5 ps   +63.6 ps
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.31 ns    +8.8 ps
-``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.14 ns    +87.0 ps
-``scan_in[63:0]``                                       ``clk``     input 47 ps, 0     +257.4 ps   +6.8 ps
-``scan_out[63:0]``                                      ``clk``     output 47 ps, 0    +260.4 ps   +80.0 ps
+``syndrome_data``                                       ``clk``     input 420 ps, 0    +236.8 ps   +9.4 ps
+``syndrome_valid``                                      ``clk``     input 420 ps, 0    +88.7 ps    +19.4 ps
+``event_*``                                             ``clk``     output 470 ps, 0   +175.0 ps   +63.3 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.31 ns    +8.7 ps
+``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.14 ns    +86.3 ps
+``scan_in[63:0]``                                       ``clk``     input 47 ps, 0     +256.4 ps   +7.7 ps
+``scan_out[63:0]``                                      ``clk``     output 47 ps, 0    +251.2 ps   +79.4 ps
 ======================================================= =========== ================== =========== ==========
 
 The scan ports keep only a token budget of 5% of the period in ``func``,
 since no chain is read there. In ``shift`` every scan port has 2 ns on
 either side of the 10 ns cycle, and the worst setup slack there is
-+7.36 ns. ``rst_n`` and ``reg_rst_n`` are asynchronous. Each must reach the
-first stage of its synchronizers within one core period (943 ps). In
-``func`` they do so with +524.8 ps and +242.0 ps to spare at SS. In
-``shift`` the token input delay of ``rst_n`` grows to 500 ps, which leaves
-+72.0 ps, the top's worst setup slack in that mode. Hold is not checked on
-them.
++7.36 ns, in 1.0 as in the ECO'd top. ``rst_n`` and ``reg_rst_n`` are
+asynchronous. Each must reach the first stage of its synchronizers within
+one core period (943 ps). In ``func`` they do so with +522.9 ps and
++242.1 ps to spare at SS. In ``shift`` the token input delay of ``rst_n``
+grows to 500 ps, which leaves +70.1 ps, the top's worst setup slack in that
+mode. Hold is not checked on them.
 
 All minimum delays are 0, so the surrounding design may change an input
-at the clock edge but not before it. The top meets that with hold
-buffers, about 2.3 on each ``syndrome_data`` input, and the margins left
-are small. The least is +6.8 ps, from ``scan_in[0]`` into chain 0 of tile
-0, where flat timing with the tile's own parasitics reads +14.0 ps.
+at the clock edge but not before it. The top meets that with the hold
+buffers of the 1.0 layout, which the ECO kept, about 2.3 on each
+``syndrome_data`` input, and the margins left are small. The least is
++7.7 ps, from ``scan_in[0]`` into chain 0 of tile 0, where flat timing of
+the ECO'd top with the tile's own parasitics reads +14.3 ps.
 
 Timing between the levels
 -------------------------
@@ -183,7 +209,8 @@ Clocks and resets
 
 Both clocks are constrained with a duty cycle of 50%. The pulse-width
 check passed with +377 ps at SS, and the tile's timing view gives a
-minimum period of 0.895 ns at SS, 48 ps under the clock's.
+minimum period of 0.895 ns at SS, 48 ps under the clock's. Both figures
+are the same in ``signoff-full-5`` and ``signoff-eco-2``.
 
 =========== ====================================== ================================================
 Clock       Period                                 Runs
@@ -233,8 +260,8 @@ the register port:
 
 Mask registers may be written while BIST runs. The testbench's
 ``bist_pass`` and ``bist_fault`` runs pass at gate level on the final
-netlists of both levels from four start states (``signoff-5`` and
-``signoff-full-5``).
+netlists of both levels from four start states (``signoff-7`` for the
+tile and ``signoff-eco-2`` for the ECO'd top).
 
 Scan
 ----
@@ -244,30 +271,35 @@ chain ``k`` of tile ``b`` first and then runs through some of the top's
 own flops, so the chains differ in length from band to band. Chain 64
 holds the 83 flops of the register port on ``reg_clk``. Chains shift at
 100 MHz with ``scan_en`` at 1, which is also the test enable of every clock
-gate. The longest chain, 830 flops, loads in 8.3 us. A chain never ends on
+gate. The longest chain, 846 flops, loads in 8.5 us. A chain never ends on
 the first stage of a synchronizer. ASAP7's scan flop has only an inverting
 output and no chain passes an inverter, so a chain of odd length comes out
 inverted.
 
-The lengths below come from the trace of the final netlists by
-``make scan-shift-tile scan-shift-top``, in the ``make signoff`` run that
-built the signed-off layouts, and the shift simulation agreed with every
-one.
+Release 1.1 stitches the 16 count flops of each band into the chain of the
+1.0 flop nearest them, so chains 10 to 14 and 43 to 45 are 16 flops longer
+than in 1.0. The counts of bands 0 to 7 lie in chains 13, 14, 10, 45, 44,
+43, 12 and 11, in that order. The ends of every chain are those of 1.0.
 
-============ ==== ====================================== =======================
+The top's lengths below come from the trace of the ECO'd top's final
+netlist by ``make scan-shift-eco``, and the tile's from
+``make scan-shift-tile`` in the ``make signoff`` run that built the 1.0
+layouts. The shift simulation agreed with every chain of both.
+
+============ ==== ====================================== ===========================
 Chains       Band Lengths, in chain order                Top's own flops a chain
-============ ==== ====================================== =======================
+============ ==== ====================================== ===========================
 0 to 7       0    815, 815, 814, 816, 815, 814, 816, 817 39 to 41
-8 to 15      1    829, 829, 829, 830, 829, 829, 829, 830 54
+8 to 15      1    829, 829, 845, 846, 845, 845, 845, 830 54 (70 in chains 10 to 14)
 16 to 23     2    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
 24 to 31     3    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
 32 to 39     4    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
-40 to 47     5    819, 820, 820, 821, 820, 820, 820, 821 44 or 45
+40 to 47     5    819, 820, 820, 837, 836, 836, 820, 821 44 or 45 (61 in 43 to 45)
 48 to 55     6    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
 56 to 63     7    811, 811, 811, 813, 811, 811, 811, 813 36 or 37
 64                83                                     83
 tile, 0 to 7      775, 775, 775, 776, 775, 775, 775, 776
-============ ==== ====================================== =======================
+============ ==== ====================================== ===========================
 
 Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in
 ``shift``), so it times no path through a change of the enable. The
@@ -285,18 +317,19 @@ There is one supply, VDD and VSS, at 0.70 V. The static drop limit of 3% at
 1.25 times virus power is 2.4% at virus power, shared as 0.4% in the tile
 and 2.0% in the top, and the two add at every instance.
 
-========================================= ======== ============== =============
-Load                                      Power    Current a rail At 1.25 times
-========================================= ======== ============== =============
-``workload``, ``signoff-full-5``          222.7 mW 318 mA         398 mA
-``peak``, power and drop checks run alone 232.0 mW 331 mA         414 mA
-========================================= ======== ============== =============
+========================================================== ======== ============== =============
+Load                                                       Power    Current a rail At 1.25 times
+========================================================== ======== ============== =============
+``workload``, ``signoff-eco-2``                            223.1 mW 319 mA         398 mA
+``peak``, power and drop checks of the ECO'd top run alone 232.4 mW 332 mA         415 mA
+========================================================== ======== ============== =============
 
 Both figures are estimates. Each macro counts at its typical Liberty
 power, about 3 mW, plus the specification's 4 mW, and each tile at the
 power of its own run. The limit of 3% applies at 1.25 times the larger
-load, 414 mA a rail, which comes to about 21 mA for each of the 20 bumps
-of a rail.
+load, 415 mA a rail, which comes to about 21 mA for each of the 20 bumps
+of a rail. The counts added 0.4 mW to ``workload`` and 0.3 mW to ``peak``
+(222.7 and 232.0 mW in 1.0).
 
 The bump array assumed by the drop analysis is 8 columns by 5 rows at a
 50 um pitch, centred on the die, with 16 um pads and VDD and VSS in a
@@ -326,8 +359,10 @@ The drop of each tile instance is its own grid's drop added to the top's
 drop at the points of its M6 straps where the tile draws current. The
 top's drop comes from a solution of the routed top in which each tile's
 current enters at those points, weighted by the tile's own solution
-(Drop at every tile instance, resolved over each outline, in runs/). At
-1.25 times the ``peak`` power:
+(Drop at every tile instance, resolved over each outline, in runs/). The
+figures below are those of the check run on the ECO'd top, at 1.25 times
+its ``peak`` power. No entry moved by more than 0.0011% from 1.0, so the
+table reads as it did for 1.0.
 
 ====== ========== ========== =====================
 Band   VDD, %     VSS, %     Top's share, % of VDD
@@ -347,7 +382,9 @@ of band 7, which with band 3 stands at the die's east edge, furthest from
 a VDD bump. The maps of all eight instances are in the hand-off set
 (``ir/instance_B.png``, and point by point ``ir/instance_B.csv``), and
 ``ir/summary.tsv`` lists each instance's worst point, the range of the
-top's share, and the bump offsets.
+top's share, and the bump offsets. All of them come from the ECO'd top.
+The picture below was drawn from the 1.0 check, and the ECO'd top's map
+of band 7 differs from it by at most 0.0002% at any point.
 
 .. image:: figures/ir_worst_instance.png
    :alt: Drop over the tile of band 7 on VDD and VSS, from 0 to 3%
@@ -362,11 +399,12 @@ What rests on estimates
 - Power and drop are estimates, for the same reason. The sign-off
   command's own drop check of the top takes each tile as one node, and
   gives each tile 0.96 to 1.27% as its share at 1.25 times the ``peak``
-  power, against 0.04 to 0.88% from
-  the resolved solution. Both pass.
+  power, against 0.04 to 0.88% from the resolved solution, in the ECO'd
+  top as in 1.0. Both pass.
 - The kit has no antenna rules, so antennas were not checked. The antenna
   check of both runs had nothing to judge.
-- Three mutants survive, and RTL freeze (Survivors after the freeze)
+- Three mutants survive, the same in ``signoff-7`` and ``signoff-eco-2``
+  as in 1.0, and RTL freeze (Survivors after the freeze)
   argues for each why no legal stimulus shows it in simulation without
   delays. They are the reset of the tile's stage-2 valid held inactive,
   the armed bit's set condition inverted, and slot 5 of the tail store

@@ -109,8 +109,75 @@ The read path to ``u_reg_port.read_data`` went from +164.3 to +148.8 ps and
 the counts' own increment, now the top's worst path in the flow's figures,
 is at +59.8 ps.
 
+Verification of the change
+--------------------------
+
+The patches of the reference model and the bench add no run, since the
+sign-off command takes at most twelve bench runs and 1.0 has twelve. Every
+run now ends by reading all eight counts against the model (``workload``
+reads 384 in every band), and three runs carry the cases of the change:
+
+* ``overflow``: reads and clears of bands 1 and 6 in mid-traffic, words
+  aimed at the edges around one access of band 2, and bands 3 and 4
+  counted to saturation with real overflowed rows (read one edge before and
+  on the 65,535th word, then 400 more words, then a clear in traffic).
+* ``reset_traffic``: core reset in mid-traffic clears every count; a read
+  and a clear held through it are performed as it ends.
+* ``reset_port``: a port reset in mid-traffic leaves the counts counting;
+  the first access after each of two port resets is a read, then a clear;
+  the address map with a different count in each band, and writes of all
+  ones to ``0x005`` to ``0x007`` and ``0x010`` to ``0x0FF``.
+
+The twelve runs went from 7.4 s to about 20 s of simulation, most of it the
+65,535 words of ``overflow``. Of the mutants of the patched design, the
+draw of the sign-off run holds two in the new logic: one (``event_valid``
+stuck at 1 in the increment) was proved to change no output, since
+``event_overflow`` is 0 whenever ``event_valid`` is, and one (saturation
+check stuck at 1) survived the first bench and is caught since band 4 takes
+400 words past saturation. A draw with ``--seed 2`` holds two more, both
+caught by ``workload``. Fault edits of the register block, each in a copy,
+were caught by the runs named in the ECO configuration's planted faults.
+
+Own checks of the ECO'd top
+---------------------------
+
+``make`` targets of ``flow/predecoder_eco/checks.mk`` and
+``tools/eco_checks.mk`` run the 1.0 checks on the ECO's files.
+
+========================================= ==================================== ========
+Check                                     Result                               Verdict
+========================================= ==================================== ========
+flat timing, both levels                  setup +56.7 ps (SS), hold +7.4 ps    pass
+                                          (FF, ``func`` and ``shift``)
+skew across the hierarchy                 37.4 ps, 89.8 ps with the macros     pass
+                                          (SS; limit 100 ps)
+SLVT share                                1.9% of the top's own cells, 1.5%    pass
+                                          of all levels
+channels, orientations, pin sides         widest channel 9.900 um              pass
+four-state reset check                    no unknown control output, counts    pass
+                                          read after each reset
+scan shift                                2,772 top flops on chains, 66 shift  pass
+                                          runs, longest chain 846
+drop at every instance, resolved          1.084% worst (band 7, VDD), top's    pass
+                                          share 0.706% at virus power
+power at ``peak``                         232.4 mW (1.0: 232.0 mW)             pass
+========================================= ==================================== ========
+
 What failed or went unchecked
 -----------------------------
+
+* A sign-off run of the 1.0 top started beside the tile's own run read the
+  tile's folder while that run had emptied it: its ``levels`` check found
+  no tile run for the GDS and its power came out at 131.0 mW, short of
+  the eight tiles (``signoff-full-7``). Each level's run must follow the
+  tile's, as ``make signoff`` orders them.
+* The 1.0 drop check at every instance sent its verdicts through ``tee``
+  without ``pipefail``, so it could not fail on a drop over the limit. It
+  now fails through the pipe, as the ECO's own target does.
+* The bench does not check the counts when a write is held through a port
+  reset and performed twice, since it cannot see the edge of the first
+  clear, nor an access whose perform edge meets the first edges of a core
+  reset.
 
 * The frozen table excepts the 266 swept 1.0 gates by name. 164 of them were
   repair cells of the 1.0 layout, and the rebuilt read mux lost that repair
