@@ -41,3 +41,8 @@ predecoder_eco,signoff-eco-1,sign-off,70.1,,7.4,0,0,2896.7,working tree before 3
 predecoder_tile,signoff-7,sign-off,56.7,0.0,9.1,0,0,3659.0,3671010 layout of release 1.0 from the cache; SIGNOFF PASS (29 checks) with record
 predecoder,signoff-full-7,sign-off,72.0,,6.8,0,0,2766.9,3671010 run beside the tile's run; read its emptied folder; levels and record (power 131.0 mW) failed
 predecoder_eco,signoff-eco-2,sign-off,70.1,,7.4,0,0,2896.7,3fe3d33 layout eco-7 with the final benches; SIGNOFF PASS (31 checks); faults 5 of 5; recorded
+predecoder_tile,signoff-8,sign-off,56.7,0.0,9.1,0,0,3659.0,0392273 make signoff from an empty build folder; layout equal to signoff-7; SIGNOFF PASS (28 checks); faults 5 of 5
+predecoder,signoff-full-8,sign-off,72.0,,6.8,0,0,2766.9,0392273 same run; 1.0 layout rebuilt equal; SIGNOFF PASS (30 checks); faults 7 of 7
+predecoder_eco,signoff-eco-3,sign-off,70.1,,7.4,0,0,2896.7,0392273 same run; ECO layout equal to signoff-eco-2; SIGNOFF PASS (31 checks); faults 5 of 5; own checks 15 steps passed
+predecoder_tile,release-1.1,sign-off --release,56.7,0.0,9.1,0,0,3659.0,0392273 after make handoff; SIGNOFF PASS (29 checks)
+predecoder_eco,release-1.1,sign-off --release,70.1,,7.4,0,0,2896.7,0392273 after make handoff; SIGNOFF PASS (32 checks); drop at every instance 1.084% resolved
