@@ -21,7 +21,8 @@ explains how the design meets them and how it is built.
 
 This is release 1.1. It adds a count of the overflowed event words of each
 band (Overflow counts, below), made as an ECO on the signed-off layout of
-release 1.0. The ECO plan says how.
+release 1.0. The ECO plan says how. A second grade of the same function
+runs ``clk`` at 1.25 GHz (Speed grade at 1.25 GHz, below).
 
 Sizing
 ------
@@ -791,6 +792,142 @@ of 846 flops takes 8.5 us.
 A synchronizer's first stage samples a signal from the other domain, so its
 captured value is unknown. No chain ends on such a flop, so that the
 output pin never follows a stage that may be metastable after capture.
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The 1.25 GHz grade is the function of release 1.1, overflow counts
+included, with ``clk`` at 0.800 ns in ``func``. It drops in for the
+1.06 GHz block: both levels keep the outlines, pin shapes and pin order of
+the 1.06 GHz layouts, and every other target stands as for 1.06 GHz. It
+is a new implementation of both levels, from the same sources, and the
+1.06 GHz releases are rebuilt as they are.
+
+======================== =========================================== ===========================================
+Item                     1.06 GHz (releases 1.0 and 1.1)              1.25 GHz grade
+======================== =========================================== ===========================================
+levels                   ``predecoder_tile``, ``predecoder``          ``predecoder_tile_1250``,
+                         (``predecoder_eco`` for 1.1)                 ``predecoder_1250``
+``clk`` in ``func``      0.943 ns                                     0.800 ns
+RTL                      ``rtl/``, and for 1.1 the patches in         the same: ``rtl/`` for the tile, with the
+                         ``eco/``                                     patches for the top
+floorplan start          die from the cell area at 62%                die, rows, tracks and pins read from the
+                                                                      routed 1.06 GHz layout
+macro power at virus     4 mW each                                    4.72 mW each (4 mW scaled with the clock)
+======================== =========================================== ===========================================
+
+The tile's floorplan reads the die, rows, tracks and signal pins from the
+routed 1.06 GHz tile (``read_def -floorplan_initialize`` of a DEF that
+holds only those), so the outline and pins are the same by construction.
+The grade's netlist must fill that outline at the planned 62%, and the
+floorplan stops if it is more than a percent off. The top's floorplan
+script places the tiles, macros and pins from the abstracts by query, and
+with the grade tile's abstract, which has the same outline and pins, it
+gives the 1.06 GHz top's die, channels, pins and bump feed points. Each
+grade's sign-off configuration holds it to that with a frozen table
+(ports, pins, pin order and outline) against the 1.06 GHz tile and the
+release 1.1 top.
+
+Where the time comes from
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Going from 0.943 to 0.800 ns takes 143 ps from every path. At 1.06 GHz
+the tile closed with +56.7 ps on the event count (from the per-check
+time-like flops into the sixteen-check group counts) and with SLVT at 1.4%
+of its cells, so the same netlist would miss by about 86 ps. The 1.06 GHz
+netlist was synthesized for 0.943 ns, and its cones were mapped for area
+wherever that clock allowed it. Synthesis against 0.800 ns rebuilds the
+group counts and the overflow's fan-out for speed and picks LVT and SLVT
+cells on the critical cones. In a trial it gave 19,424 cells against
+19,166 (1.3% more) and 0.5% more area, with the clock met by its own
+estimate. Layout repair then sizes and swaps threshold voltage by slack.
+The trial tile routed at +37 ps of setup at SS with 2.5% SLVT and
+passed every sign-off check at +40.6 ps, with the tile's clock tree and
+floorplan steps as at 1.06 GHz.
+
+At the top the worst paths at 1.06 GHz were the band reset into the tiles
+(+74.6 ps), the count increment (+84 ps) and ``syndrome_valid`` into the
+row counter (+88.7 ps), all short of 143 ps. Synthesis and repair at the
+grade's clock take them the same way. In the trial the top met setup at
+SS by +47 ps in ``func``, on the row inputs.
+
+Budgets across the tile boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tile's port budgets stay at the same absolute times. The top's part of
+each path is a macro access, a flop's clock-to-output, wires and the skew
+between the levels, none of which scales with the clock, so the clock's
+143 ps come out of the tile's side. Each tile input is registered on edge
+1 and each output comes from a register, so that side is short.
+
+========================================= ============= ======================== =========================
+Tile ports                                Budget        Left in the tile at      Tile's side
+                                                        0.800 ns
+========================================= ============= ======================== =========================
+``state_in``                              input 430 ps  340 ps                   input register
+``row_*``                                 input 250 ps  520 ps                   input register
+``rst_n``, ``config_*`` in, ``scan_in``,  input 400 ps  370 ps                   reset fan-out to 6,202
+``scan_en``                                                                      flops, strobe registers
+``state_write*``, ``state_out``           output 300 ps 470 ps                   output registers
+``event_*``                               output 250 ps 520 ps                   output registers
+``config_rdata``, ``scan_out``            output 400 ps 370 ps                   output registers
+========================================= ============= ======================== =========================
+
+The column "left" is 800 - 30 - budget. The reset has the least room for
+what it drives, since its fan-out tree inside the tile reaches every flop.
+At the top the tile is timed by its timing view, so each of these paths is
+timed from end to end there as well.
+
+Clock trees
+~~~~~~~~~~~
+
+The clock pin is at the west end of the die, fixed with the other pins.
+The tree runs east along the middle channel and reaches the farthest
+tile's clock pin, about 400 um of wire away, after about 175 ps at SS, at
+about 30 ps for each buffer and 90 um of wire on M4 to M6. Each tile adds
+its own insertion delay of 106 to 143 ps (its timing view), and the tree
+builder balances the top's registers to the latest tile's registers, so
+they arrive about 300 to 330 ps after the root.
+
+A shorter tree needs both a faster trunk and a shallower tile tree, since
+the top's registers follow the latest tile. A trial with a BUFx16f root and
+clock wires on M5 to M7 brought the tile pins in by about 15 ps and the
+registers not at all. The grade therefore keeps the 1.06 GHz tree steps
+at both levels: SLVT buffers, a skew bound of 80 ps in the tile and 60 ps
+for the top's own registers, and the macro clock pins hung about 50 ps
+ahead of the registers. Two consequences follow.
+
+* The row inputs need hold buffers at FF, because their minimum input
+  delay of 0 counts from the mean register arrival and the 5% derates of
+  a 300 ps tree are about 30 ps against them. They are counted in the
+  top's cells.
+* The reset pins' bound of one core period (800 ps) counts the tree's
+  latency at the port registers, because the pins' token arrival is given
+  against it. At 1.06 GHz the token was 5% of the mode's period, so 500 ps
+  in ``shift``, where it left +70.1 ps at 943 ps and would leave about
+  -73 ps at 800. In the grade the token is 5% of the bound (40 ps) in both
+  modes, and the bound stays one functional core period in both.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+SLVT may be at most 32% of the cells of all levels. Synthesis gives the
+flops and most logic RVT and uses LVT and SLVT only where the clock needs
+them, and repair swaps by slack. The trials gave 2.5% SLVT in the tile and
+8 to 10% in the top's own cells, a few percent over all levels. The clock
+trees are SLVT at both levels, as at 1.06 GHz.
+
+Drop at the higher power
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock, and SLVT adds leakage (about 7 times
+that of RVT, but at a few percent of the cells). The trial tile drew
+13.7 mW at the workload against 11.5 mW at 1.06 GHz, and dropped 0.23%
+against its 0.4%. The macros are taken at 4.72 mW each, 75.5 mW for 16.
+The top's drop grows with its current, from 1.26% at 1.06 GHz to about
+1.5% against its 2.0%, and the drop at every instance, 1.52% at
+1.06 GHz, to about 1.8% against 3%. The grid, bumps and feed points are
+those of the 1.06 GHz top, since the outline is the same.
 
 Targets
 -------
