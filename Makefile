@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/predecoder_tile/flow.mk
 include flow/predecoder/flow.mk
 include flow/predecoder_eco/flow.mk
+include flow/predecoder_tile_1250/flow.mk
+include flow/predecoder_1250/flow.mk
 include tools/equivalence.mk
 include tools/xcheck.mk
 include tools/scan.mk

@@ -1,0 +1,4 @@
+# Top modes of the grade: the 1.06 GHz steps on the grade's netlist, tiles and constraints
+
+source [file join [file dirname [info script]] setup.tcl]
+run_stage flow/predecoder/modes.tcl

@@ -1,0 +1,4 @@
+# Tile eco of the grade: the 1.06 GHz steps on the grade's netlist and constraints
+
+source [file join [file dirname [info script]] setup.tcl]
+run_stage flow/predecoder_tile/eco.tcl
