@@ -277,3 +277,88 @@ ECO's configuration lists them.
      - Specification, Scan gives the chains as the ECO leaves them (chains
        10 to 14 and 43 to 45 at 16 more flops, longest 846).
      - ``scan-shift-eco`` (66 passed)
+
+Speed grade at 1.25 GHz
+-----------------------
+
+The plan of the 1.25 GHz grade (Specification, Speed grade at 1.25 GHz)
+had the same review, after a first trial layout of both levels: a reviewer
+with no part in it read the requirements and the plan and worked the
+tile's worst paths, the tile's pin timing as the top sees it, hold at FF,
+the event outputs, the reset pins, the macro read path, the SLVT share,
+the drop in every instance and the clock tree through it, with the trial's
+reports. Six faults came back (S1 to S6). The reviewer found no fault in
+hold (tile +9.2 ps, top +7.7 ps, macro inputs +28.9 ps at FF in the
+trial), the event outputs (+87.2 ps against the plan's +32 ps), the macro
+read path (+383.1 ps into ``state_in``, macro clocks 43 to 55 ps early
+with no hold buffer on the 4,224 macro inputs), SLVT (3.6% of all levels'
+cells), the floorplan start, the scan chains or the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - medium
+     - The tile's port budgets did not add up with the top's measured part
+       on seven groups at 0.800 ns (``row_parity`` 345 ps against 250,
+       ``config_wdata`` 468 against 400, ``state_out`` 369 against 300,
+       ``state_write_parity`` 367, ``state_in`` through the read select 493
+       against 430, ``config_rdata`` 456 against 400, ``state_write`` 350).
+       A tile that just met them would pass alone and fail at the top by up
+       to 95 ps. The 1.06 GHz budgets have the same gap (up to 157 ps),
+       covered there by the tile's slack.
+     - The grade's tile takes the measured part, rounded up, as its budget
+       (Specification, Budgets across the tile boundary): ``state_in``
+       500 ps, ``row_parity`` 360, ``row_valid`` 270, ``config_wdata`` 480,
+       write-back 380, ``config_rdata`` 470. The 1.06 GHz constraints stay
+       as released.
+     - Tile sign-off at the new budgets, the top's sign-off timing through
+       the tile's view, ``flat-timing-1250``
+   * - S2
+     - low
+     - The plan's account of the 143 ps named only the event count, but
+       the trial tile's worst paths were port paths (configuration address
+       +40.6 ps, write strobe into the read data +45.0 ps), and
+       ``row_index`` drives the tail store and row mask selects ahead of its
+       register (about 460 of its 520 ps).
+     - The plan names those paths and gives the tile's side of each port
+       group.
+     - Tile sign-off setup report
+   * - S3
+     - low
+     - The plan said the trial tile passed every check, but that run's
+       verdict was FAIL on ``record`` (no row for the new level yet).
+     - The plan says so. The grade's whole runs are recorded with
+       ``--record``.
+     - ``record`` in the grade's sign-off runs
+   * - S4
+     - low
+     - The plan said the top's registers wait for the latest tile, but the
+       tile pins are the earliest sinks of the top's tree (about 180 ps),
+       and a trial that brought them 15 ps earlier moved the registers not
+       at all. The registers' latency comes from the top's own tree.
+     - The plan gives that cause. The tree steps stay those of 1.06 GHz,
+       and the cost shows in the row inputs' hold buffers.
+     - Clock arrivals in the grade record
+   * - S5
+     - low
+     - The new reset token also gave ``reg_rst_n`` about twice the room it
+       had (about 670 ps against 320), which the plan did not say, and the
+       constraint's reason read as if clock latency were left out of the
+       reset paths, though the token's arrival counts it.
+     - The plan and the constraint give the room of each pin in each mode.
+       Neither pin may take more than one core period.
+     - ``slack`` (``rst_n`` and ``reg_rst_n`` in both modes)
+   * - S6
+     - low
+     - The plan took the 16 macros at 75.5 mW, but sign-off adds the
+       4.72 mW to each macro's Liberty power, about 132 mW for the 16.
+     - The plan states Liberty plus 4.72 mW. The drop estimate scaled the
+       whole current and stands.
+     - ``power`` (``macro_power_mw``) of the grade's top

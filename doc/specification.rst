@@ -833,17 +833,25 @@ Where the time comes from
 
 Going from 0.943 to 0.800 ns takes 143 ps from every path. At 1.06 GHz
 the tile closed with +56.7 ps on the event count (from the per-check
-time-like flops into the sixteen-check group counts) and with SLVT at 1.4%
-of its cells, so the same netlist would miss by about 86 ps. The 1.06 GHz
-netlist was synthesized for 0.943 ns, and its cones were mapped for area
-wherever that clock allowed it. Synthesis against 0.800 ns rebuilds the
-group counts and the overflow's fan-out for speed and picks LVT and SLVT
-cells on the critical cones. In a trial it gave 19,424 cells against
-19,166 (1.3% more) and 0.5% more area, with the clock met by its own
-estimate. Layout repair then sizes and swaps threshold voltage by slack.
-The trial tile routed at +37 ps of setup at SS with 2.5% SLVT and
-passed every sign-off check at +40.6 ps, with the tile's clock tree and
-floorplan steps as at 1.06 GHz.
+time-like flops into the sixteen-check group counts), and several other
+paths had less than 143 ps to spare: the reset into the read data
+(+60.8 ps), the segmented scan (+65.2 ps), ``row_index`` into the intake
+(+78.6 ps), the claim stage behind the group counts (+81.8 ps) and the
+configuration address into the shadow masks. With SLVT at 1.4% of the
+cells, the same netlist would miss by about 86 ps.
+
+The 1.06 GHz netlist was synthesized for 0.943 ns, and its cones were
+mapped for area wherever that clock allowed it. Synthesis against
+0.800 ns rebuilds the group counts and the overflow's fan-out for speed and
+picks LVT and SLVT cells on the critical cones. In a trial it gave 19,424
+cells against 19,166 (1.3% more) and 0.5% more area, with the clock met by
+its own estimate. Layout repair then sizes and swaps threshold voltage by
+slack. The clock tree and floorplan steps are those of 1.06 GHz. The trial
+tile's worst paths at SS were the configuration address into the column
+shadow mask (+40.6 ps), the write strobe into the read data (+45.0 ps),
+the event count (+45.4 ps), the segmented scan (+51.8 ps) and
+``row_index`` into the intake (+57.6 ps). Every check of that run passed
+except ``record``, which had no row for the new level yet.
 
 At the top the worst paths at 1.06 GHz were the band reset into the tiles
 (+74.6 ps), the count increment (+84 ps) and ``syndrome_valid`` into the
@@ -854,59 +862,82 @@ SS by +47 ps in ``func``, on the row inputs.
 Budgets across the tile boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tile's port budgets stay at the same absolute times. The top's part of
-each path is a macro access, a flop's clock-to-output, wires and the skew
-between the levels, none of which scales with the clock, so the clock's
-143 ps come out of the tile's side. Each tile input is registered on edge
-1 and each output comes from a register, so that side is short.
+The top's part of each tile path (a macro access, a flop's clock-to-output,
+selects, wires, and the skew between the levels) does not scale with the
+clock. We measured it on the trial top at 0.800 ns, from the mean clock
+arrival at the tile's registers: the arrival at each tile input, and for
+each output the time from the pin to the top's capturing register. On
+seven groups it was over the budgets that the 1.06 GHz tile was signed off
+with, by 50 to 95 ps, so a tile that just met those budgets would fail at
+the top. The 1.06 GHz tile had the slack to cover it, and flat timing
+across both levels passes there. The grade's tile takes the measured part,
+rounded up, as its budget, and keeps the 1.06 GHz budget where the
+measured part is smaller.
 
-========================================= ============= ======================== =========================
-Tile ports                                Budget        Left in the tile at      Tile's side
-                                                        0.800 ns
-========================================= ============= ======================== =========================
-``state_in``                              input 430 ps  340 ps                   input register
-``row_*``                                 input 250 ps  520 ps                   input register
-``rst_n``, ``config_*`` in, ``scan_in``,  input 400 ps  370 ps                   reset fan-out to 6,202
-``scan_en``                                                                      flops, strobe registers
-``state_write*``, ``state_out``           output 300 ps 470 ps                   output registers
-``event_*``                               output 250 ps 520 ps                   output registers
-``config_rdata``, ``scan_out``            output 400 ps 370 ps                   output registers
-========================================= ============= ======================== =========================
+========================================= ========== ======== ======================== ==============================
+Tile ports                                Top part,  Budget   Left in the tile at      Tile's side
+                                          measured            0.800 ns
+========================================= ========== ======== ======================== ==============================
+``state_in`` (macro read, select from     493 ps     500 ps   270 ps                   input register
+the parity register)
+``row_parity``                            345 ps     360 ps   410 ps                   input register and selects
+``row_valid``                             257 ps     270 ps   500 ps                   input register
+``row_index``, ``row_history``,           190 ps     250 ps   520 ps                   tail store and row mask
+``row_syndrome``                                                                       selects (about 460 ps)
+``rst_n``, ``config_valid``,              up to 350  400 ps   370 ps                   reset fan-out, shadow mask
+``config_write``, ``config_address``,     ps                                           decode (about 330 ps)
+``scan_in``, ``scan_en``
+``config_wdata``                          468 ps     480 ps   290 ps                   shadow registers
+``state_write*``, ``state_out``           369 ps     380 ps   390 ps                   output registers
+``event_*``                               86 ps      250 ps   520 ps                   output registers
+``config_rdata``                          456 ps     470 ps   300 ps                   read data registers
+``scan_out``                                         400 ps   370 ps                   last flop of the chain
+========================================= ========== ======== ======================== ==============================
 
-The column "left" is 800 - 30 - budget. The reset has the least room for
-what it drives, since its fan-out tree inside the tile reaches every flop.
-At the top the tile is timed by its timing view, so each of these paths is
-timed from end to end there as well.
+The column "left" is 800 - 30 - budget. The configuration address and the
+reset use the most of what is left, since they fan out to decoders and to
+every flop. At the top the tile is timed by its timing view, so each of
+these paths is also timed from end to end there.
 
 Clock trees
 ~~~~~~~~~~~
 
-The clock pin is at the west end of the die, fixed with the other pins.
-The tree runs east along the middle channel and reaches the farthest
-tile's clock pin, about 400 um of wire away, after about 175 ps at SS, at
-about 30 ps for each buffer and 90 um of wire on M4 to M6. Each tile adds
-its own insertion delay of 106 to 143 ps (its timing view), and the tree
-builder balances the top's registers to the latest tile's registers, so
-they arrive about 300 to 330 ps after the root.
+The clock pin is at the west end of the die, fixed with the other pins,
+and the tree runs east along the middle channel. The top's own registers
+spread over the whole spine, 380 um from the pin at the east end, and the
+builder balances them to its latest sink. At the clock tree stage they
+arrive 197 to 328 ps after the root, through six to ten levels, and after
+balancing about 290 ps on average at SS. The tiles' clock pins are the
+earliest sinks (about 180 ps), since each tile adds 106 to 143 ps of its
+own. The top's registers are therefore not waiting for the tiles. The
+latency comes from the length of the trunk and the number of levels of
+the top's own tree.
 
-A shorter tree needs both a faster trunk and a shallower tile tree, since
-the top's registers follow the latest tile. A trial with a BUFx16f root and
-clock wires on M5 to M7 brought the tile pins in by about 15 ps and the
-registers not at all. The grade therefore keeps the 1.06 GHz tree steps
-at both levels: SLVT buffers, a skew bound of 80 ps in the tile and 60 ps
-for the top's own registers, and the macro clock pins hung about 50 ps
-ahead of the registers. Two consequences follow.
+A trial with a BUFx16f root and clock wires on M5 to M7 brought the tile
+pins in by about 15 ps and the registers not at all. The grade keeps the
+1.06 GHz tree steps at both levels: SLVT buffers, a skew bound of 80 ps in
+the tile and 60 ps for the top's own registers, and the macro clock pins
+hung about 50 ps ahead of the registers. Two consequences follow.
 
 * The row inputs need hold buffers at FF, because their minimum input
   delay of 0 counts from the mean register arrival and the 5% derates of
-  a 300 ps tree are about 30 ps against them. They are counted in the
-  top's cells.
+  a 290 ps tree are about 30 ps against them. At 0.800 ns setup repair
+  makes the same paths fast, since they are the top's worst setup paths,
+  so they take more hold buffers than at 1.06 GHz. A later release could
+  clock the row registers up to 30 ps early (within the bound on port
+  registers) or shorten the trunk.
 * The reset pins' bound of one core period (800 ps) counts the tree's
   latency at the port registers, because the pins' token arrival is given
-  against it. At 1.06 GHz the token was 5% of the mode's period, so 500 ps
-  in ``shift``, where it left +70.1 ps at 943 ps and would leave about
-  -73 ps at 800. In the grade the token is 5% of the bound (40 ps) in both
-  modes, and the bound stays one functional core period in both.
+  against that arrival, so the pin-to-synchronizer path has the bound less
+  setup, latency and token. At 1.06 GHz the token was 5% of the mode's
+  period: 47 ps for ``rst_n`` in ``func``, 500 ps in ``shift``, and 500 ps
+  for ``reg_rst_n`` in both modes (5% of ``reg_clk``). In ``shift`` that
+  left +70.1 ps at 943 ps and would leave about -73 ps at 800. In the grade
+  the token is 5% of the bound (40 ps) for both pins in both modes, and the
+  bound stays one functional core period in both. The path from each pin
+  to its synchronizer then has about 440 ps (``rst_n``) and 670 ps
+  (``reg_rst_n``, whose clock tree is short), against about 110 and 320 ps
+  at 1.06 GHz in ``shift``. No path may take more than one core period.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
@@ -923,8 +954,9 @@ Drop at the higher power
 Dynamic power scales with the clock, and SLVT adds leakage (about 7 times
 that of RVT, but at a few percent of the cells). The trial tile drew
 13.7 mW at the workload against 11.5 mW at 1.06 GHz, and dropped 0.23%
-against its 0.4%. The macros are taken at 4.72 mW each, 75.5 mW for 16.
-The top's drop grows with its current, from 1.26% at 1.06 GHz to about
+against its 0.4%. Sign-off counts each macro at its Liberty power and the
+specification's 4.72 mW, about 3.5 + 4.72 mW, so about 132 mW for the 16
+(112.5 mW at 1.06 GHz). The top's drop grows with its current, from 1.26% at 1.06 GHz to about
 1.5% against its 2.0%, and the drop at every instance, 1.52% at
 1.06 GHz, to about 1.8% against 3%. The grid, bumps and feed points are
 those of the 1.06 GHz top, since the outline is the same.
