@@ -46,3 +46,20 @@ predecoder,signoff-full-8,sign-off,72.0,,6.8,0,0,2766.9,0392273 same run; 1.0 la
 predecoder_eco,signoff-eco-3,sign-off,70.1,,7.4,0,0,2896.7,0392273 same run; ECO layout equal to signoff-eco-2; SIGNOFF PASS (31 checks); faults 5 of 5; own checks 15 steps passed
 predecoder_tile,release-1.1,sign-off --release,56.7,0.0,9.1,0,0,3659.0,0392273 after make handoff; SIGNOFF PASS (29 checks)
 predecoder_eco,release-1.1,sign-off --release,70.1,,7.4,0,0,2896.7,0392273 after make handoff; SIGNOFF PASS (32 checks); drop at every instance 1.084% resolved
+predecoder_tile_1250,synth-1,synthesis,1.0,,,,,2988.6,trial before 6e23eeb at 0.800 ns with the 1.06 GHz budgets; estimate with wire model
+predecoder_tile_1250,place-1,placement,10.8,0.0,4.3,,,,trial before 6e23eeb; ideal clocks SS 5% derate; 65.3% placed
+predecoder_tile_1250,route-1,global route,,,,2,,,trial before 6e23eeb; stopped: two M3 gcell edges one track over the 20% reserve with free tracks beside them
+predecoder_tile_1250,route-2,detailed route,37.0,0.0,9.6,0,0,,trial before 6e23eeb; 15% reserve; routed and extracted at SS and FF; SLVT 2.5%
+predecoder_tile_1250,signoff-1,sign-off,40.6,,9.2,0,0,3695.7,trial before 6e23eeb; SIGNOFF FAIL on record only (no row for the level); 29 other checks passed; faults 5 of 5
+predecoder_tile_1250,route-3,detailed route,37.4,0.0,9.5,0,0,,6e23eeb budgets from the top's measured part of each path (review S1)
+predecoder_tile_1250,signoff-2,sign-off,40.5,,9.0,0,0,3682.2,6e23eeb --record; SIGNOFF PASS (29 checks); faults 5 of 5
+predecoder_1250,synth-1,synthesis,0.7,,,,,26528.1,trial before 6e23eeb at 0.800 ns; release 1.1 sources; estimate with wire model
+predecoder_1250,place-1,placement,18.3,0.0,21.2,,,,trial before 6e23eeb; ideal clocks
+predecoder_1250,clock-1,clock tree,22.2,0.0,10.0,,,,trial before 6e23eeb; registers at 320.0 ps mean at SS; 1228 hold buffers
+predecoder_1250,final-1,detailed route,59.1,0.0,7.2,0,0,,trial before 6e23eeb; 2669 hold buffers
+predecoder_1250,timing-1,sign-off --only timing,-51.0,-51.0,5.8,0,0,,trial before 6e23eeb; FAIL setup shift SS rst_n to its synchronizer (token 500 ps of the 800 ps bound); all else met
+predecoder_1250,clock-2,clock tree,13.8,0.0,10.2,,,,trial before 6e23eeb; BUFx16f root and clock wires on M5 to M7; registers 326.5 ps mean (no gain); not kept
+predecoder_1250,timing-2,sign-off --only timing,47.0,,7.7,0,0,,trial before 6e23eeb; reset token 5% of the bound; slack 36 of 36; 3404 hold buffers
+predecoder_1250,signoff-full-1,sign-off,47.0,,7.7,0,0,,trial before 6e23eeb; every check passed but levels (the tile's run said FAIL on record)
+predecoder_1250,timing-3,sign-off --only timing,26.2,,7.3,0,0,,6e23eeb with the grade tile at the new budgets; slack 36 of 36; worst setup on the row inputs; 3999 hold buffers
+predecoder_1250,signoff-full-2,sign-off,26.2,,7.3,0,0,3229.3,6e23eeb --record; SIGNOFF PASS (31 checks); faults 12 of 12; power 264.1 mW; drop 1.51%
