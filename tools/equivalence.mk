@@ -21,7 +21,8 @@ equivalence_list = [$(subst ' ','$(equivalence_comma) ',$(foreach item,$(1),'$(i
 
 .PHONY: equivalence-tile test-equivalence-tile-bad
 
-# Job file, given the candidate netlist below the run folder. The register
+# Job file, given the candidate netlist below the run folder and the
+# synthesis folder that made it, by default that of TILE_BUILD. The register
 # mapping of synthesis guides the search from its stages folder.
 define equivalence_tile_job
 input_paths:
@@ -36,7 +37,7 @@ coarse_cells: true
 no_guess: true
 clock: $(call equivalence_list,$(TILE_CLOCKS))
 constants: {scan_en: 0}
-hints: ['$(realpath $(TILE_BUILD)/synth/stages)']
+hints: ['$(realpath $(or $(2),$(TILE_BUILD)/synth)/stages)']
 threads: $(TOOL_THREADS)
 budget_wall_s: $(EQUIVALENCE_WALL_S)
 report_json: report.json
