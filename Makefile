@@ -17,18 +17,23 @@ include scripts/checks.mk
 include flow/checks.mk
 include flow/predecoder_eco/checks.mk
 include tools/eco_checks.mk
+include flow/predecoder_1250/checks.mk
+include tools/grade_checks.mk
 
 CHECK_OUT := build/checks
 
 .PHONY: help ci handoff signoff signoff-tile signoff-top signoff-eco own-checks lock-bench-top lock-design-tile lock-bench-eco early-tile early-top equivalence-tile
+.PHONY: handoff-1250 signoff-tile-1250 signoff-top-1250 lock-design-tile-1250 lock-design-1250 early-tile-1250 early-top-1250
 
 help:
 	@echo "make ci        what CI runs: lock, design and bench, tile flow to global placement,"
-	@echo "               equivalence, early sign-off of both levels, floorplan checks"
-	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top,"
-	@echo "               then the sign-off command and the own checks"
+	@echo "               equivalence, early sign-off of every level, floorplan checks"
+	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top"
+	@echo "               and the 1.25 GHz grade, then the sign-off command and the own checks"
 	@echo "make handoff   after make signoff: views, constraints and drop maps of the tile and the"
 	@echo "               ECO'd top in build/handoff"
+	@echo "make handoff-1250"
+	@echo "               after make signoff: the same of both levels of the 1.25 GHz grade in build/handoff_1250"
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
@@ -48,10 +53,26 @@ early-tile: $(TILE_BUILD)/place/place.def
 early-top: $(TOP_BUILD)/synth/$(TOP).v
 	signoff run signoff/predecoder.toml -j 4 --early $< --out $(CHECK_OUT)/predecoder.early
 
+# The 1.25 GHz grade. Its tile starts from the floorplan of the routed
+# 1.06 GHz tile, so CI routes that tile before placing the grade's.
+lock-design-tile-1250:
+	signoff run signoff/$(TILE_1250).toml -j 4 --only lock,design --out $(CHECK_OUT)/$(TILE_1250)
+
+lock-design-1250: eco-src
+	signoff run signoff/$(TOP_1250).toml -j 4 --only lock,design --out $(CHECK_OUT)/$(TOP_1250)
+
+early-tile-1250: $(TILE_1250_BUILD)/place/place.def
+	signoff run signoff/$(TILE_1250).toml -j 4 --early $< --out $(CHECK_OUT)/$(TILE_1250).early
+
+early-top-1250: $(TOP_1250_BUILD)/synth/$(TOP).v
+	signoff run signoff/$(TOP_1250).toml -j 4 --early $< --out $(CHECK_OUT)/$(TOP_1250).early
+
 # CI: every step runs, and the tally decides
 CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-bad place-tile check-floorplan-tile \
 	test-check-floorplan equivalence-tile test-equivalence-tile-bad scan-shift-tile test-scan-shift-bad \
 	test-check-vt-bad test-ir-compose-bad early-tile synth-top early-top
+
+CI_STEPS += lock-design-tile-1250 lock-design-1250 early-tile-1250 check-floorplan-tile-1250 synth-top-1250 early-top-1250
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -77,6 +98,15 @@ signoff-top: final-top
 signoff-eco: eco-top views-eco signoff/$(ECO)_frozen.toml
 	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_FLAGS)
 
+# The 1.25 GHz grade, tile first. The top's run reads the tile's run folder,
+# which a tile run empties first, so the two never run side by side.
+signoff-tile-1250: final-tile-1250 views-tile-1250
+	signoff run signoff/$(TILE_1250).toml -j 8 $(SIGNOFF_FLAGS)
+
+signoff-top-1250: final-top-1250 views-top-1250
+	@test -s $(GRADE_TILE_RUN)/report.json || { echo "no finished run of the grade's tile in $(GRADE_TILE_RUN)"; exit 1; }
+	signoff run signoff/$(TOP_1250).toml -j 8 $(SIGNOFF_FLAGS)
+
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
 	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-instances flat-timing
 
@@ -84,11 +114,13 @@ own-checks:
 	@scripts/run_steps.sh $(OWN_CHECK_STEPS)
 
 # Release 1.1: the tile, the 1.0 top that the ECO starts from, the ECO'd
-# top, the tile's own checks and those of the ECO'd top
+# top, the tile's own checks and those of the ECO'd top. Then the 1.25 GHz
+# grade, its tile before its top, and the grade's own checks.
 OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile
 
 signoff:
-	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS)
+	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS) \
+	    signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS)
 
 # Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
 # constraints of both levels, the drop map of every tile instance, and a
@@ -137,3 +169,49 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	python3 scripts/handoff_manifest.py $(HANDOFF) --run $(TILE)=build/signoff/$(TILE) --run $(TOP)=build/signoff/$(ECO) \
 	    --layout $(TOP)=$(ECO_BUILD)/final --record-as $(TOP)=$(ECO)
 	@echo "hand-off set in $(HANDOFF)"
+
+# Hand-off set of the 1.25 GHz grade: the same views of both of its levels,
+# the DEF of each, and the drop maps of its own check at every instance
+HANDOFF_1250 := build/handoff_1250
+
+TILE_1250_MODE_SDC := $(foreach mode,func shift,$(TILE_1250_VIEWS)/$(TILE)_$(mode).sdc)
+TOP_1250_MODE_SDC := $(foreach mode,func shift,$(TOP_1250_VIEWS)/$(TOP)_$(mode).sdc)
+
+$(TILE_1250_VIEWS)/modes.sha: $(TILE_1250_VIEWS)/$(TILE)_SS.lib FORCE
+	$(call content_stamp,$(TILE_1250_BUILD)/final/inputs.sha $(TILE_1250_VIEWS)/$(TILE)_SS.spef $(TILE_1250_SDC) \
+	$(TILE_1250_SCRIPTS) flow/$(TILE_1250)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TILE_1250_MODE_SDC): $(TILE_1250_VIEWS)/$(TILE)_%.sdc: $(TILE_1250_VIEWS)/modes.sha
+	VIEW_MODE=$* $(LAYOUT) flow/$(TILE_1250)/modes.tcl > $(TILE_1250_BUILD)/logs/modes_$*.log 2>&1
+
+$(TOP_1250_VIEWS)/modes.sha: $(TOP_1250_VIEWS)/$(TOP)_SS.lib FORCE
+	$(call top_stamp,$(TOP_1250_VIEWS)/inputs.sha $(TOP_1250_VIEWS)/$(TOP)_SS.spef $(wildcard constraints/$(TOP_1250)/*.sdc) \
+	$(TOP_1250_SCRIPTS) flow/$(TOP_1250)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TOP_1250_MODE_SDC): $(TOP_1250_VIEWS)/$(TOP)_%.sdc: $(TOP_1250_VIEWS)/modes.sha
+	VIEW_MODE=$* $(LAYOUT) flow/$(TOP_1250)/modes.tcl > $(TOP_1250_BUILD)/logs/modes_$*.log 2>&1
+
+HANDOFF_1250_TILE := $(TILE_1250_BUILD)/final/$(TILE).def $(TILE_1250_VIEWS)/$(TILE).gds $(TILE_1250_VIEWS)/$(TILE).lef \
+	$(TILE_1250_VIEWS)/$(TILE).v $(TILE_1250_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(TILE_1250_VIEWS)/$(TILE)_$(corner).lib $(TILE_1250_VIEWS)/$(TILE)_$(corner).spef)
+HANDOFF_1250_TOP := $(TOP_1250_BUILD)/final/$(TOP).gds $(TOP_1250_BUILD)/final/$(TOP).def $(TOP_1250_VIEWS)/$(TOP).lef \
+	$(TOP_1250_VIEWS)/$(TOP).v $(TOP_1250_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(TOP_1250_VIEWS)/$(TOP)_$(corner).lib $(TOP_1250_VIEWS)/$(TOP)_$(corner).spef)
+
+IR_MAPS_1250_MORE = $(filter-out $(GRADE_IR)/summary.tsv $(GRADE_IR)/instance_%.png,$(wildcard $(GRADE_IR)/*.png $(GRADE_IR)/*.csv $(GRADE_IR)/*.tsv))
+
+# The levels keep their design names in the set, which the manifest reads
+handoff-1250: $(HANDOFF_1250_TILE) $(HANDOFF_1250_TOP)
+	@test -s $(GRADE_IR)/summary.tsv || { echo "no drop maps in $(GRADE_IR) (make ir-instances-1250)"; exit 1; }
+	rm -rf $(HANDOFF_1250)
+	mkdir -p $(HANDOFF_1250)/$(TILE) $(HANDOFF_1250)/$(TOP)/ir
+	cp $(HANDOFF_1250_TILE) $(HANDOFF_1250)/$(TILE)/
+	cp $(HANDOFF_1250_TOP) $(HANDOFF_1250)/$(TOP)/
+	cp -r constraints/$(TILE_1250) $(HANDOFF_1250)/$(TILE)/constraints
+	cp -r constraints/$(TOP_1250) $(HANDOFF_1250)/$(TOP)/constraints
+	cp $(GRADE_IR)/summary.tsv $(GRADE_IR)/instance_*.png $(IR_MAPS_1250_MORE) $(HANDOFF_1250)/$(TOP)/ir/
+	python3 scripts/handoff_manifest.py $(HANDOFF_1250) --target handoff-1250 \
+	    --run $(TILE)=$(GRADE_TILE_RUN) --run $(TOP)=$(GRADE_TOP_RUN) \
+	    --layout $(TILE)=$(TILE_1250_BUILD)/final --layout $(TOP)=$(TOP_1250_BUILD)/final \
+	    --record-as $(TILE)=$(TILE_1250) --record-as $(TOP)=$(TOP_1250)
+	@echo "hand-off set of the 1.25 GHz grade in $(HANDOFF_1250)"

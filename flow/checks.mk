@@ -75,11 +75,13 @@ test-ir-compose-bad:
 TIMER := sta -no_splash -exit
 FLAT_TOP_RUN ?= build/signoff/predecoder
 FLAT_TILE_RUN ?= build/signoff/predecoder_tile
+FLAT_CONSTRAINTS ?= constraints/predecoder
 FLAT_SESSIONS := func_SS func_FF shift_SS shift_FF
 
 define flat_session
 	mkdir -p $(2)/$(1) && rm -f $(2)/$(1)/summary.txt && \
-	FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
+	FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
+	FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
 	FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) FLAT_CLK_PERIOD=$(3) \
 	$(TIMER) scripts/flat_timing.tcl > $(2)/$(1)/flat_timing.log 2>&1
 endef

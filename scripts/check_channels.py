@@ -18,12 +18,14 @@ CONTROL_PORTS = re.compile(r"^(clk|rst_n|reg_.*|scan_.*)$")
 STREAM_PORTS = re.compile(r"^(syndrome|event)_(\w+)\[(\d+)\]$")
 
 
-def tcl_settings(path):
+def tcl_settings(paths):
+    """Plain settings of the flow's files, a later file's value over an earlier one's."""
     settings = {}
-    for line in open(path):
-        match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
-        if match:
-            settings[match.group(1)] = match.group(2)
+    for path in paths:
+        for line in open(path):
+            match = re.match(r"\s*set\s+(\w+)\s+(\S+)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
     return settings
 
 
@@ -99,7 +101,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", required=True)
-    parser.add_argument("--setup", required=True, help="the top's flow settings")
+    parser.add_argument("--setup", action="append", required=True,
+                        help="the top's flow settings; a file given later overrides the ones before")
     args = parser.parse_args()
 
     settings = tcl_settings(args.setup)

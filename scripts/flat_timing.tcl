@@ -1,6 +1,6 @@
 # Flat timing of the top with every tile instance at its own netlist and parasitics, one mode and corner a session
 
-foreach name {FLAT_TOP_RUN FLAT_TILE_RUN FLAT_MODE FLAT_CORNER FLAT_OUT FLOW_PLATFORM_DIR} {
+foreach name {FLAT_TOP_RUN FLAT_TILE_RUN FLAT_CONSTRAINTS FLAT_MODE FLAT_CORNER FLAT_OUT FLOW_PLATFORM_DIR} {
     if {![info exists ::env($name)] || $::env($name) eq ""} { error "$name is not set" }
 }
 set mode $::env(FLAT_MODE)
@@ -14,7 +14,7 @@ set inputs [dict create \
     tile_netlist $::env(FLAT_TILE_RUN)/layout/final.v \
     top_spef $::env(FLAT_TOP_RUN)/parasitics/$corner.spef \
     tile_spef $::env(FLAT_TILE_RUN)/parasitics/$corner.spef \
-    sdc constraints/$top/$mode.sdc \
+    sdc $::env(FLAT_CONSTRAINTS)/$mode.sdc \
     ram_lib $::env(FLOW_PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib]
 if {![info exists ::env(FLOW_LIBS_$corner)]} { error "no Liberty files for the corner $corner" }
 set libs $::env(FLOW_LIBS_$corner)

@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--record-as", action="append", default=[], metavar="LEVEL=NAME",
                         help="name of a level's rows in the table of runs, if not the level's")
     parser.add_argument("--runs-table", default="runs/runs.csv")
+    parser.add_argument("--target", default="handoff", help="make target that collects the set")
     arguments = parser.parse_args()
     layouts = dict(text.split("=", 1) for text in arguments.layout)
     records = dict(text.split("=", 1) for text in arguments.record_as)
@@ -195,7 +196,7 @@ def main():
 
     levels = " and ".join(f"``{level}``" for level in runs)
     lines = ["Hand-off set", "============", ""]
-    lines += [f"Views of {levels} for chip integration, collected by ``make handoff``",
+    lines += [f"Views of {levels} for chip integration, collected by ``make {arguments.target}``",
               f"from {state}.", ""]
     if changed:
         lines += ["Paths that differ from the commit:", ""]

@@ -101,3 +101,9 @@ $(TOP_1250_VIEWS)/$(TOP)_%.lib: $(TOP_1250_VIEWS)/inputs.sha
 
 $(TOP_1250_VIEWS)/$(TOP).lef $(TOP_1250_VIEWS)/$(TOP).v: $(TOP_1250_VIEWS)/$(TOP)_SS.lib ;
 $(foreach corner,SS TT FF,$(TOP_1250_VIEWS)/$(TOP)_$(corner).spef): $(TOP_1250_VIEWS)/$(TOP)_%.spef: $(TOP_1250_VIEWS)/$(TOP)_%.lib ;
+
+# Small picture of the routed top for the README
+doc/figures/predecoder_1250.png: $(TOP_1250_BUILD)/final/$(TOP).def flow/$(TOP)/picture.tcl
+	@mkdir -p $(@D)
+	PICTURE_LEFS="$(FLOW_LEFS) $(RAM_LEF) $(TILE_1250_VIEWS)/$(TILE).lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
+	$(PICTURE) flow/$(TOP)/picture.tcl > $(TOP_1250_BUILD)/logs/picture_readme.log 2>&1

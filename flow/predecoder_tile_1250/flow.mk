@@ -94,3 +94,8 @@ check-floorplan-tile-1250: $(TILE_1250_BUILD)/place/place.odb
 	CHECK_SETUP=flow/$(TILE_1250)/setup.tcl CHECK_DB=$(TILE_1250_BUILD)/place/place.odb \
 	$(LAYOUT) scripts/check_floorplan.tcl > $(TILE_1250_BUILD)/logs/check_floorplan.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(TILE_1250_BUILD)/logs/check_floorplan.log; exit $$status
+
+# The same picture, kept with the documents
+doc/figures/$(TILE_1250).png: $(TILE_1250_BUILD)/final.png
+	@mkdir -p $(@D)
+	cp $< $@

@@ -1,0 +1,126 @@
+# Own checks of the 1.25 GHz grade, in a folder of their own beside those of the releases
+
+.PHONY: own-checks-1250 check-channels-1250 check-vt-1250 check-skew-1250 power-peak-tile-1250 power-peak-1250 \
+	ir-instances-1250 flat-timing-1250
+
+# Layouts under check and the grade's whole sign-off runs. The checks read
+# them where they stand and have no rule that builds them, so no check can
+# start a layout run or a whole run of either level.
+GRADE_CHECKS ?= build/checks/grade
+GRADE_TILE_RUN ?= build/signoff/$(TILE_1250)
+GRADE_TOP_RUN ?= build/signoff/$(TOP_1250)
+GRADE_TILE_LEF := $(TILE_1250_VIEWS)/$(TILE).lef
+
+OWN_CHECK_1250_STEPS := check-floorplan-tile-1250 check-channels-1250 xcheck-1250 scan-shift-tile-1250 scan-shift-1250 \
+	check-vt-1250 check-skew-1250 equivalence-tile-1250 power-peak-tile-1250 power-peak-1250 ir-instances-1250 \
+	flat-timing-1250
+
+own-checks-1250:
+	@scripts/run_steps.sh $(OWN_CHECK_1250_STEPS)
+
+# Missing inputs
+grade_need = for file in $(1); do test -s $$file || { echo "FAIL input: $$file is missing"; exit 1; }; done
+grade_need_run = test -s $(1)/report.json || { echo "FAIL input: no whole sign-off run in $(1) (make $(2))"; exit 1; }
+
+# Floorplan and threshold mix
+
+# The grade's setup takes the 1.06 GHz top's settings and overrides some
+check-channels-1250:
+	@$(call grade_need,$(TOP_1250_BUILD)/place/place.def $(GRADE_TILE_LEF))
+	python3 scripts/check_channels.py --def $(TOP_1250_BUILD)/place/place.def --lef $(RAM_LEF) --lef $(GRADE_TILE_LEF) \
+	    --setup flow/$(TOP)/setup.tcl --setup flow/$(TOP_1250)/setup.tcl
+
+check-vt-1250:
+	@python3 scripts/check_vt_share.py --tile $(TILE_1250_BUILD)/final/$(TILE).v --top $(TOP_1250_BUILD)/final/$(TOP).v
+
+# Clock skew
+
+# The sessions of check-skew with the grade's netlists, parasitics and
+# constraints in place of those of 1.06 GHz
+grade_inputs = $(subst constraints/$(TOP)/,constraints/$(TOP_1250)/,$(subst constraints/$(TILE)/,constraints/$(TILE_1250)/,\
+	$(subst $(TOP_BUILD)/final/,$(TOP_1250_BUILD)/final/,$(subst $(TILE_BUILD)/final/,$(TILE_1250_BUILD)/final/,$(1)))))
+GRADE_SKEW_TILE_RUN = $(call grade_inputs,$(SKEW_TILE_RUN))
+GRADE_SKEW_TOP_RUN = $(call grade_inputs,$(SKEW_TOP_RUN))
+
+check-skew-1250: SKEW_BUILD = $(GRADE_CHECKS)/skew
+check-skew-1250:
+	@mkdir -p $(SKEW_BUILD)
+	@passed=0; failed=0; \
+	$(foreach corner,SS FF,$(call skew_session,tile,$(GRADE_SKEW_TILE_RUN),$(corner))) \
+	$(foreach corner,SS FF,$(call skew_session,top,$(GRADE_SKEW_TOP_RUN),$(corner))) \
+	echo "$$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# Peak load
+
+# Each peak run is repeated when its layout, its configuration or, at the
+# top, the tile's peak figure changes. The top's copy of its configuration
+# names the tile's peak power, as for 1.06 GHz.
+GRADE_PEAK_TILE := $(GRADE_CHECKS)/ir/$(TILE_1250)_peak
+GRADE_PEAK_TOP := $(GRADE_CHECKS)/ir/$(TOP_1250)_peak
+
+power-peak-tile-1250: $(GRADE_PEAK_TILE)/report.json
+power-peak-1250: $(GRADE_PEAK_TOP)/report.json
+
+$(GRADE_PEAK_TILE).sha: FORCE
+	$(call top_stamp,$(TILE_1250_BUILD)/final/$(TILE).def signoff/$(TILE_1250).toml signoff/$(TILE_1250).limits.toml,$(PEAK_RUN))
+
+$(GRADE_PEAK_TILE)/report.json: $(GRADE_PEAK_TILE).sha
+	@$(call grade_need,$(TILE_1250_BUILD)/final/$(TILE).def)
+	signoff run signoff/$(TILE_1250).toml -j 4 --only power,ir -D power_run=$(PEAK_RUN) --out $(@D)
+
+$(GRADE_PEAK_TOP).sha: $(GRADE_PEAK_TILE)/report.json FORCE
+	$(call top_stamp,$< $(TOP_1250_BUILD)/final/$(TOP).def signoff/$(TOP_1250).toml signoff/$(TOP_1250).limits.toml,$(PEAK_RUN))
+
+$(GRADE_PEAK_TOP)/report.json: $(GRADE_PEAK_TOP).sha
+	@$(call grade_need,$(TOP_1250_BUILD)/final/$(TOP).def)
+	{ echo 'include = "signoff/$(TOP_1250).toml"'; echo 'name = "$(TOP_1250)"'; echo '[power]'; \
+	  python3 -c 'import json, sys; print("macro_mw.predecoder_tile = %.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	  $(GRADE_PEAK_TILE)/report.json; } > $(GRADE_PEAK_TOP).toml
+	signoff run $(GRADE_PEAK_TOP).toml -j 4 --only power,ir -D power_run=$(PEAK_RUN) --out $(@D)
+
+# Drop at every tile instance
+
+# The drop script reads the database that the top's setup names, so it
+# runs through the grade's wrapper with the grade's tile views. The top's
+# run must have judged the database on disk, whose instances its power
+# table names, and the bump feed points that the grade shares with the
+# 1.06 GHz top must still be the grade's own.
+GRADE_IR := $(GRADE_CHECKS)/ir
+GRADE_IR_TOP_RUNS := $(GRADE_TOP_RUN) $(GRADE_PEAK_TOP)
+GRADE_IR_TILE_RUNS := $(GRADE_TILE_RUN) $(GRADE_PEAK_TILE)
+
+define grade_ir_solution
+	IR_OUT=$(GRADE_IR)/$(1) IR_MODE=$(1) IR_POWERS=$(GRADE_IR)/inputs/powers.tsv \
+	IR_SINKS_VDD=$(GRADE_IR)/inputs/sinks_VDD.csv IR_SINKS_VSS=$(GRADE_IR)/inputs/sinks_VSS.csv \
+	IR_TILE_WATTS=$$(cat $(GRADE_IR)/inputs/tile_watts) IR_VSRC=$(GRADE_IR)/inputs/feeds_NET.vsrc \
+	TILE_LEF=$(GRADE_TILE_LEF) TILE_LIB_TT=$(TILE_1250_VIEWS)/$(TILE)_TT.lib \
+	$(LAYOUT) flow/$(TOP_1250)/ir_instances.tcl > $(GRADE_IR)/$(1).log 2>&1 || { tail -3 $(GRADE_IR)/$(1).log; exit 1; }
+endef
+
+grade_same_layout = python3 -c 'import hashlib, json, sys; \
+	judged = json.load(open(sys.argv[1] + "/report.json"))["inputs"].get(sys.argv[2]); \
+	same = judged == hashlib.sha256(open(sys.argv[2], "rb").read()).hexdigest(); \
+	same or print(f"FAIL input: {sys.argv[1]} did not judge the {sys.argv[2]} on disk"); sys.exit(not same)' $(1) $(2)
+
+ir-instances-1250: $(GRADE_PEAK_TOP)/report.json
+	@$(call grade_need_run,$(GRADE_TILE_RUN),signoff-tile-1250)
+	@$(call grade_need_run,$(GRADE_TOP_RUN),signoff-top-1250)
+	@$(call grade_need,$(TOP_1250_BUILD)/final/$(TOP).odb $(TOP_1250_BUILD)/floorplan/power_sources.toml)
+	@$(call grade_same_layout,$(GRADE_TOP_RUN),$(TOP_1250_BUILD)/final/$(TOP).def)
+	@sed 1,3d signoff/$(TOP)_power.toml | diff -q - $(TOP_1250_BUILD)/floorplan/power_sources.toml > /dev/null || \
+	    { echo "FAIL input: the grade's bump feed points differ from signoff/$(TOP)_power.toml"; exit 1; }
+	rm -rf $(GRADE_IR)/inputs $(GRADE_IR)/resolved $(GRADE_IR)/lumped $(GRADE_IR)/instance_* $(GRADE_IR)/summary.tsv
+	python3 scripts/ir_inputs.py --top $(GRADE_IR_TOP_RUNS) --tile $(GRADE_IR_TILE_RUNS) --limits signoff/$(TOP_1250).limits.toml \
+	    --sources signoff/$(TOP)_power.toml --out $(GRADE_IR)/inputs
+	$(call grade_ir_solution,resolved)
+	$(call grade_ir_solution,lumped)
+	set -o pipefail; python3 scripts/ir_compose.py --resolved $(GRADE_IR)/resolved --lumped $(GRADE_IR)/lumped \
+	    --command $(GRADE_IR_TOP_RUNS) --tile $(GRADE_IR_TILE_RUNS) --bumps $(TOP_1250_BUILD)/floorplan/bumps_NET.vsrc \
+	    --out $(GRADE_IR) | tee $(GRADE_IR)/compose.log
+
+# Flat timing: the grade's whole runs, each mode timed by the grade's constraints
+flat-timing-1250:
+	@$(call grade_need_run,$(GRADE_TILE_RUN),signoff-tile-1250)
+	@$(call grade_need_run,$(GRADE_TOP_RUN),signoff-top-1250)
+	@$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(GRADE_CHECKS) FLAT_TOP_RUN=$(GRADE_TOP_RUN) \
+	    FLAT_TILE_RUN=$(GRADE_TILE_RUN) FLAT_CONSTRAINTS=constraints/$(TOP_1250)
