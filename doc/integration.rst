@@ -410,3 +410,59 @@ What rests on estimates
   the armed bit's set condition inverted, and slot 5 of the tail store
   clocked through its clock gate from the inverted clock. The last one is
   a change of timing, which the sign-off timing checks see.
+
+The 1.25 GHz grade
+------------------
+
+The grade (levels ``predecoder_tile_1250`` and ``predecoder_1250``) has the
+function, ports, outline, pin shapes and pin order of release 1.1, so it
+takes the same place in the controller and the same pin map. Only its
+timing and power differ. ``make handoff-1250`` collects its views in
+``build/handoff_1250``, in the same form as the 1.06 GHz set. The figures
+below come from ``signoff-full-2`` and ``signoff-2``, the grade's recorded
+whole runs.
+
+The budgets count from the mean clock arrival at the top's port registers,
+which is 301.1 ps after the ``clk`` pin at SS, 233.8 ps at TT and 197.4 ps
+at FF, and 57.3, 42.9 and 35.4 ps after the ``reg_clk`` pin. The port
+registers of ``clk`` lie within 14.1 ps of their mean at SS.
+
+======================================================= =========== ================== =========== ==========
+Ports                                                   Clock       Delay, max and min Setup slack Hold slack
+======================================================= =========== ================== =========== ==========
+``syndrome_data``                                       ``clk``     input 420 ps, 0    +34.8 ps    +14.3 ps
+``syndrome_valid``                                      ``clk``     input 420 ps, 0    +26.2 ps    +20.0 ps
+``event_*``                                             ``clk``     output 470 ps, 0   +85.0 ps    +53.8 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.35 ns    +7.3 ps
+``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.20 ns    +67.5 ps
+``scan_in[63:0]``                                       ``clk``     input 40 ps, 0     +179.6 ps   +16.0 ps
+``scan_out[63:0]``                                      ``clk``     output 40 ps, 0    +233.2 ps   +65.8 ps
+======================================================= =========== ================== =========== ==========
+
+Setup is at SS and hold at FF. The row inputs have the least setup margin,
+and each ``syndrome_data`` input carries about 3.5 hold buffers (3,595 in
+all), so the surrounding design must not change a row bit before the
+clock edge. ``rst_n`` and ``reg_rst_n`` keep one core period (800 ps) to
+their synchronizers, with a token input delay of 40 ps in both modes, and
+meet it with +378.4 ps and +611.0 ps at SS.
+
+The tiles' clock pins are reached 185.7 to 191.8 ps after the ``clk`` pin
+at SS and 123.1 to 134.3 ps at FF, timed on the routed database of
+``signoff-full-2``. Each tile adds 106 to 143 ps of its own at SS (its
+timing view's clock tree paths). Skew across both levels is 33.6 ps over
+the registers and 79.6 ps with the early-clocked macros at SS
+(``check-skew-1250``).
+
+================================= ============ ============
+Power                             1.06 GHz     1.25 GHz
+================================= ============ ============
+tile, ``workload``                11.46 mW     13.47 mW
+tile, ``peak``                    12.70 mW     14.93 mW
+whole block, ``workload``         223.1 mW     264.1 mW
+whole block, ``peak``             232.4 mW     274.7 mW
+leakage, whole block              2.07 mW      2.10 mW
+================================= ============ ============
+
+These are estimates (1.06 GHz: release 1.1), with each macro at its Liberty power and 4 mW
+(1.06 GHz) or 4.72 mW (1.25 GHz). The drop at every instance at 1.25 times
+the larger load is 1.26% at worst (band 7, VDD), against 3%.

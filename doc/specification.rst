@@ -789,6 +789,11 @@ to 14 and 43 to 45, which makes those chains 16 flops longer and the longest
 846. Chain 64 holds the 83 ``reg_clk`` flops of the port. At 100 MHz a load
 of 846 flops takes 8.5 us.
 
+The 1.25 GHz grade stitches its chains by the same rule from its own
+placement. Its top has 2,772 flops of its own, counts included, 36 to 52 a
+chain, so chains 0 to 63 are 811 to 828 flops long, and chain 64 again
+holds 83. The tile's chains are 775 or 776 flops, as at 1.06 GHz.
+
 A synchronizer's first stage samples a signal from the other domain, so its
 captured value is unknown. No chain ends on such a flop, so that the
 output pin never follows a stage that may be metastable after capture.

@@ -5,12 +5,12 @@ computer of about 100 logical qubits at code distance 25. Every round it
 takes the syndrome rows of 65,536 checks from eight readout streams, pairs
 the defects that can be explained locally (time-like pairs, pairs within a
 row and pairs with the row above), and sends one event word a row to the
-main decoder. It is built in ASAP7 at 1.06 GHz as two levels: the tile
+main decoder. It is built in ASAP7 at 1.06 GHz and at 1.25 GHz as two levels: the tile
 `predecoder_tile`, which serves one band of 64 rows by 128 checks and is
 hardened once and placed eight times, and the top `predecoder`, which holds
 the tiles, 16 ring-buffer SRAM macros and the shared logic.
 
-![Top level of release 1.1, routed](doc/figures/predecoder_eco.png)
+![Top level of the 1.25 GHz grade, routed](doc/figures/predecoder_1250.png)
 
 The design is described in [doc/specification.rst](doc/specification.rst),
 its ports and registers in [doc/interface.rst](doc/interface.rst), the
@@ -21,52 +21,102 @@ with the drop map of every tile instance, in
 
 ## Status
 
-Release 1.1 is commit 0392273, tagged `v1.1`. It adds a 16-bit saturating count of
-the overflowed event words of each band, `OVERFLOW_COUNT` at `0x008` to
-`0x00F`, made as an ECO on the routed top of release 1.0: the change is a set
-of patches in `eco/`, and a script adds 1,269 cells to the 1.0 database,
-sweeps 266 and moves none. The tile is that of release 1.0. The ECO's
-record is [runs/eco-1.1.rst](runs/eco-1.1.rst).
+The block comes in two speed grades of the same function, each signed off
+at both levels by the sign-off command.
 
-On that commit, from a clean checkout and an empty build folder, `make
-signoff SIGNOFF_FLAGS=--record` rebuilt release 1.0 to GDS, applied the
-ECO, and gave SIGNOFF PASS for the tile (`signoff-8`), the 1.0 top
-(`signoff-full-8`) and the ECO'd top (`signoff-eco-3`, the `frozen` check
-included), and the own checks of the tile and of the ECO'd top passed (15
-steps in all). `make handoff` then built the hand-off set of the tile and
-the ECO'd top, and `--release` runs gave SIGNOFF PASS for the tile and the
-ECO'd top (`release-1.1` of each). The record is
-[runs/release-1.1.rst](runs/release-1.1.rst). All figures below come from
-those runs unless a row names another.
+| Grade | Release | Commit | Levels | Record |
+|---|---|---|---|---|
+| 1.25 GHz (0.800 ns) | 1.2 | in its record | `predecoder_tile_1250`, `predecoder_1250` | [runs/release-1.2.rst](runs/release-1.2.rst), [runs/grade-1250.rst](runs/grade-1250.rst) |
+| 1.06 GHz (0.943 ns), overflow counts | 1.1 | 0392273 | `predecoder_tile`, `predecoder_eco` | [runs/release-1.1.rst](runs/release-1.1.rst) |
+| 1.06 GHz (0.943 ns) | 1.0 | 9820e33 | `predecoder_tile`, `predecoder` | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
-Release 1.0 is commit 9820e33, tagged `v1.0`. Its RTL, tests and flow are
-unchanged in this release, so `make signoff` still rebuilds its database
-(`build/predecoder`), and `signoff run signoff/predecoder.toml` judges it.
-Its record is [runs/release-1.0.rst](runs/release-1.0.rst).
+Each release is named by its commit. Release 1.1 added a 16-bit saturating
+count of the overflowed event words of each band, `OVERFLOW_COUNT` at
+`0x008` to `0x00F`, as an ECO on the routed 1.0 top: patches in `eco/` and
+a script that adds 1,269 cells to the 1.0 database, sweeps 266 and moves
+none ([runs/eco-1.1.rst](runs/eco-1.1.rst)). Release 1.2 adds the 1.25 GHz
+grade: the function of release 1.1 with `clk` at 0.800 ns, a new
+implementation of both levels from the same sources that keeps the
+outlines, pin shapes and pin order of the 1.06 GHz layouts, so it drops in
+for them. The plan is in Specification, Speed grade at 1.25 GHz, and its
+review in rows S1 to S6 of the design review.
+
+The 1.06 GHz releases are unchanged: `make signoff` still rebuilds the 1.0
+database from its RTL, tests and flow, applies the 1.1 ECO and signs both
+off, with the same layouts and figures.
+
+The grade's figures below come from its recorded whole runs, `signoff-2`
+(tile) and `signoff-full-2` (top), both SIGNOFF PASS with the `frozen`
+check applicable and passing, and from its own checks on those layouts.
+The 1.06 GHz figures are those of release 1.1. A release is rebuilt from a
+clean checkout and an empty build folder by `make signoff
+SIGNOFF_FLAGS=--record`, then `make handoff` and `make handoff-1250`, then
+`--release` runs; the record of release 1.2 is
+[runs/release-1.2.rst](runs/release-1.2.rst).
 
 What stays open, or rests on estimates:
 
 - Power and IR drop are estimates. The ring-buffer macros have a typical
   timing view only, and the kit's macro model is a stub, so the bench
   uses its own model. Each macro counts at its Liberty power plus the
-  specification's 4 mW.
-- The design has 197,726 cells as placed, against the requirements'
-  estimate of about 218,000. The tile came out smaller than estimated at
-  full width, and no logic was added to reach a size.
-- Mutants that survive: 1 of 30 and 1 of 20 at the top (the 1.0 ones; the
-  saturation mutant of the new counts is caught), 1 of 30 at the tile, and
-  at a release 1 of 20 more at the tile, whose own bench does not count
-  there. The RTL freeze record and the record of the release bars argue why
-  no legal stimulus at the ports shows each one.
-- The ECO moved the clock of the 1.0 registers of the top by up to 5.8 ps
-  (mean 1.7 ps). The sign-off command compares the clock tree's cells,
-  places and sinks, not its arrivals, and the arrival comparison in the ECO
-  record is not a check of the project.
-- Hold at FF has the least margin: +7.4 ps at the top and +9.1 ps in the
-  tile.
+  specification's 4 mW (4.72 mW in the grade).
+- The design has fewer cells as placed than the requirements' estimate of
+  about 218,000: 197,726 at 1.06 GHz and 206,197 in the grade. No logic
+  was added to reach a size.
+- Mutants that survive: 1 of 30 and 1 of 20 at each top, 1 of 30 at each
+  tile, and at a 1.06 GHz release 1 of 20 more at the tile, whose own bench
+  does not count there. The RTL freeze record and the record of the
+  release bars argue why no legal stimulus at the ports shows each one.
+- The 1.1 ECO moved the clock of the 1.0 registers of the top by up to
+  5.8 ps. The sign-off command compares the clock tree's cells, places and
+  sinks, not its arrivals, and the arrival comparison in the ECO record is
+  not a check of the project.
+- The grade's top has 3,999 hold buffers, 3,595 of them on the row inputs
+  (1.0: 2,458 and 2,352), and its worst setup path (+26.2 ps) runs
+  through them. The tree keeps the 1.06 GHz steps (review S4); a shorter
+  trunk or row registers clocked early would remove most of them.
+- The tile's port budgets of the 1.06 GHz releases are short of the top's
+  measured part on seven groups by up to 157 ps (review S1). The 1.06 GHz
+  tile's slack covers it and flat timing passes; the grade's tile budgets
+  were re-derived. No own check compares the budgets with the top's
+  measured part; flat timing times those paths end to end.
+- Hold at FF has the least margin: +7.3 ps at the grade's top and +9.0 ps
+  in its tile (1.06 GHz: +7.4 and +9.1 ps).
 - The kit has no antenna rules, so antennas are not checked.
 
 ## Targets and results
+
+### 1.25 GHz grade (release 1.2)
+
+| Target of the specification | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock `clk` | 1.25 GHz (0.800 ns) | setup slack +40.5 ps (tile), +26.2 ps (top), SS with 5% OCV | `signoff-2`, `signoff-full-2` |
+| Hold at SS and FF | 8 ps uncertainty | +9.0 ps (tile), +7.3 ps (top), both at FF | `signoff-2`, `signoff-full-2` |
+| Flat timing across the levels | no negative slack | setup +28.0 ps, hold +7.3 ps | `make flat-timing-1250` |
+| Port budgets | 420 ps in, 470 ps out, 4.5 ns register port | met; row inputs +26.2 ps, event outputs +85.0 ps setup | `signoff-full-2` |
+| Drop-in | outline, pins and pin order of the 1.06 GHz levels | `frozen` passes at both levels | `signoff-2`, `signoff-full-2` |
+| Throughput | one row a cycle in every tile | 1 row a cycle | `signoff-full-2` |
+| Latency, syndrome in to event out | at most 13 cycles | 9 cycles | `signoff-full-2` |
+| Tile utilization | 62% | 62.1% at the floorplan, 65.3% placed | `make check-floorplan-tile-1250` |
+| Top channels | at most 10 um | 9.90 um widest | `make check-channels-1250` |
+| Outlines | tile at most 5,900 um2, top at most 96,000 um2 | 5,870 um2 and 95,308 um2 | `signoff-2`, `signoff-full-2` |
+| SLVT share | at most 32% of cells | 4.4% of all levels' cells (tile 3.6%, top 9.2%) | `make check-vt-1250` |
+| Skew within the tile | 80 ps | 12.9 ps | `make check-skew-1250` |
+| Skew across the hierarchy | 100 ps | 33.6 ps over registers, 79.6 ps with the early-clocked macros | `make check-skew-1250` |
+| Static IR drop at 1.25 times virus power, every instance | 3% per rail | 1.26% worst (band 7, VDD), tiles resolved over their outlines | `make ir-instances-1250` |
+| IR drop of each level at virus power | 0.4% tile, 2.0% top | 0.24% (tile), 1.51% (top) | `signoff-2`, `signoff-full-2` |
+| Power at `workload` and `peak` | none | 13.47 and 14.93 mW a tile, 264.1 and 274.7 mW in all (estimates) | `signoff-2`, `signoff-full-2`, `make power-peak-tile-1250 power-peak-1250` |
+| Leakage | none | 0.025 mW a tile, 2.10 mW in all | `signoff-2`, `signoff-full-2` |
+| Size | about 218,000 cells as placed | 206,197 (22,134 a tile, 29,125 of the top's own) | `signoff-2`, `signoff-full-2` |
+| BIST on the final netlist | passes | `bist_pass` and `bist_fault` pass at both levels | `signoff-2`, `signoff-full-2` |
+| Scan | every flop on a chain | 8 chains a tile (775 or 776), 65 at the top (811 to 828, and 83) | `make scan-shift-tile-1250 scan-shift-1250` |
+| Four-state reset check | no control output unknown after reset | 0 errors | `make xcheck-1250` |
+| Coverage and mutants | 90%; 85% and 70% | 100% of lines and branches; 29 of 30 and 19 of 20 at the top, 29 of 30 at the tile | `signoff-full-2`, `signoff-2` |
+| Planted faults of the reviews | each caught | 12 of 12 at the top, 5 of 5 at the tile | `signoff-full-2`, `signoff-2` |
+| Equivalence | proved | the tile's placed netlist; `equiv` of each level passes | `make equivalence-tile-1250`, `signoff-2`, `signoff-full-2` |
+| DRC and LVS | no error class beyond a stock block's | pass at both levels | `signoff-2`, `signoff-full-2` |
+
+### 1.06 GHz (release 1.1)
 
 | Target of the specification | Limit | Measured | Run |
 |---|---|---|---|
@@ -110,14 +160,17 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks of the top, its lock, design and bench checks on the patched sources
 of release 1.1, the four-state reset check, the tile's flow through global
 placement with its floorplan checks, the equivalence proof of the placed
-tile, early sign-off of both levels, and the project's checks on bad
-inputs, and ends with a line `N passed, M failed`.
+tile, the lock and design checks and early sign-off of every level, the
+grade tile's floorplan checks, and the project's checks on bad inputs, and ends with a line `N passed, M failed`.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, applies
-the ECO of release 1.1 to the routed 1.0 top, runs the sign-off command on
-the tile, the 1.0 top and the ECO'd top, and then the project's own checks
-of the tile and of the ECO'd top. `make handoff` then collects the hand-off
-set of the tile and the ECO'd top in `build/handoff`, with a manifest.
+the ECO of release 1.1 to the routed 1.0 top, builds both levels of the
+1.25 GHz grade, runs the sign-off command on the tile, the 1.0 top, the
+ECO'd top and the grade's tile and top, and then the project's own checks
+of the tile, of the ECO'd top and of the grade. `make handoff` then
+collects the hand-off set of the tile and the ECO'd top in
+`build/handoff`, and `make handoff-1250` that of the grade in
+`build/handoff_1250`, each with a manifest.
 `build/` is a scratch folder and may be a link to a cache.
 
 | Folder | Contents |
@@ -127,7 +180,7 @@ set of the tile and the ECO'd top in `build/handoff`, with a manifest.
 | `eco/` | the patches of release 1.1 to the RTL, the reference model and the benches |
 | `tests/` | the four-state reset check, scan benches, bad inputs and planted faults |
 | `constraints/` | SDC by level, mode, clock and interface |
-| `flow/` | the layout flow: a small Tcl library, the scripts of each level and the ECO |
+| `flow/` | the layout flow: a small Tcl library, the scripts of each level, the ECO and the 1.25 GHz grade |
 | `designs/`, `signoff/` | design files and sign-off configurations, with the locked limits |
 | `scripts/` | the project's own checks |
 | `tools/` | everything that names a particular tool |
