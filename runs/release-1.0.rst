@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit 9820e33, tagged ``v1.0``. It was built from a fresh
+Release 1.0 is commit 9820e33. It was built from a fresh
 clone of that commit with an empty build folder, in three steps:
 ``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``, then
 ``signoff run signoff/NAME.toml --release`` at both levels, each into its
