@@ -979,6 +979,7 @@ setup                                     SS, 0.63 V, 100 C, 5% OCV
 hold                                      SS and FF, 5% OCV
 clock uncertainty                         30 ps setup, 8 ps hold, both modes
 ``clk``, ``reg_clk``, scan shift          0.943 ns, 10 ns, 10 ns
+``clk`` in the 1.25 GHz grade             0.800 ns, with every other target as above
 port budgets                              as in Timing budgets, Top ports
 tile utilization                          62%
 top channels                              at most 10 um
