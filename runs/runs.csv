@@ -63,3 +63,9 @@ predecoder_1250,timing-2,sign-off --only timing,47.0,,7.7,0,0,,trial before 6e23
 predecoder_1250,signoff-full-1,sign-off,47.0,,7.7,0,0,,trial before 6e23eeb; every check passed but levels (the tile's run said FAIL on record)
 predecoder_1250,timing-3,sign-off --only timing,26.2,,7.3,0,0,,6e23eeb with the grade tile at the new budgets; slack 36 of 36; worst setup on the row inputs; 3999 hold buffers
 predecoder_1250,signoff-full-2,sign-off,26.2,,7.3,0,0,3229.3,6e23eeb --record; SIGNOFF PASS (31 checks); faults 12 of 12; power 264.1 mW; drop 1.51%
+predecoder_tile,signoff-9,sign-off,56.7,0.0,9.1,0,0,3659.0,02fd711 make signoff from an empty build folder; layout equal to signoff-8; SIGNOFF PASS (28 checks); faults 5 of 5
+predecoder,signoff-full-9,sign-off,72.0,,6.8,0,0,2766.9,02fd711 same run; 1.0 layout rebuilt equal; SIGNOFF PASS (30 checks); faults 7 of 7
+predecoder_eco,signoff-eco-4,sign-off,70.1,,7.4,0,0,2896.7,02fd711 same run; ECO layout equal to signoff-eco-3; SIGNOFF PASS (31 checks); faults 5 of 5
+predecoder_tile_1250,signoff-3,sign-off,40.5,,9.0,0,0,3682.2,02fd711 same run; layout equal to signoff-2; SIGNOFF PASS (29 checks); faults 5 of 5
+predecoder_1250,signoff-full-3,sign-off,26.2,,7.3,0,0,3229.3,02fd711 same run; layout equal to signoff-full-2; SIGNOFF PASS (31 checks); faults 12 of 12; own checks 29 steps passed in all
+predecoder_tile_1250,release-1.2,sign-off --release,40.5,,9.0,0,0,3682.2,02fd711 after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal

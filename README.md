@@ -26,7 +26,7 @@ at both levels by the sign-off command.
 
 | Grade | Release | Commit | Levels | Record |
 |---|---|---|---|---|
-| 1.25 GHz (0.800 ns) | 1.2 | in its record | `predecoder_tile_1250`, `predecoder_1250` | [runs/release-1.2.rst](runs/release-1.2.rst), [runs/grade-1250.rst](runs/grade-1250.rst) |
+| 1.25 GHz (0.800 ns) | 1.2 | 02fd711 | `predecoder_tile_1250`, `predecoder_1250` | [runs/release-1.2.rst](runs/release-1.2.rst), [runs/grade-1250.rst](runs/grade-1250.rst) |
 | 1.06 GHz (0.943 ns), overflow counts | 1.1 | 0392273 | `predecoder_tile`, `predecoder_eco` | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.06 GHz (0.943 ns) | 1.0 | 9820e33 | `predecoder_tile`, `predecoder` | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
@@ -45,14 +45,18 @@ The 1.06 GHz releases are unchanged: `make signoff` still rebuilds the 1.0
 database from its RTL, tests and flow, applies the 1.1 ECO and signs both
 off, with the same layouts and figures.
 
-The grade's figures below come from its recorded whole runs, `signoff-2`
-(tile) and `signoff-full-2` (top), both SIGNOFF PASS with the `frozen`
-check applicable and passing, and from its own checks on those layouts.
-The 1.06 GHz figures are those of release 1.1. A release is rebuilt from a
-clean checkout and an empty build folder by `make signoff
-SIGNOFF_FLAGS=--record`, then `make handoff` and `make handoff-1250`, then
-`--release` runs; the record of release 1.2 is
-[runs/release-1.2.rst](runs/release-1.2.rst).
+On commit 02fd711, from a clean checkout and an empty build folder, `make
+signoff SIGNOFF_FLAGS=--record` gave SIGNOFF PASS for the 1.06 GHz tile,
+the 1.0 top, the ECO'd top of release 1.1 and both levels of the grade,
+with the same layouts as the recorded runs, and the own checks of the
+tile, the ECO'd top and the grade passed (29 steps in all). `make handoff`
+and `make handoff-1250` then built both hand-off sets, and `--release` runs
+of both grade levels gave SIGNOFF PASS. The record is
+[runs/release-1.2.rst](runs/release-1.2.rst). The grade's figures below
+come from its recorded whole runs, `signoff-2` (tile) and `signoff-full-2`
+(top), both with the `frozen` check applicable and passing, and from its
+own checks on those layouts. The 1.06 GHz figures are those of release
+1.1.
 
 What stays open, or rests on estimates:
 
@@ -64,8 +68,8 @@ What stays open, or rests on estimates:
   about 218,000: 197,726 at 1.06 GHz and 206,197 in the grade. No logic
   was added to reach a size.
 - Mutants that survive: 1 of 30 and 1 of 20 at each top, 1 of 30 at each
-  tile, and at a 1.06 GHz release 1 of 20 more at the tile, whose own bench
-  does not count there. The RTL freeze record and the record of the
+  tile, and at a release 1 of 20 more at the tile (both grades), whose own
+  bench does not count there. The RTL freeze record and the record of the
   release bars argue why no legal stimulus at the ports shows each one.
 - The 1.1 ECO moved the clock of the 1.0 registers of the top by up to
   5.8 ps. The sign-off command compares the clock tree's cells, places and
