@@ -69,3 +69,4 @@ predecoder_eco,signoff-eco-4,sign-off,70.1,,7.4,0,0,2896.7,02fd711 same run; ECO
 predecoder_tile_1250,signoff-3,sign-off,40.5,,9.0,0,0,3682.2,02fd711 same run; layout equal to signoff-2; SIGNOFF PASS (29 checks); faults 5 of 5
 predecoder_1250,signoff-full-3,sign-off,26.2,,7.3,0,0,3229.3,02fd711 same run; layout equal to signoff-full-2; SIGNOFF PASS (31 checks); faults 12 of 12; own checks 29 steps passed in all
 predecoder_tile_1250,release-1.2,sign-off --release,40.5,,9.0,0,0,3682.2,02fd711 after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal
+predecoder_1250,release-1.2,sign-off --release,26.2,,7.3,0,0,3229.3,02fd711 after make handoff and make handoff-1250; SIGNOFF PASS (32 checks); record 20 of 20 equal
