@@ -908,41 +908,104 @@ Clock trees
 ~~~~~~~~~~~
 
 The clock pin is at the west end of the die, fixed with the other pins,
-and the tree runs east along the middle channel. The top's own registers
-spread over the whole spine, 380 um from the pin at the east end, and the
-builder balances them to its latest sink. At the clock tree stage they
-arrive 197 to 328 ps after the root, through six to ten levels, and after
-balancing about 290 ps on average at SS. The tiles' clock pins are the
-earliest sinks (about 180 ps), since each tile adds 106 to 143 ps of its
-own. The top's registers are therefore not waiting for the tiles. The
-latency comes from the length of the trunk and the number of levels of
-the top's own tree.
+and the trunk runs east along the middle channel on M4 to M6, through a
+BUFx12f root and seven to nine levels of SLVT buffers (BUFx4 to BUFx12f).
+The tiles' clock pins are the earliest sinks (about 185 to 195 ps at SS),
+because each tile adds 106 to 143 ps of its own and the builder balances
+the tile's registers, through its timing view, against the top's own
+registers. Those arrive about 300 ps after the root at SS and 199 ps at
+FF. Release 1.2 used the 1.06 GHz steps, and its row inputs closed on
+3,595 hold buffers. From release 1.3 the top's tree is planned as below.
 
-A trial with a BUFx16f root and clock wires on M5 to M7 brought the tile
-pins in by about 15 ps and the registers not at all. The grade keeps the
-1.06 GHz tree steps at both levels: SLVT buffers, a skew bound of 80 ps in
-the tile and 60 ps for the top's own registers, and the macro clock pins
-hung about 50 ps ahead of the registers. Two consequences follow.
+Why the row inputs take hold buffers. A row input's budget is [0, 420] ps
+against the mean clock arrival at the top's registers, and sign-off takes
+that mean at each corner in a session of its own. At FF a row register
+balanced to the mean carries about 10 ps of derate against the reference
+register (5% of a 200 ps tree at each end, with no common path credited
+to a port), and it needs its hold time (about 8 ps) and 8 ps of
+uncertainty. The input buffer and its wire give about 25 ps, so each row
+input lacked 5 to 40 ps at FF. In release 1.2 repair also worked from
+estimates that put the tree 30 ps later than the extraction at FF, and
+each of the 1,024 row inputs took two to six buffers. At SS those buffers
+cost about twice their FF delay, which is where the top's +26.2 ps came
+from.
 
-* The row inputs need hold buffers at FF, because their minimum input
-  delay of 0 counts from the mean register arrival and the 5% derates of
-  a 290 ps tree are about 30 ps against them. At 0.800 ns setup repair
-  makes the same paths fast, since they are the top's worst setup paths,
-  so they take more hold buffers than at 1.06 GHz. A later release could
-  clock the row registers up to 30 ps early (within the bound on port
-  registers) or shorten the trunk.
-* The reset pins' bound of one core period (800 ps) counts the tree's
-  latency at the port registers, because the pins' token arrival is given
-  against that arrival, so the pin-to-synchronizer path has the bound less
-  setup, latency and token. At 1.06 GHz the token was 5% of the mode's
-  period: 47 ps for ``rst_n`` in ``func``, 500 ps in ``shift``, and 500 ps
-  for ``reg_rst_n`` in both modes (5% of ``reg_clk``). In ``shift`` that
-  left +70.1 ps at 943 ps and would leave about -73 ps at 800. In the grade
-  the token is 5% of the bound (40 ps) for both pins in both modes, and the
-  bound stays one functional core period in both. The path from each pin
-  to its synchronizer then has about 440 ps (``rst_n``) and 670 ps
-  (``reg_rst_n``, whose clock tree is short), against about 110 and 320 ps
-  at 1.06 GHz in ``shift``. No path may take more than one core period.
+The plan moves the clock, not the budgets, which are the specification's:
+
+* The 1,024 row registers (``row_syndrome``) come off the tree while it is
+  built, like the macros, and are hung on taps ahead of the other
+  registers, in 64 groups of 16 neighbours along each band's row. Each
+  group has its own SLVT buffer, fed from the tree net whose arrival
+  brings the group closest to its target, and up to three buffers more in
+  front of it where the tree's levels (30 to 50 ps apart) leave it early.
+  The target is 42 ps ahead of the other registers' mean on placement
+  estimates, which is about 49 ps at SS and 31 ps at FF on the extraction.
+  The row registers then sit 17 to 40 ps below the mean of all registers
+  at SS (it moves down by about 0.38 of the lead, since they are 38% of the
+  registers), and 9 to 27 ps at FF.
+* The macros' clock pins are hung as before, 45 ps ahead of the other
+  registers' mean on estimates (27 to 38 ps at FF on the extraction).
+* The rest of the tree is built to a skew of 30 ps, against 60 ps at
+  1.06 GHz, since the early rows take part of the 100 ps across both
+  levels.
+* Hold is repaired on extracted wires in a session with FF alone, where
+  the budgets' reference register is the one that sign-off picks at that
+  corner, and with delay cells (``HB1xp67`` and ``HB2xp67``) in place of
+  chains of buffers. The global-route step repairs setup only. The
+  stream-valid inputs are left to the repair with both corners in view,
+  because their fan-out into the row counter and the alignment logic has
+  the top's least setup at SS.
+* Every timing session of the top's flow reads the constraints after the
+  parasitics, because the reference register is picked when they are
+  read.
+* Each scan chain takes its row registers last, after the band's other
+  flops, so it passes from a late clock to an early one once and never the
+  other way, and its last row register feeds the scan output.
+
+The row registers are listed as clocked apart for pin timing in the
+grade's sign-off configuration, so that the bound of 40 ps between a port
+register and the mean does not apply to them.
+
+========================================= =============== =============== ===============================
+Sink group (``func``)                     SS, ps          FF, ps          Levels from ``clk``
+========================================= =============== =============== ===============================
+tile clock pins (8)                       about 185-195   about 122-130   six to eight
+other top registers (1,665)               287 to 308      188 to 208      eight to ten
+row registers (1,024)                     243 to 265      160 to 178      the tap's level, plus one to four
+macro clock pins (16)                     248 to 256      149 to 160      the tap's level, plus one to four
+mean of all top registers                 about 282       about 187
+========================================= =============== =============== ===============================
+
+Row input window. With the mean at about 282 ps at SS, a row input may
+arrive up to 420 ps after it, and its register closes about 800 - 30 - 10
+(setup) ps after its own arrival, which is 17 to 40 ps earlier than the
+mean, so each row input has about 300 to 325 ps at SS for its pin, buffer
+and wire, less 5% on both clock paths (about 26 ps). It uses about 60 to
+100. At FF the earliest change may come at the mean, and the register
+needs it to hold until its own late arrival plus about 16 ps, so the lead
+of 9 to 27 ps gives back most of what the derates take. Planned: a few
+hundred row inputs with one delay cell, against 1.2's 3,595 buffers.
+
+Next stage. The row registers drive only the tiles' ``row_syndrome``
+inputs (and their scan neighbours). That path gains the lead in setup,
+which it does not need (about 440 ps at SS against the tile's budget of
+250), and loses it in hold: the tile's hold requirement at its pin is
+about 35 to 48 ps after its clock pin at FF, and in release 1.2 the path
+had 42 ps above it. With 31 ps of lead at FF about 18 ps are left, so the
+path needs no cells. The other row signals (``row_valid``, ``row_index``,
+``row_parity``, ``row_history``) come from the band's own registers on the
+main tree and do not change.
+
+Skew across both levels, counting the early branch, is the span from the
+earliest row register or macro to the latest tile register: about 79 ps
+at SS and 69 ps at FF, against 100 ps (79.6 ps in release 1.2, set then by
+the macros).
+
+The reset pins' bound of one core period and the event outputs are timed
+from the other registers, whose arrival is about 20 ps later against the
+mean than in 1.2. That gives the event outputs' setup less (about +80 ps)
+and their hold more. The reset paths count the same latency in the token
+and at the synchronizer, so their room stays as in 1.2.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
