@@ -19,6 +19,7 @@ include flow/predecoder_eco/checks.mk
 include tools/eco_checks.mk
 include flow/predecoder_1250/checks.mk
 include tools/grade_checks.mk
+include scripts/budgets.mk
 
 CHECK_OUT := build/checks
 
