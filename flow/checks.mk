@@ -82,7 +82,7 @@ define flat_session
 	mkdir -p $(2)/$(1) && rm -f $(2)/$(1)/summary.txt && \
 	FLAT_TOP_RUN=$(FLAT_TOP_RUN) FLAT_TILE_RUN=$(FLAT_TILE_RUN) FLAT_CONSTRAINTS=$(FLAT_CONSTRAINTS) \
 	FLAT_MODE=$(word 1,$(subst _, ,$(1))) \
-	FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) FLAT_CLK_PERIOD=$(3) \
+	FLAT_CORNER=$(word 2,$(subst _, ,$(1))) FLAT_OUT=$(2)/$(1) FLAT_CLK_PERIOD=$(3) FLAT_SETUP_GOAL_PS=$(FLAT_SETUP_GOAL_PS) \
 	$(TIMER) scripts/flat_timing.tcl > $(2)/$(1)/flat_timing.log 2>&1
 endef
 

@@ -78,6 +78,12 @@ proc worst {side args} {
     return $found
 }
 
+# A release goal on setup, above the zero of the limit, where one is set. It
+# is judged on the slack as printed, to 0.1 ps.
+set setup_goal ""
+if {[info exists ::env(FLAT_SETUP_GOAL_PS)]} { set setup_goal $::env(FLAT_SETUP_GOAL_PS) }
+if {$setup_goal ne "" && ![string is double -strict $setup_goal]} { error "FLAT_SETUP_GOAL_PS is not a number: $setup_goal" }
+
 set failed 0
 set summary [open $out/summary.txt w]
 foreach check {setup hold} side {max min} {
@@ -89,8 +95,13 @@ foreach check {setup hold} side {max min} {
         set verdict [expr {[lindex $all 0] >= 0 ? "PASS" : "FAIL"}]
         set lines [list [format "%s %s %s %s worst %.1f ps, %s to %s" $verdict $mode $corner $check {*}$all] \
             [format "     %s %s %s across the tile boundary %.1f ps, %s to %s" $mode $corner $check {*}$crossing]]
+        if {$check eq "setup" && $setup_goal ne ""} {
+            set shown [format %.1f [lindex $all 0]]
+            lappend lines [format "%s %s %s setup goal: worst %s ps, at least %+.1f ps" \
+                [expr {$shown >= $setup_goal ? "PASS" : "FAIL"}] $mode $corner $shown $setup_goal]
+        }
     }
-    if {[string match FAIL* [lindex $lines 0]]} { incr failed }
+    incr failed [llength [lsearch -all $lines FAIL*]]
     foreach line $lines {
         puts $line
         puts $summary $line
