@@ -21,6 +21,7 @@ include flow/predecoder_1250/checks.mk
 include tools/grade_checks.mk
 include scripts/goals.mk
 include scripts/budgets.mk
+include scripts/power_breakdown.mk
 
 CHECK_OUT := build/checks
 
@@ -75,7 +76,7 @@ CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-ba
 	test-check-vt-bad test-ir-compose-bad early-tile synth-top early-top
 
 CI_STEPS += lock-design-tile-1250 lock-design-1250 early-tile-1250 check-floorplan-tile-1250 synth-top-1250 early-top-1250
-CI_STEPS += test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass
+CI_STEPS += test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass test-power-breakdown-bad
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
