@@ -319,7 +319,15 @@ cells), the floorplan start, the scan chains or the latency.
        write-back 380, ``config_rdata`` 470. The 1.06 GHz constraints stay
        as released.
      - Tile sign-off at the new budgets, the top's sign-off timing through
-       the tile's view, ``flat-timing-1250``
+       the tile's view, ``flat-timing-1250``, and from release 1.3
+       ``check-budgets-1250``. Run once on the 1.06 GHz tops against their
+       tile's budgets as released, that check finds five of six groups over
+       on both the 1.0 and the 1.1 top: ``state_in`` 618 ps against 430,
+       the row group 393 and 396 ps against 250 (``row_parity``), the
+       spine's inputs 511 and 521 ps against 400 (``config_wdata``), the
+       write-back 407 ps against 300 and the read data 500 ps against 400.
+       The largest gap is 188 ps, not 157. Those budgets stay as released,
+       and flat timing across both levels passes there.
    * - S2
      - low
      - The plan's account of the 143 ps named only the event count, but
@@ -362,3 +370,119 @@ cells), the floorplan start, the scan chains or the latency.
      - The plan states Liberty plus 4.72 mW. The drop estimate scaled the
        whole current and stands.
      - ``power`` (``macro_power_mw``) of the grade's top
+
+
+Clock and row-input recovery of the 1.25 GHz top
+------------------------------------------------
+
+The clock plan of release 1.3 (Specification, Speed grade at 1.25 GHz,
+Clock trees) had the same review, on a trial layout of the new top
+(``final-13`` in the table of runs): a reviewer with no part in it read
+the requirements and the plan and worked the row inputs of the bands
+farthest from the clock pin, the row registers into the tiles, scan shift
+across early and late flops, BIST on the early macros, the event outputs,
+the reset pins, the skew across both levels, the port skew rule and the
+drop in every instance, in timing sessions of one corner each. Eight
+faults came back (K1 to K8). The trial met every timing check.
+
+The reviewer found no fault in the row inputs of the bands farthest from
+the pin (bands 3 and 7: +136.4 and +141.2 ps at SS, +18.2 and +16.6 ps at
+FF), the row register into the tile's ``row_syndrome`` (+446.1 ps at SS,
++17.1 ps at FF, no cell on the path), scan shift at FF (late-to-early
+hops +34.7 ps, tile to first top flop +36.2 ps, ``scan_out`` +56.4 ps,
+every chain ending on a row register), the macros (input hold +30.4 ps at
+FF with no hold cell on the 4,224 inputs, march writes +158.5 ps and the
+read into ``state_in`` +230.7 ps at SS), the event outputs (+80.6 ps at SS,
++65.5 ps at FF), the reset pins (``rst_n`` +393.1 ps, ``reg_rst_n``
++613.3 ps at SS), the skew across both levels (79.0 ps at SS, 68.6 ps at
+FF against 100), the other port registers (at most 25.7 ps from the mean)
+and the reference register, which the flow's session at FF picks as
+sign-off does. The drop in every instance moves with the top's own
+current, which changed by about 1% of the top's total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - K1
+     - high
+     - The hold round put delay cells on 1,000 of the 1,024 row inputs:
+       it resized 957 input buffers to ``HB1xp67`` and ``HB2xp67`` and
+       added 628 cells, but the count of hold buffers took only the added
+       ones. Before the round only 352 row inputs were under the 9 ps
+       margin; the repair padded the others too.
+     - Both hold repairs of the top keep nothing in hand at ends that meet
+       the margin, and the goal check counts a port buffer that hold
+       repair resized to a delay cell with the cells that it added. On
+       the same clock tree the row inputs then carry 418 delay cells (97
+       added, 321 resized), against 1,585. The margin stays 9 ps, since
+       the release's hold goal is +7.3 ps over every path.
+     - ``check-goals-1250``, whose bad input has a resized port buffer
+       (``test-check-goals-bad``)
+   * - K2
+     - medium
+     - The trim can only add delay, so a row group whose best tap is late
+       stays late: ``row_0_0`` and ``row_0_1`` landed 23 to 24 ps after
+       their target on estimates and lead the mean by only 9 to 11 ps at
+       FF, and their 32 inputs took the most delay cells of any group.
+     - A second search at twice the tap reach for late groups made the
+       spread worse (24 ps early to 44 ps late, against 9 early to 24
+       late) and was taken back. The groups stay as they are, and their
+       lead is now bounded.
+     - ``check-row-lead-1250`` (at least 3 ps at FF), with its bad input
+   * - K3
+     - medium
+     - The last round repaired hold with both corners in view and added 78
+       buffers for one end under the margin, on the stream-valid inputs
+       that the round at FF had left out. ``syndrome_valid[1]`` into
+       ``bist_drop`` fell to +28.0 ps in flat timing, the goal's floor.
+     - The fix of K1 applies here as well: the last round added one cell
+       for that end.
+     - ``flat-timing-1250`` with its goal, and ``hold_slack_ns`` at FF
+   * - K4
+     - medium
+     - The size trim chose ``BUFx2`` and ``BUFx3`` for the macro clock
+       buffers, some behind a second buffer, so the macro clock pins see
+       203.9 ps of slew at SS (release 1.2: 108.7). The macro's tables end
+       at 227 ps. Sign-off's 60 ps bound at TT covers registers only.
+     - ``BUFx4`` as the smallest group buffer was tried in the same trial
+       as K2 and made the arrivals worse, so it was taken back. The slew
+       stays within the macro's Liberty limit (320 ps) and its tables, and
+       is listed as open.
+     - ``electrical`` (Liberty slew limits); open
+   * - K5
+     - low
+     - The rows of a chain segment are ordered by distance to the tile,
+       not by clock group, so a chain hops both ways between groups up to
+       17 ps apart at FF. The trial had 81 hold cells on such hops.
+     - None. Scan paths carry 49 hold cells in all after K1.
+     - ``check-goals-1250`` (scan paths), ``scan-shift-1250``
+   * - K6
+     - low
+     - The hold round's false path on the stream-valid inputs still
+       applied when the stage reported, so its summary read +11.3 ps
+       where the database had +7.1 ps.
+     - The false path is removed right after the repair.
+     - The hold stage's summary
+   * - K7
+     - low
+     - Listing the row registers as clocked apart frees them from the
+       40 ps bound on port registers, and nothing bounded their lead.
+     - A project check holds the lead to 5 to 45 ps at SS and 3 to 32 ps
+       at FF, against the mean arrival of the top's registers.
+     - ``check-row-lead-1250`` and ``test-check-row-lead-bad``
+   * - K8
+     - low
+     - On the flow's extraction the event outputs have +54.1 ps of setup
+       and sign-off gives +80.6 ps, and the scan outputs' hold differs in
+       the same way. The last round judges its setup target on the flow's
+       figures.
+     - None found. The flow is the pessimistic side, so the target errs
+       safe. Listed as open.
+     - Sign-off ``slack`` (``output_setup``)
+
