@@ -950,11 +950,16 @@ The plan moves the clock, not the budgets, which are the specification's:
   levels.
 * Hold is repaired on extracted wires in a session with FF alone, where
   the budgets' reference register is the one that sign-off picks at that
-  corner, and with delay cells (``HB1xp67`` and ``HB2xp67``) in place of
-  chains of buffers. The global-route step repairs setup only. The
-  stream-valid inputs are left to the repair with both corners in view,
-  because their fan-out into the row counter and the alignment logic has
-  the top's least setup at SS.
+  corner, and with delay cells (``HB1xp67`` to ``HB4xp67``) in place of
+  chains of buffers. Repair may also swap an input buffer for a delay
+  cell, and the goal counts such a swap as a hold cell. It keeps nothing
+  in hand at ends that meet the 9 ps margin (Design review, K1). The
+  global-route step repairs setup only. The stream-valid inputs are left
+  to the last round, which has both corners in view, because their fan-out
+  into the row counter and the alignment logic has the top's least setup
+  at SS. That round sizes for +48 ps of setup and keeps the hold cells.
+* A project check holds the row registers' lead on the mean to 5 to 45 ps
+  at SS and 3 to 32 ps at FF (Design review, K7).
 * Every timing session of the top's flow reads the constraints after the
   parasitics, because the reference register is picked when they are
   read.
@@ -984,7 +989,10 @@ and wire, less 5% on both clock paths (about 26 ps). It uses about 60 to
 100. At FF the earliest change may come at the mean, and the register
 needs it to hold until its own late arrival plus about 16 ps, so the lead
 of 9 to 27 ps gives back most of what the derates take. Planned: a few
-hundred row inputs with one delay cell, against 1.2's 3,595 buffers.
+hundred row inputs with one delay cell, against 1.2's 3,595 buffers. The
+two latest row groups of band 0 lead by only about 9 ps at FF, because
+their nearest taps were late and the trim can only add delay (Design
+review, K2), and they take the most delay cells.
 
 Next stage. The row registers drive only the tiles' ``row_syndrome``
 inputs (and their scan neighbours). That path gains the lead in setup,

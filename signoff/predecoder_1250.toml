@@ -26,6 +26,33 @@ output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# Goals of release 1.3 against release 1.2's figures, beside the locked limits
+
+# Setup at SS: 1.2 closed at +26.2 ps through the row inputs' hold cells,
+# which the early row clock removes
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.040
+
+# Hold at FF: no less than 1.2's +7.3 ps, now that the row inputs carry
+# few hold cells
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0073
+
+# Power at the workload: no more than 1.2's 264.1 mW, since the hold cells
+# that go were switching with every row
+[[goal]]
+figure = "power_mw"
+max = 264.1
+
+# The row registers are clocked ahead of the other registers on purpose
+# (Specification, Clock trees): a minimum input delay of 0 against the mean
+# arrival would otherwise take hold cells on every row input
+[[timing.offset]]
+name = ["g_band*.u_band.row_syndrome*"]
+reason = "row registers on early clock taps, so that the row inputs meet hold at FF without hold cells; their setup and the row register to tile paths keep their margins"
+
 [power]
 workload = "$power_run"
 from_ns = "window_start_ns"

@@ -1,4 +1,285 @@
-# Top clock of the grade: the 1.06 GHz steps on the grade's netlist, tiles and constraints
+# Top clock trees of the grade, ring-buffer macros and row registers on early taps, repair against the propagated clocks
 
 source [file join [file dirname [info script]] setup.tcl]
-run_stage flow/predecoder/clock.tcl
+
+read_corners {SS FF}
+read_db $build/place/place.odb
+read_constraints $sdc_flow
+set_routing_layers -signal $signal_layers -clock $clock_layers
+run_hook before_repair
+set block [ord::get_db_block]
+
+# The tree's wires go on M4 to M6; M5's resistance is about a third of what
+# the platform assumes for clock wires.
+set_wire_rc -clock -layer M5
+
+# The macros come off the tree while it is built. The builder would put them
+# on a branch of their own, balanced to the registers, and every macro input
+# would then need about 50 ps of hold buffers.
+set ram_clock_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $ram_master} continue
+    set pin [$inst findITerm clk]
+    $pin disconnect
+    lappend ram_clock_pins $pin
+}
+
+# The row registers come off as well, and are hung on taps ahead of the
+# other registers in groups along each band's row (Specification, Clock
+# trees). Each group is a run of neighbours from west to east.
+set row_pins {}
+foreach inst [$block getInsts] {
+    if {![string match $early_row_pattern [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+    regexp {g_band\\?\[(\d+)} [$inst getName] -> band
+    set pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    dict lappend row_pins $band [list $x $pin]
+    $pin disconnect
+}
+set row_groups {}
+dict for {band members} $row_pins {
+    set members [lsort -integer -index 0 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $row_group_size} {
+        set group [lmap member [lrange $members $first [expr {$first + $row_group_size - 1}]] { lindex $member 1 }]
+        dict set row_groups ${band}_[expr {$first / $row_group_size}] $group
+    }
+}
+
+# The tiles' clock pins carry their own insertion delay in their timing
+# views, and the builder balances them against the top's registers with it.
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
+estimate_parasitics -placement
+
+# Buffers and inverters of a clock's tree, from its port down to the sinks,
+# each with its output pin
+proc tree_drivers {port} {
+    set drivers {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+            set inst [$iterm getInst]
+            if {![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend drivers [list $inst $output]
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $drivers
+}
+
+proc pin_name {iterm} { return [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+proc arrival {iterm} { get_property [get_pins [pin_name $iterm]] arrival_max_rise }
+
+# Mean arrival at the top's own registers on clk, at the slow corner
+set sum 0.0
+set count 0
+foreach driver [tree_drivers clk] {
+    foreach iterm [[[lindex $driver 1] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" && [$master isSequential]} {
+            set sum [expr {$sum + [arrival $iterm]}]
+            incr count
+        }
+    }
+}
+set register_arrival [expr {$sum / $count}]
+puts [format "Clock tree: %d registers on clk, mean arrival %.1f ps at SS" $count $register_arrival]
+
+# A group of early sinks shares a buffer at its centre: the two macros of a
+# band's pair, or a run of row registers. The buffer is fed from the tree
+# net that brings the group's clock closest to its target. The candidates
+# are the nets near the group whose drivers lie ahead of the target by about
+# the buffer and a picosecond a micron of wire, and each is tried on
+# estimated wires. On the chosen net, the buffer's size trims the lead.
+set dbu [$block getDbUnitsPerMicron]
+set taps {}
+foreach driver [tree_drivers clk] {
+    lassign $driver inst output
+    lassign [$inst getLocation] x y
+    lappend taps [list [$output getNet] [arrival $output] $x $y]
+}
+
+proc group_miss {group} {
+    set miss 0.0
+    foreach pin [dict get $group pins] { set miss [expr {max($miss, abs([arrival $pin] - [dict get $group target]))}] }
+    return $miss
+}
+
+proc hang_groups {groups} {
+    set block [ord::get_db_block]
+    set trials {}
+    dict for {name group} $groups {
+        set pins [dict get $group pins]
+        set x 0
+        set y 0
+        foreach pin $pins {
+            set box [$pin getBBox]
+            incr x [expr {([$box xMin] + [$box xMax]) / 2 / [llength $pins]}]
+            incr y [expr {([$box yMin] + [$box yMax]) / 2 / [llength $pins]}]
+        }
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex [dict get $group sizes] 0]] [dict get $group buffer]]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block [dict get $group net]]
+        [$buffer findITerm Y] connect $output
+        foreach pin $pins { $pin connect $output }
+        set target [dict get $group target]
+        set candidates {}
+        foreach tap $::taps {
+            lassign $tap net time tap_x tap_y
+            set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($::dbu)}]
+            if {$time > $target - 15 || $distance > $::ram_tap_reach} continue
+            lappend candidates [list [expr {abs($time + 25 + $distance - $target)}] $net]
+        }
+        if {![llength $candidates]} { error "no clock tap within reach of $name" }
+        dict set trials $name [lmap candidate [lsort -real -index 0 $candidates] { lindex $candidate 1 }]
+    }
+
+    set best {}
+    for {set round 0} {$round < $::ram_tap_trials} {incr round} {
+        dict for {name nets} $trials {
+            if {$round >= [llength $nets]} continue
+            set input [[$block findInst [dict get $groups $name buffer]] findITerm A]
+            $input disconnect
+            $input connect [lindex $nets $round]
+        }
+        estimate_parasitics -placement
+        dict for {name nets} $trials {
+            if {$round >= [llength $nets]} continue
+            set miss [group_miss [dict get $groups $name]]
+            if {![dict exists $best $name] || $miss < [lindex [dict get $best $name] 0]} {
+                dict set best $name [list $miss [lindex $nets $round]]
+            }
+        }
+    }
+    dict for {name choice} $best {
+        set input [[$block findInst [dict get $groups $name buffer]] findITerm A]
+        $input disconnect
+        $input connect [lindex $choice 1]
+    }
+
+    set chosen {}
+    foreach index {0 1 2 3 4 5} {
+        set tried 0
+        dict for {name group} $groups {
+            set sizes [dict get $group sizes]
+            if {$index >= [llength $sizes]} continue
+            [$block findInst [dict get $group buffer]] swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+            set tried 1
+        }
+        if {!$tried} break
+        estimate_parasitics -placement
+        dict for {name group} $groups {
+            set sizes [dict get $group sizes]
+            if {$index >= [llength $sizes]} continue
+            set miss [group_miss $group]
+            if {![dict exists $chosen $name] || $miss < [lindex [dict get $chosen $name] 0]} {
+                dict set chosen $name [list $miss [lindex $sizes $index]]
+            }
+        }
+    }
+    dict for {name size} $chosen {
+        [$block findInst [dict get $groups $name buffer]] swapMaster [[ord::get_db] findMaster [lindex $size 1]]
+    }
+    estimate_parasitics -placement
+
+    # The tree's levels lie 30 to 50 ps apart, so a group that still lands
+    # well ahead of its target gets buffers in front of its own, one a pass,
+    # each sized as above.
+    set delayed {}
+    for {set pass 0} {$pass < $::clock_delay_passes} {incr pass} {
+        set added {}
+        dict for {name group} $groups {
+            set times [lmap pin [dict get $group pins] { arrival $pin }]
+            set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+            if {$mean > [dict get $group target] - $::clock_group_trim} continue
+            set buffer [$block findInst [dict get $group buffer]]
+            set input [$buffer findITerm A]
+            set tap [$input getNet]
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::clock_delay_sizes 0]] [dict get $group buffer]_delay$pass]
+            $delay setLocation {*}[$buffer getLocation]
+            $delay setPlacementStatus PLACED
+            $input disconnect
+            [$delay findITerm A] connect $tap
+            set net [odb::dbNet_create $block [dict get $group net]_delay$pass]
+            [$delay findITerm Y] connect $net
+            $input connect $net
+            dict set added $name $delay
+            dict lappend delayed $name $delay
+        }
+        if {![dict size $added]} break
+        set trimmed {}
+        foreach size $::clock_delay_sizes {
+            dict for {name delay} $added { $delay swapMaster [[ord::get_db] findMaster $size] }
+            estimate_parasitics -placement
+            dict for {name delay} $added {
+                set miss [group_miss [dict get $groups $name]]
+                if {![dict exists $trimmed $name] || $miss < [lindex [dict get $trimmed $name] 0]} { dict set trimmed $name [list $miss $size] }
+            }
+        }
+        dict for {name size} $trimmed { [dict get $added $name] swapMaster [[ord::get_db] findMaster [lindex $size 1]] }
+        estimate_parasitics -placement
+    }
+    dict for {name choice} $best {
+        set group [dict get $groups $name]
+        set times [lmap pin [dict get $group pins] { arrival $pin }]
+        puts [format "Clock group %s on %s%s: %d sinks at %.1f to %.1f ps, target %.1f ps" $name [[lindex $choice 1] getName] \
+            [expr {[dict exists $delayed $name] ? " through [llength [dict get $delayed $name]] more" : ""}] \
+            [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [dict get $group target]]
+    }
+}
+
+set pairs {}
+foreach pin $ram_clock_pins {
+    regexp {(\d+)} [[$pin getInst] getName] -> band
+    dict lappend pairs $band $pin
+}
+set groups {}
+dict for {band pins} $pairs {
+    dict set groups ram_$band buffer ram_clock_buffer_$band
+    dict set groups ram_$band net ram_clock_$band
+    dict set groups ram_$band target [expr {$register_arrival - $ram_clock_lead}]
+    dict set groups ram_$band sizes [concat $ram_clock_buffer $ram_clock_buffer_sizes]
+    dict set groups ram_$band pins $pins
+}
+dict for {name pins} $row_groups {
+    dict set groups row_$name buffer row_clock_buffer_$name
+    dict set groups row_$name net row_clock_$name
+    dict set groups row_$name target [expr {$register_arrival - $row_clock_lead}]
+    dict set groups row_$name sizes $row_clock_buffer_sizes
+    dict set groups row_$name pins $pins
+}
+hang_groups $groups
+
+# Port budgets count from the mean arrival at the registers once the tree
+# stands, so the constraints are read again. The platform's wire values
+# would come back with read_constraints, so only the SDC is read.
+set ::clock_tree_built 1
+read_sdc $sdc_flow
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+check_placement
+check_flow_faults
+
+estimate_parasitics -placement
+save_stage $build/clock clock
+report_stage $build/clock clock
+report_hold_buffers $build/clock/clock.summary
+
+file delete $build/clock/tree.rpt
+foreach corner {SS FF} {
+    report_clock_skew -corner $corner -digits 1 >> $build/clock/tree.rpt
+    report_clock_latency -corner $corner -digits 1 >> $build/clock/tree.rpt
+}

@@ -61,7 +61,8 @@ endef
 $(eval $(call top_1250_stage,place,floorplan/floorplan.odb,place,place))
 $(eval $(call top_1250_stage,clock,place/place.odb,clock,clock))
 $(eval $(call top_1250_stage,route,clock/clock.odb,route,route))
-$(eval $(call top_1250_stage,final,route/route.odb,eco,$(TOP)))
+$(eval $(call top_1250_stage,hold,route/route.odb,hold,hold))
+$(eval $(call top_1250_stage,final,hold/hold.odb,eco,$(TOP)))
 
 $(TOP_1250_BUILD)/place/place.def: $(TOP_1250_BUILD)/place/place.odb ;
 $(TOP_1250_BUILD)/final/$(TOP).def $(TOP_1250_BUILD)/final/$(TOP).v: $(TOP_1250_BUILD)/final/$(TOP).odb ;

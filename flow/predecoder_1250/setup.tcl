@@ -19,3 +19,27 @@ proc run_stage {script} {
     regsub -all {constraints/predecoder/} $text "$::constraints/" text
     uplevel #0 $text
 }
+
+# Clock tree. The row registers hang on early taps, in groups of
+# neighbours along each band's row, with their lead on the other registers
+# on placement estimates (ps). A group that lands more than the trim ahead
+# of its target gets up to three buffers in front of its own. The early rows
+# take part of the 100 ps across both levels, so the rest of the tree is
+# built tighter than at 1.06 GHz, and the macros' lead is a little shorter.
+set early_row_pattern {*.u_band.row_syndrome*}
+set row_group_size 16
+set row_clock_lead 42
+set row_clock_buffer_sizes {BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_group_trim 3
+set clock_delay_passes 3
+set clock_delay_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set clock_skew_limit 30
+set ram_clock_lead 45
+
+# Repair after the tree (ps). The hold round at FF alone times sign-off's
+# own corner, so it aims a little lower than at 1.06 GHz, with delay cells
+# that no other step may use. The last round aims above the release's
+# setup goal of +40 ps.
+set hold_margin 9
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set eco_setup_target 48
