@@ -22,6 +22,7 @@ include tools/grade_checks.mk
 include scripts/goals.mk
 include scripts/budgets.mk
 include scripts/power_breakdown.mk
+include scripts/row_lead.mk
 
 CHECK_OUT := build/checks
 

@@ -11,6 +11,7 @@ import netlist
 # Cells without logic, by their LEF class
 PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "CORE ANTENNACELL", "ENDCAP")
 BUFFER = re.compile(r"^(BUF|HB)")
+DELAY_CELL = re.compile(r"^HB")
 ROW_PORT = re.compile(r"^syndrome_")
 
 # Groups of hold buffers, in the order in which a buffer is given to one
@@ -170,9 +171,13 @@ def group_hold_buffers(module, masters, tile_master, path):
             raise InputError(f"{path}: buffer {instance.name} ({instance.master}) has no net on {pin}")
         return bits[0]
 
+    # Hold repair adds cells named hold*, and it can also swap a buffer that
+    # was there, a port buffer most of all, for a delay cell. Both count.
     counts = dict.fromkeys((key for key, _ in GROUPS), 0)
+    resized = dict.fromkeys((key for key, _ in GROUPS), 0)
     for instance in module.instances:
-        if not instance.name.startswith("hold"):
+        added = instance.name.startswith("hold")
+        if not added and not DELAY_CELL.match(instance.master):
             continue
         if not BUFFER.match(instance.master):
             raise InputError(f"{path}: hold cell {instance.name} is a {instance.master}, not a buffer")
@@ -220,7 +225,9 @@ def group_hold_buffers(module, masters, tile_master, path):
         else:
             group = "logic"
         counts[group] += 1
-    return counts
+        if not added:
+            resized[group] += 1
+    return counts, resized
 
 
 def verdict(label, figure, limit):
@@ -259,7 +266,7 @@ def main():
             strays = sorted(set(in_layout) ^ set(in_netlist))
             raise InputError(f"{arguments.netlist} and {arguments.layout} differ in {len(strays)} cells, "
                              f"such as {strays[0][0]} ({strays[0][1]})")
-        counts = group_hold_buffers(module, masters, arguments.tile_master, arguments.netlist)
+        counts, resized = group_hold_buffers(module, masters, arguments.tile_master, arguments.netlist)
     except (OSError, ValueError, InputError, netlist.NetlistError) as error:
         print(f"FAIL input: {error}")
         print("0 passed, 3 failed")
@@ -268,11 +275,11 @@ def main():
     blocks = ", ".join(f"{number} {name}" for name, number in sorted(left_out.items()))
     print(f"read {arguments.layout}: {len(components)} components, {placed} own cells as placed; left out {blocks}")
     print(f"read {arguments.netlist}: {len(module.instances)} instances, the same as the layout's")
-    print("hold buffers by the net they sit on")
+    print("hold buffers by the net they sit on, with the buffers that hold repair resized to delay cells")
     for key, label in GROUPS:
-        print(f"  {label:40s} {counts[key]:6d}")
+        print(f"  {label:40s} {counts[key]:6d}   resized {resized[key]:5d}")
     total = sum(counts.values())
-    print(f"  {'all':40s} {total:6d}")
+    print(f"  {'all':40s} {total:6d}   resized {sum(resized.values()):5d}")
 
     results = [
         verdict("hold buffers on the row inputs", counts["row"], arguments.row_hold_limit),

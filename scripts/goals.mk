@@ -28,7 +28,8 @@ check-goals-1250:
 	@set -o pipefail; $(call goals_run,$(GOALS_LAYOUT),$(GOALS_LEFS),$(GOAL_ROW_HOLD_BUFFERS),$(GOAL_HOLD_BUFFERS),$(GOAL_OWN_CELLS)) \
 	    | tee $(GOALS_OUT)/goals.log
 
-# A made-up top with 10 hold buffers, 4 of them on the row inputs, and 17
+# A made-up top with 11 hold cells, 5 of them on the row inputs (one a port
+# buffer resized to a delay cell), and 17
 # own cells: it must fail on limits one below each figure and pass on the
 # figures themselves. A DEF cut short and a missing DEF must fail as
 # unread.
@@ -37,19 +38,19 @@ GOALS_CASE_LEFS = $(ASAP7_CELL_LEFS) $(RAM_LEF) $(GOALS_CASE)/tile.lef
 
 test-check-goals-bad:
 	@mkdir -p $(GOALS_OUT)/bad
-	@if $(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),3,9,16) > $(GOALS_OUT)/bad/over.log 2>&1; then \
+	@if $(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),4,10,16) > $(GOALS_OUT)/bad/over.log 2>&1; then \
 	    cat $(GOALS_OUT)/bad/over.log; echo "check_goals passed figures over their limits"; exit 1; fi
 	@grep -v '^read ' $(GOALS_OUT)/bad/over.log | diff - $(GOALS_CASE)/expected.txt
-	@$(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),4,10,17) > $(GOALS_OUT)/bad/at.log 2>&1 || \
+	@$(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/at.log 2>&1 || \
 	    { cat $(GOALS_OUT)/bad/at.log; echo "check_goals failed figures at their limits"; exit 1; }
 	@grep -q '^3 passed, 0 failed$$' $(GOALS_OUT)/bad/at.log
 	@cp $(GOALS_CASE)/predecoder.v $(GOALS_OUT)/bad/predecoder.v
 	@cp $(GOALS_CASE)/predecoder_cut.def $(GOALS_OUT)/bad/predecoder.def
-	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),4,10,17) > $(GOALS_OUT)/bad/cut.log 2>&1; then \
+	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/cut.log 2>&1; then \
 	    echo "check_goals passed a DEF cut short"; exit 1; fi
 	@grep -q '^FAIL input: .*the COMPONENTS section has no end$$' $(GOALS_OUT)/bad/cut.log
 	@rm $(GOALS_OUT)/bad/predecoder.def
-	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),4,10,17) > $(GOALS_OUT)/bad/missing.log 2>&1; then \
+	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/missing.log 2>&1; then \
 	    echo "check_goals passed without a DEF"; exit 1; fi
 	@grep -q '^FAIL input: .*No such file or directory' $(GOALS_OUT)/bad/missing.log
 	@grep -h '^FAIL' $(GOALS_OUT)/bad/over.log $(GOALS_OUT)/bad/cut.log $(GOALS_OUT)/bad/missing.log

@@ -31,7 +31,7 @@ module predecoder (clk,
  wire wdata_held;
  wire ram_we;
 
- BUFx2_ASAP7_75t_R input1 (.A(syndrome_data[0]),
+ HB1xp67_ASAP7_75t_R input1 (.A(syndrome_data[0]),
     .Y(row_in0));
  BUFx2_ASAP7_75t_R hold1 (.A(row_in0),
     .Y(row_hold1));

@@ -5,7 +5,7 @@ DESIGN predecoder ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 20000 12000 ) ;
 COMPONENTS 22 ;
-    - input1 BUFx2_ASAP7_75t_R + PLACED ( 0 270 ) N ;
+    - input1 HB1xp67_ASAP7_75t_R + PLACED ( 0 270 ) N ;
     - hold1 BUFx2_ASAP7_75t_R + PLACED ( 216 270 ) N ;
     - hold2 BUFx2_ASAP7_75t_R + PLACED ( 432 270 ) N ;
     - hold3 BUFx4_ASAP7_75t_R + PLACED ( 648 270 ) N ;
