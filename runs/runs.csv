@@ -70,3 +70,24 @@ predecoder_tile_1250,signoff-3,sign-off,40.5,,9.0,0,0,3682.2,02fd711 same run; l
 predecoder_1250,signoff-full-3,sign-off,26.2,,7.3,0,0,3229.3,02fd711 same run; layout equal to signoff-full-2; SIGNOFF PASS (31 checks); faults 12 of 12; own checks 29 steps passed in all
 predecoder_tile_1250,release-1.2,sign-off --release,40.5,,9.0,0,0,3682.2,02fd711 after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal
 predecoder_1250,release-1.2,sign-off --release,26.2,,7.3,0,0,3229.3,02fd711 after make handoff and make handoff-1250; SIGNOFF PASS (32 checks); record 20 of 20 equal
+predecoder_1250,clock-3,clock tree,,,,,,,release 1.3 trial; row registers off the tree and hung on taps 50 ps ahead in 64 groups of 16; groups landed 225 to 290 ps against a target of 285.8 (estimates)
+predecoder_1250,final-2,detailed route,41.6,0.0,7.8,0,0,,release 1.3 trial; one delay buffer for early groups; 1120 hold buffers (2 on row inputs); rows 58 ps ahead at SS and 60 ps under the mean: port skew and the 100 ps across both levels over; lead cut
+predecoder_1250,final-3,detailed route,51.7,0.0,9.0,0,0,,release 1.3 trial; lead 35 and three trim passes; 1384 hold buffers; one-corner session at FF reads row-input hold -2.2 ps where the flow's two-corner session reads +9.0
+predecoder_1250,final-4,detailed route,-36.6,,12.8,0,0,,release 1.3 trial; hold round at FF alone read the constraints before the parasitics: reference register picked on unannotated wires; -36.2 ps and 4953 hold buffers; order fixed
+predecoder_1250,final-5,detailed route,43.6,0.0,12.9,0,0,,release 1.3 trial; constraints after parasitics in every session; 2585 hold buffers (1695 on row inputs) with hold repair still on global routes
+predecoder_1250,final-6,detailed route,39.4,0.0,12.8,0,0,,release 1.3 trial; no hold repair on global routes; 2203 hold buffers (1641 on row inputs): buffers of 10 to 15 ps against needs of a few ps
+predecoder_1250,final-7,detailed route,21.5,0.0,11.3,0,0,,release 1.3 trial; macro lead 45 and hold margin 9; 1889 hold buffers (1082 on row inputs); setup on the stream-valid inputs
+predecoder_1250,final-8,detailed route,36.0,0.0,11.3,0,0,,release 1.3 trial; delay cells freed for the hold round; 1226 hold buffers (470 on row inputs); 26398 own cells
+predecoder_1250,timing-4,sign-off --only slack clocks,36.5,,10.7,0,0,,final-8; slack 36 of 36 and clocks 16 of 16; port skew 39.99 ps of 40 (row registers); setup goal missed on syndrome_valid[5]
+predecoder_1250,final-9,detailed route,48.5,0.0,13.0,0,0,,release 1.3 trial; trim 3 ps and a last round that sizes for +48 ps; 1495 hold buffers; 26717 own cells
+predecoder_1250,final-10,detailed route,33.8,0.0,11.3,0,0,,release 1.3 trial; row registers last in each chain and lead 42; 988 hold buffers (593 on row inputs and 203 on scan paths); 26161 own cells
+predecoder_1250,final-11,detailed route,35.1,0.0,11.3,0,0,,release 1.3 trial; stream-valid nets kept out of the hold round by dont_touch; a delay cell still went onto one such port net; not kept
+predecoder_1250,final-12,detailed route,48.5,0.0,7.9,0,0,,release 1.3 trial; stream-valid inputs false-pathed for hold in the round at FF only; 1004 hold buffers
+predecoder_1250,timing-5,sign-off --only slack clocks,49.0,,7.4,0,0,,final-12 with the row registers listed as clocked apart; port skew 25.5 ps; hold on syndrome_valid[2] to aligned
+predecoder_1250,final-13,detailed route,48.6,0.0,11.3,0,0,,release 1.3 trial under review; last round repairs hold with both corners in view; 1082 hold buffers counted (957 input buffers also resized to delay cells: review K1)
+predecoder_1250,signoff-full-4,sign-off,49.1,,10.8,0,0,2936.3,final-13; every check passed but record (no row for the new figures yet); power 261.9 mW; drop 1.40%; 26255 own cells
+predecoder_1250,final-14,detailed route,25.5,0.0,9.1,0,0,,release 1.3 trial; BUFx4 as the smallest group buffer and a wider tap search for late groups (review K2 and K4); row groups 24 ps early to 46 ps late; 347 hold buffers at the tile inputs; taken back
+predecoder_1250,final-15,detailed route,30.2,0.0,9.1,0,0,,release 1.3 trial; the wider tap search alone; row groups 24 ps early to 44 ps late; 652 hold buffers; taken back
+predecoder_1250,final-16,detailed route,48.5,0.0,9.2,0,0,,release 1.3 candidate; hold repairs keep nothing in hand at ends that meet the margin (review K1 and K3); 552 delay cells (418 on row inputs of which 321 resized port buffers); 25402 own cells
+predecoder_1250,timing-6,sign-off --only slack clocks,49.0,,8.1,0,0,,final-16; slack 36 of 36 and clocks 16 of 16
+predecoder_1250,signoff-full-5,sign-off,49.0,,8.0,0,0,2892.9,final-16 --record; SIGNOFF PASS (31 checks); goals 6 of 6 (setup +49.0 ps, hold +8.0 ps, power 261.9 mW); faults 12 of 12
