@@ -418,40 +418,74 @@ The grade (levels ``predecoder_tile_1250`` and ``predecoder_1250``) has the
 function, ports, outline, pin shapes and pin order of release 1.1, so it
 takes the same place in the controller and the same pin map. Only its
 timing and power differ. ``make handoff-1250`` collects its views in
-``build/handoff_1250``, in the same form as the 1.06 GHz set. The figures
-below come from ``signoff-full-2`` and ``signoff-2``, the grade's recorded
-whole runs.
+``build/handoff_1250``, in the same form as the 1.06 GHz set. From release
+1.3 the grade's top is the one with the early row clock (Specification,
+Speed grade at 1.25 GHz, Clock trees); the tile is that of release 1.2.
+The figures below come from ``signoff-full-5`` and ``signoff-2``, the
+grade's recorded whole runs.
 
 The budgets count from the mean clock arrival at the top's port registers,
-which is 301.1 ps after the ``clk`` pin at SS, 233.8 ps at TT and 197.4 ps
-at FF, and 57.3, 42.9 and 35.4 ps after the ``reg_clk`` pin. The port
-registers of ``clk`` lie within 14.1 ps of their mean at SS.
+which is 279.5 ps after the ``clk`` pin at SS, 218.2 ps at TT and 185.9 ps
+at FF, and 59.0, 44.4 and 36.8 ps after the ``reg_clk`` pin. The 1,024
+row registers (``row_syndrome``) are clocked 17.8 to 40.3 ps ahead of that
+mean at SS and 9.1 to 26.8 ps at FF, on purpose, and the sign-off
+configuration lists them as clocked apart. The other port registers of
+``clk`` lie within 25.5 ps of the mean at SS.
 
 ======================================================= =========== ================== =========== ==========
 Ports                                                   Clock       Delay, max and min Setup slack Hold slack
 ======================================================= =========== ================== =========== ==========
-``syndrome_data``                                       ``clk``     input 420 ps, 0    +34.8 ps    +14.3 ps
-``syndrome_valid``                                      ``clk``     input 420 ps, 0    +26.2 ps    +20.0 ps
-``event_*``                                             ``clk``     output 470 ps, 0   +85.0 ps    +53.8 ps
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.35 ns    +7.3 ps
-``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.20 ns    +67.5 ps
-``scan_in[63:0]``                                       ``clk``     input 40 ps, 0     +179.6 ps   +16.0 ps
-``scan_out[63:0]``                                      ``clk``     output 40 ps, 0    +233.2 ps   +65.8 ps
+``syndrome_data``                                       ``clk``     input 420 ps, 0    +128.2 ps   +8.6 ps
+``syndrome_valid``                                      ``clk``     input 420 ps, 0    +49.0 ps    +8.1 ps
+``event_*``                                             ``clk``     output 470 ps, 0   +80.6 ps    +66.6 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.35 ns    +8.2 ps
+``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.21 ns    +69.1 ps
+``scan_in[64:0]``                                       ``clk``     input 40 ps, 0     +206.6 ps   +8.8 ps
+``scan_out[63:0]``                                      ``clk``     output 40 ps, 0    +229.9 ps   +44.7 ps
 ======================================================= =========== ================== =========== ==========
 
-Setup is at SS and hold at FF. The row inputs have the least setup margin,
-and each ``syndrome_data`` input carries about 3.5 hold buffers (3,595 in
-all), so the surrounding design must not change a row bit before the
-clock edge. ``rst_n`` and ``reg_rst_n`` keep one core period (800 ps) to
-their synchronizers, with a token input delay of 40 ps in both modes, and
-meet it with +378.4 ps and +611.0 ps at SS.
+Setup is at SS and hold at FF. The stream-valid inputs have the least
+setup margin, through the row counter. Of the 1,024 ``syndrome_data``
+inputs, 321 have their input buffer swapped for a delay cell and 97 more
+cells sit on them (418 in all, against 3,595 hold buffers in release 1.2),
+so the surrounding design must still not change a row bit before the clock
+edge. ``rst_n`` and ``reg_rst_n`` keep one core period (800 ps) to their
+synchronizers, with a token input delay of 40 ps in both modes, and meet it
+with +393.1 ps and +613.3 ps at SS.
 
-The tiles' clock pins are reached 185.7 to 191.8 ps after the ``clk`` pin
-at SS and 123.1 to 134.3 ps at FF, timed on the routed database of
-``signoff-full-2``. Each tile adds 106 to 143 ps of its own at SS (its
-timing view's clock tree paths). Skew across both levels is 33.6 ps over
-the registers and 79.6 ps with the early-clocked macros at SS
-(``check-skew-1250``).
+The tiles' clock pins are reached 165.9 to 184.3 ps after the ``clk`` pin
+at SS and 111.6 to 127.4 ps at FF, timed on the routed database of
+``signoff-full-5``. Each tile adds 106 to 143 ps of its own at SS (its
+timing view's clock tree paths). The early branch of the row registers
+arrives 243 to 265 ps after the pin at SS and 160 to 178 ps at FF, the
+macro clock pins 247.8 to 255.6 ps and 148.7 to 160.2 ps. Skew across both
+levels is 79.0 ps at SS with the early branch and the macros counted, set
+by the row registers against the latest tile register (``check-skew-1250``).
+
+The tile's port budgets hold against the top's measured part of each
+group, at SS (``check-budgets-1250``, on ``signoff-full-5``'s parasitics):
+
+===================================================== ========= ============ ======== ========
+Tile port group                                       Direction Top part     Budget   Margin
+===================================================== ========= ============ ======== ========
+``state_in``                                          input     484.5 ps     500 ps   +15.5 ps
+``row_index``, ``row_history``, ``row_syndrome``      input     197.7 ps     250 ps   +52.3 ps
+``row_valid``                                         input     226.2 ps     270 ps   +43.8 ps
+``row_parity``                                        input     313.1 ps     360 ps   +46.9 ps
+``rst_n``, ``config_valid``, ``config_write``,        input     396.0 ps     400 ps   +4.0 ps
+``config_address``, ``scan_in``
+``config_wdata``                                      input     439.4 ps     480 ps   +40.6 ps
+``state_write*``, ``state_out``                       output    345.3 ps     380 ps   +34.7 ps
+``event_*``                                           output    94.9 ps      250 ps   +155.1 ps
+``config_rdata``                                      output    425.2 ps     470 ps   +44.8 ps
+``scan_out``                                          output    59.8 ps      400 ps   +340.2 ps
+===================================================== ========= ============ ======== ========
+
+The part is measured from the mean clock arrival at the tile's registers
+(the tile's pin plus its own 129.0 ps at SS), as the arrival at each input
+or the time from each output to the top's capturing register. The least
+margin is on ``scan_in``, which carries the tester's token delay in
+``func``.
 
 ================================= ============ ============
 Power                             1.06 GHz     1.25 GHz

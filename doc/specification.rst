@@ -910,7 +910,7 @@ Clock trees
 The clock pin is at the west end of the die, fixed with the other pins,
 and the trunk runs east along the middle channel on M4 to M6, through a
 BUFx12f root and seven to nine levels of SLVT buffers (BUFx4 to BUFx12f).
-The tiles' clock pins are the earliest sinks (about 185 to 195 ps at SS),
+The tiles' clock pins are the earliest sinks (166 to 184 ps at SS),
 because each tile adds 106 to 143 ps of its own and the builder balances
 the tile's registers, through its timing view, against the top's own
 registers. Those arrive about 300 ps after the root at SS and 199 ps at
@@ -974,7 +974,7 @@ register and the mean does not apply to them.
 ========================================= =============== =============== ===============================
 Sink group (``func``)                     SS, ps          FF, ps          Levels from ``clk``
 ========================================= =============== =============== ===============================
-tile clock pins (8)                       about 185-195   about 122-130   six to eight
+tile clock pins (8)                       166 to 184      112 to 127      six to eight
 other top registers (1,665)               287 to 308      188 to 208      eight to ten
 row registers (1,024)                     243 to 265      160 to 178      the tap's level, plus one to four
 macro clock pins (16)                     248 to 256      149 to 160      the tap's level, plus one to four
