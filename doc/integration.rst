@@ -492,11 +492,12 @@ Power                             1.06 GHz     1.25 GHz
 ================================= ============ ============
 tile, ``workload``                11.46 mW     13.47 mW
 tile, ``peak``                    12.70 mW     14.93 mW
-whole block, ``workload``         223.1 mW     264.1 mW
-whole block, ``peak``             232.4 mW     274.7 mW
+whole block, ``workload``         223.1 mW     261.9 mW
+whole block, ``peak``             232.4 mW     273.0 mW
 leakage, whole block              2.07 mW      2.10 mW
 ================================= ============ ============
 
 These are estimates (1.06 GHz: release 1.1), with each macro at its Liberty power and 4 mW
 (1.06 GHz) or 4.72 mW (1.25 GHz). The drop at every instance at 1.25 times
-the larger load is 1.26% at worst (band 7, VDD), against 3%.
+the larger load is 1.25% at worst (band 7, VDD), against 3%
+(``ir-instances-1250`` on ``signoff-full-5``).
