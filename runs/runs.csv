@@ -91,3 +91,10 @@ predecoder_1250,final-15,detailed route,30.2,0.0,9.1,0,0,,release 1.3 trial; the
 predecoder_1250,final-16,detailed route,48.5,0.0,9.2,0,0,,release 1.3 candidate; hold repairs keep nothing in hand at ends that meet the margin (review K1 and K3); 552 delay cells (418 on row inputs of which 321 resized port buffers); 25402 own cells
 predecoder_1250,timing-6,sign-off --only slack clocks,49.0,,8.1,0,0,,final-16; slack 36 of 36 and clocks 16 of 16
 predecoder_1250,signoff-full-5,sign-off,49.0,,8.0,0,0,2892.9,final-16 --record; SIGNOFF PASS (31 checks); goals 6 of 6 (setup +49.0 ps, hold +8.0 ps, power 261.9 mW); faults 12 of 12
+predecoder_tile,signoff-10,sign-off,56.7,0.0,9.1,0,0,3659.0,b513f26 make signoff from an empty build folder; layout equal to signoff-9; SIGNOFF PASS (28 checks); faults 5 of 5
+predecoder,signoff-full-10,sign-off,72.0,,6.8,0,0,2766.9,b513f26 same run; 1.0 layout rebuilt equal; SIGNOFF PASS (30 checks); faults 7 of 7
+predecoder_eco,signoff-eco-5,sign-off,70.1,,7.4,0,0,2896.7,b513f26 same run; ECO layout equal to signoff-eco-4; SIGNOFF PASS (31 checks); faults 5 of 5
+predecoder_tile_1250,signoff-4,sign-off,40.5,,9.0,0,0,3682.2,b513f26 same run; layout equal to signoff-3; SIGNOFF PASS (29 checks); faults 5 of 5
+predecoder_1250,signoff-full-6,sign-off,49.0,,8.0,0,0,2892.9,b513f26 same run; layout equal to signoff-full-5; SIGNOFF PASS (31 checks); faults 12 of 12; own checks 35 steps passed in all
+predecoder_tile_1250,release-1.3,sign-off --release,40.5,,9.0,0,0,3682.2,b513f26 after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal
+predecoder_1250,release-1.3,sign-off --release,49.0,,8.0,0,0,2892.9,b513f26 after make handoff and make handoff-1250; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 6 of 6
