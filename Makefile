@@ -23,6 +23,8 @@ include scripts/goals.mk
 include scripts/budgets.mk
 include scripts/power_breakdown.mk
 include scripts/row_lead.mk
+include scripts/spares.mk
+include flow/predecoder_1250/metal.mk
 
 CHECK_OUT := build/checks
 
@@ -78,6 +80,7 @@ CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-ba
 
 CI_STEPS += lock-design-tile-1250 lock-design-1250 early-tile-1250 check-floorplan-tile-1250 synth-top-1250 early-top-1250
 CI_STEPS += test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass test-power-breakdown-bad
+CI_STEPS += test-check-spares-bad
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -215,6 +218,7 @@ handoff-1250: $(HANDOFF_1250_TILE) $(HANDOFF_1250_TOP)
 	cp -r constraints/$(TILE_1250) $(HANDOFF_1250)/$(TILE)/constraints
 	cp -r constraints/$(TOP_1250) $(HANDOFF_1250)/$(TOP)/constraints
 	cp $(GRADE_IR)/summary.tsv $(GRADE_IR)/instance_*.png $(IR_MAPS_1250_MORE) $(HANDOFF_1250)/$(TOP)/ir/
+	$(MAKE) --no-print-directory check-spares-1250 SPARE_LISTS=$(HANDOFF_1250)
 	python3 scripts/handoff_manifest.py $(HANDOFF_1250) --target handoff-1250 \
 	    --run $(TILE)=$(GRADE_TILE_RUN) --run $(TOP)=$(GRADE_TOP_RUN) \
 	    --layout $(TILE)=$(TILE_1250_BUILD)/final --layout $(TOP)=$(TOP_1250_BUILD)/final \

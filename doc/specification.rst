@@ -1015,6 +1015,80 @@ mean than in 1.2. That gives the event outputs' setup less (about +80 ps)
 and their hold more. The reset paths count the same latency in the token
 and at the synchronizer, so their room stays as in 1.2.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.4 both grade levels carry spare cells in their base
+layers, so that a fix of a few gates and flops can be made in metal alone.
+Spares are never part of the design's size: the size figures and the
+goals on cells count them apart.
+
+Clusters. Spares come in clusters of one fixed mix, 13 cells each, all RVT:
+
+=========================== ======= =============================================
+Cell                        Count   Use in a fix
+=========================== ======= =============================================
+``SDFHx1_ASAP7_75t_R``      2       a register, with a scan input for a later chain
+``NAND2x1_ASAP7_75t_R``     2       any gate, with the inverters
+``NOR2x1_ASAP7_75t_R``      2
+``INVx2_ASAP7_75t_R``       2
+``AO21x1_ASAP7_75t_R``      1       an enable or a set term
+``OA21x2_ASAP7_75t_R``      1       a clear term
+``XOR2x2_ASAP7_75t_R``      1       a compare or a parity bit
+``BUFx6f_ASAP7_75t_R``      1       a long net, or a delay on a hold path
+``TIELOx1_ASAP7_75t_R``     1       ties every input of the cluster low
+=========================== ======= =============================================
+
+A cluster is 6.4 um of row (1.7 um2) and its cells are named
+``spare_K_KIND`` (``spare_3_nand2_1``). Its tie cell drives
+``spare_K_tie_lo``.
+
+Placement. The clusters are made after global placement, once the scan
+chains are stitched and the ties repaired, so neither takes them. Their
+sites come from the placed registers: each site is the register that
+reaches the most registers not yet within reach of a site, until every
+register is, and then the register farthest from every site, until the
+share is met. The aimed reach is 14 um in the tile and 30 um in the top,
+6 and 10 um inside the targets of 20 and 40 um, which leaves room for the
+cluster's width and legalization. Detailed placement then legalizes the
+cells in among the logic. The trial gave 28 clusters at each level: 364
+cells, 1.6% of the tile's cells as placed and 1.4% of the top's own.
+
+Ties, hold and DRC. Every input is tied low and every output is left open,
+so a spare draws only leakage and no spare net has a timing path. The tie
+net and the gates carry ``dont_touch``, so repair neither buffers the tie
+net nor removes a spare. A tie cell drives 26 pins within its cluster, on
+a net a few microns long.
+
+Spare flops. A spare flop's clock pin is on the clock net of the register
+whose place seeded its cluster (``clk`` in the tile, ``clk`` or
+``reg_clk`` in the top), so the tree builder balances it like any
+register, and a fix needs no new clock wire. The flops draw clock power:
+56 a level, about 1% more clock pins. The other choice, a tied clock pin,
+costs nothing in power but leaves a register untimed, which the
+constraints check refuses, and a fix would then have to run a clock wire.
+Spare flops are left free of ``dont_touch``, which would stop the tree
+builder.
+
+Scan and equivalence. The spares are out of every scan chain, and the
+scan chains and their lengths are as without them. A spare with a tied
+input and an open output changes no output or register of the design, so
+equivalence and the register-transfer check compare the design's own
+registers, and the spare flops stand beside them unmatched.
+
+Room. The tile at 62% takes 28 clusters (about 48 um2, 0.9% of its core),
+which places at about 68%. The top's clusters stand in the spine and the
+channels between the macros, where its registers are.
+
+Metal-only fix. A flow stage of the grade reads the routed database,
+reconnects named spares from a patch file, checks that no cell was added,
+removed, moved or resized (fill included), and routes only the changed
+nets, then writes the DEF, netlist and GDS. A fix is signed off with
+``frozen`` keeping ``base_layers`` against the routed layout, with the
+spares excepted by name, and with the whole timing check. The list of
+spares (instance, cell, place, tie net and clock net) goes out with the
+hand-off.
+
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
 

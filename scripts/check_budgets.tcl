@@ -35,10 +35,11 @@ read_liberty [need $::env(BUDGET_TILE_LIB)]
 # Routed layout and its extracted parasitics
 read_def [need $::env(BUDGET_DEF)]
 read_spef [need $::env(BUDGET_SPEF)]
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    puts $annotation
-    puts "FAIL input: $::env(BUDGET_SPEF) leaves drivers of the layout without parasitics"
+source [file join [file dirname [info script]] annotation.tcl]
+set unread [unread_drivers]
+if {[llength $unread]} {
+    foreach name [lrange $unread 0 9] { puts "  no parasitics at $name" }
+    puts "FAIL input: $::env(BUDGET_SPEF) leaves [llength $unread] loaded nets of the layout without parasitics"
     exit 1
 }
 

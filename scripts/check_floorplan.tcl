@@ -47,6 +47,7 @@ set band_area 0.0
 set band_top [expr {[$core yMin] + 24 * 0.270 * $dbu}]
 set plain_flops {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set box [$inst getBBox]
@@ -55,6 +56,10 @@ foreach inst [$block getInsts] {
     if {[$box yMin] < $band_top} {
         set overlap [expr {(min([$box yMax], $band_top) - [$box yMin]) * double([$box getDX])}]
         set band_area [expr {$band_area + $overlap}]
+    }
+    if {[info exists spare_pattern] && [string match $spare_pattern [$inst getName]]} {
+        incr spare_flops [$master isSequential]
+        continue
     }
     if {[regexp ^$scan_flop_pattern\$ [$master getName]]} { lappend scan_flops $inst }
     if {[regexp ^$plain_flop\$ [$master getName]]} { lappend plain_flops $inst }
@@ -159,7 +164,8 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set unchained [expr {[llength $scan_flops] - [dict size $seen]}]
 verdict scan_chains [expr {[llength $broken] == 0 && $unchained == 0 && [llength $lengths] == $scan_chains}] \
-    "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, $unchained flops in none [lrange $broken 0 3]"
+    "[llength $lengths] chains of [lsort -integer -unique $lengths] flops, $unchained flops in none [lrange $broken 0 3]\
+    [expr {$spare_flops ? "($spare_flops spare flops kept out)" : ""}]"
 if {[llength $lengths] > 0} {
     set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
     verdict scan_balance [expr {$spread <= 1}] "chain lengths differ by $spread"

@@ -108,7 +108,7 @@ def read_components(path):
 
 
 def placed_cells(components, masters, path):
-    """Own cells as placed: every placed component but blocks, taps, fill and decap."""
+    """Own cells as placed: every placed component but blocks, spare cells, taps, fill and decap."""
     counted = 0
     left_out = collections.Counter()
     for name, master_name, status in components:
@@ -119,6 +119,8 @@ def placed_cells(components, masters, path):
             raise InputError(f"{path}: {name} is not placed")
         if master.kind.startswith("BLOCK"):
             left_out[master_name] += 1
+        elif name.startswith("spare_"):
+            left_out["spare cells"] += 1
         elif master.kind.startswith(PHYSICAL_CLASSES):
             left_out["tap, fill and decap"] += 1
         else:

@@ -43,29 +43,8 @@ set ::clock_tree_built 1
 read_sdc [need $::env(SKEW_SDC)]
 set_propagated_clock [all_clocks]
 
-# A driver without parasitics passes only where its net has no load. An
-# output left open, such as the unused carry of a full adder, is on no net
-# once the tile is read under the top, so it passes too. A name that the
-# timer cannot find still counts as unread.
-with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
-set unread {}
-foreach line [split $annotation "\n"] {
-    set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name]} continue
-    set driver [get_pins -quiet $name]
-    if {$driver eq ""} { set driver [get_ports -quiet $name] }
-    set net [get_nets -quiet -of_objects $driver]
-    if {$driver ne "" && $net eq ""} {
-        puts "no parasitics at $name, which is on no net"
-        continue
-    }
-    if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
-        lappend unread $name
-    } else {
-        puts "no parasitics at $name, which drives no load"
-    }
-}
+source [file join [file dirname [info script]] annotation.tcl]
+set unread [unread_drivers]
 if {[llength $unread]} {
     foreach name [lrange $unread 0 9] { puts "  no parasitics at $name" }
     puts "FAIL input: [llength $unread] loaded nets have no parasitics"

@@ -116,6 +116,8 @@ def describe(level, relative):
     match = re.fullmatch(rf"{level}_(func|shift)\.sdc", name)
     if match:
         return f"SDC, mode {match.group(1)}", "mode constraints on the final database"
+    if name == f"{level}_spares.tsv":
+        return "spare cells: instance, cell, place, cluster, tie and clock net", "spare check on the final DEF"
     return "other", "unknown"
 
 

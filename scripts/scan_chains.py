@@ -2,6 +2,7 @@
 """Scan chains of a gate-level netlist: trace them, and hold a shift simulation to the trace."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -161,18 +162,26 @@ def trace(arguments):
 
     on_chains = {name for chain in chains for name in chain["flops"]}
     flops = level.flops()
+    outside = [name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.outside)]
+    flops = [name for name in flops if name not in outside]
     missing = [name for name in flops if name not in on_chains]
+    chained_outside = [name for name in outside if name in on_chains]
     line = f"flops of {arguments.top}: {len(flops)}, on chains {len(flops) - len(missing)}"
+    if arguments.outside:
+        line += f", and {len(outside)} out of the chains by design ({' '.join(arguments.outside)})"
     if blocks:
         passed = sum(1 for chain in chains for name in chain["flops"] if "/chain " in name)
         line += f", and {passed} chains of blocks passed through"
     print(line)
     for name in missing[:10]:
         print(f"  not on a chain: {name}")
+    for name in chained_outside[:10]:
+        print(f"  on a chain, though kept out of the chains: {name}")
+    failures += len(chained_outside)
 
     with open(arguments.json, "w") as target:
         json.dump({"netlist": arguments.netlist, "top": arguments.top, "flops": len(flops),
-                   "missing": missing, "chains": chains}, target, indent=1)
+                   "missing": missing, "outside": outside, "chains": chains}, target, indent=1)
     if failures or missing:
         print(f"scan_chains: {failures} broken chains, {len(missing)} flops on no chain")
         return 1
@@ -242,7 +251,9 @@ def compare(arguments):
         failed += not good
 
     covered = not data["missing"]
-    print(f"flops: {data['flops'] - len(data['missing'])} of {data['flops']} on chains: {'PASS' if covered else 'FAIL'}")
+    outside = data.get("outside", [])
+    kept_out = f", {len(outside)} kept out" if outside else ""
+    print(f"flops: {data['flops'] - len(data['missing'])} of {data['flops']} on chains{kept_out}: {'PASS' if covered else 'FAIL'}")
     passed += covered
     failed += not covered
     print(f"{passed} passed, {failed} failed")
@@ -265,6 +276,8 @@ def main():
     tracing.add_argument("--block", action="append", default=[], metavar="MODULE=CHAINS.json",
                          help="chains of a block placed in the top, from its own trace")
     tracing.add_argument("--json", required=True)
+    tracing.add_argument("--outside", action="append", default=[], metavar="PATTERN",
+                         help="flops kept out of the chains by design, such as spare cells")
     comparing = commands.add_parser("compare", help="hold a shift simulation's log to the trace")
     comparing.add_argument("--chains", required=True)
     comparing.add_argument("--log", required=True)

@@ -26,7 +26,8 @@ output_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
-# Goals of release 1.3 against release 1.2's figures, beside the locked limits
+# Goals of release 1.3 against release 1.2's figures, kept by release 1.4,
+# beside the locked limits. Power counts the spare cells.
 
 # Setup at SS: 1.2 closed at +26.2 ps through the row inputs' hold cells,
 # which the early row clock removes

@@ -12,6 +12,20 @@ start = "build/predecoder_tile/final/predecoder_tile.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "a drop-in for the 1.06 GHz tile: the top's floorplan, channels and stream wires stay as they are"
 
+# Goals of release 1.4, beside the locked limits
+
+# Setup at SS: the tile keeps room for the spare cells among its logic and
+# for a metal-only fix's longer wires
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.035
+
+# Hold at FF: no less than the +7.3 ps that the grade's top has held since
+# release 1.2, at both levels
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0073
+
 [files]
 synth = "build/predecoder_tile_1250/synth/predecoder_tile.v"
 def = "build/predecoder_tile_1250/final/predecoder_tile.def"

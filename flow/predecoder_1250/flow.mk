@@ -5,7 +5,8 @@ TOP_1250 := predecoder_1250
 TOP_1250_BUILD := build/$(TOP_1250)
 TOP_1250_DESIGN := designs/$(TOP_1250).json
 TOP_1250_SDC := $(filter-out %/views.sdc,$(wildcard constraints/$(TOP_1250)/*.sdc))
-TOP_1250_SCRIPTS := flow/$(TOP_1250)/setup.tcl $(TOP_SCRIPTS) $(wildcard flow/$(TOP)/*.tcl)
+TOP_1250_SCRIPTS := flow/$(TOP_1250)/setup.tcl $(TOP_SCRIPTS) $(wildcard flow/$(TOP)/*.tcl) \
+	flow/$(TOP_1250)/spares.tcl scripts/spare_sites.py
 
 # The RTL of release 1.1: the frozen sources with the patches in eco/
 TOP_1250_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_1250_DESIGN))
@@ -104,7 +105,7 @@ $(TOP_1250_VIEWS)/$(TOP).lef $(TOP_1250_VIEWS)/$(TOP).v: $(TOP_1250_VIEWS)/$(TOP
 $(foreach corner,SS TT FF,$(TOP_1250_VIEWS)/$(TOP)_$(corner).spef): $(TOP_1250_VIEWS)/$(TOP)_%.spef: $(TOP_1250_VIEWS)/$(TOP)_%.lib ;
 
 # Small picture of the routed top for the README
-doc/figures/predecoder_1250.png: $(TOP_1250_BUILD)/final/$(TOP).def flow/$(TOP)/picture.tcl
+doc/figures/predecoder_1250.png: $(TOP_1250_BUILD)/final/$(TOP).def flow/$(TOP_1250)/picture.tcl
 	@mkdir -p $(@D)
-	PICTURE_LEFS="$(FLOW_LEFS) $(RAM_LEF) $(TILE_1250_VIEWS)/$(TILE).lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.6 \
-	$(PICTURE) flow/$(TOP)/picture.tcl > $(TOP_1250_BUILD)/logs/picture_readme.log 2>&1
+	PICTURE_LEFS="$(FLOW_LEFS) $(RAM_LEF) $(TILE_1250_VIEWS)/$(TILE).lef" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 \
+	$(PICTURE) flow/$(TOP_1250)/picture.tcl > $(TOP_1250_BUILD)/logs/picture_readme.log 2>&1

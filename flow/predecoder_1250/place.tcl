@@ -1,6 +1,7 @@
-# Top placement of the grade: global placement, scan chains, repair, legal placement
+# Top placement of the grade: global placement, scan chains, spare clusters, repair, legal placement
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 
 read_views SS
 read_blocks SS
@@ -131,6 +132,9 @@ estimate_parasitics -placement
 buffer_ports
 repair_design
 repair_ties
+
+# Spares come after the chains and the tie repair, so that neither takes them
+insert_spares $spare_reach $spare_least_cells
 
 detailed_placement
 improve_placement

@@ -4,7 +4,8 @@
 TILE_1250 := predecoder_tile_1250
 TILE_1250_BUILD := build/$(TILE_1250)
 TILE_1250_SDC := $(wildcard constraints/$(TILE_1250)/*.sdc)
-TILE_1250_SCRIPTS := flow/$(TILE_1250)/setup.tcl $(TILE_SCRIPTS) $(wildcard flow/$(TILE)/*.tcl)
+TILE_1250_SCRIPTS := flow/$(TILE_1250)/setup.tcl $(TILE_SCRIPTS) $(wildcard flow/$(TILE)/*.tcl) \
+	flow/predecoder_1250/spares.tcl scripts/spare_sites.py
 # The floorplan, rows and pins come from the routed 1.06 GHz tile
 TILE_1250_START := $(TILE_BUILD)/final/$(TILE).def
 
@@ -96,6 +97,7 @@ check-floorplan-tile-1250: $(TILE_1250_BUILD)/place/place.odb
 	status=$$?; grep -E '^(PASS|FAIL)' $(TILE_1250_BUILD)/logs/check_floorplan.log; exit $$status
 
 # The same picture, kept with the documents
-doc/figures/$(TILE_1250).png: $(TILE_1250_BUILD)/final.png
+doc/figures/$(TILE_1250).png: $(TILE_1250_BUILD)/final/$(TILE).def flow/predecoder_1250/picture.tcl
 	@mkdir -p $(@D)
-	cp $< $@
+	PICTURE_LEFS="$(FLOW_LEFS)" PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIDTH=560 \
+	$(PICTURE) flow/predecoder_1250/picture.tcl > $(TILE_1250_BUILD)/logs/picture_readme.log 2>&1

@@ -24,3 +24,9 @@ proc run_stage {script} {
 # as in the 1.06 GHz tile, two gcell edges of M3 in the compactor's slot
 # crossbar came out one track over, with free tracks beside them.
 set routing_adjustment 0.15
+
+# Spare clusters (Specification, Spare cells). The sites aim 6 um inside the
+# 20 um reach, for the cluster's own width and legalization.
+set spare_pattern spare_*
+set spare_reach 14
+set spare_least_cells 280

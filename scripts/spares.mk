@@ -1,0 +1,85 @@
+# Spare cells of both grade levels: their check, the lists for the hand-off, and the check's runs on bad inputs
+
+.PHONY: check-spares-1250 test-check-spares-bad
+
+SPARES_OUT := build/checks/spares
+
+# Plan of a cluster, kind and cell (Specification, Spare cells)
+SPARE_MIX := flop_0=SDFHx1_ASAP7_75t_R flop_1=SDFHx1_ASAP7_75t_R nand2_0=NAND2x1_ASAP7_75t_R nand2_1=NAND2x1_ASAP7_75t_R \
+	nor2_0=NOR2x1_ASAP7_75t_R nor2_1=NOR2x1_ASAP7_75t_R inv_0=INVx2_ASAP7_75t_R inv_1=INVx2_ASAP7_75t_R \
+	ao21=AO21x1_ASAP7_75t_R oa21=OA21x2_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R buf=BUFx6f_ASAP7_75t_R tie=TIELOx1_ASAP7_75t_R
+SPARE_SHARE_PCT := 1 2
+SPARE_REACH_TILE_UM := 20
+SPARE_REACH_TOP_UM := 40
+SPARE_CLOCK_PORTS := clk reg_clk
+
+# Registers are the cells that the kit's sequential Liberty models as flops,
+# latches or clock gates; one corner is enough to tell them apart
+SPARE_LIBERTY := $(foreach lib,$(FLOW_LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
+
+spares_run = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(2)) $(addprefix --liberty ,$(SPARE_LIBERTY)) \
+	$(addprefix --mix ,$(SPARE_MIX)) --share $(SPARE_SHARE_PCT) $(addprefix --clock-port ,$(SPARE_CLOCK_PORTS)) --reach $(3) $(4)
+
+# Both routed levels, which no rule here builds. A fix's used spares come
+# in as SPARE_USED_TILE or SPARE_USED_TOP, a file of names. The lists go
+# where the hand-off set wants them when SPARE_LISTS names its folder.
+SPARE_LISTS ?= $(SPARES_OUT)/lists
+SPARE_USED_TILE ?=
+SPARE_USED_TOP ?=
+
+define spares_level
+	log=$(SPARES_OUT)/$(2).log; echo "$(2), log in $$log"; mkdir -p $(SPARE_LISTS)/$(2); \
+	$(call spares_run,$(1),$(3),$(4),--list $(SPARE_LISTS)/$(2)/$(2)_spares.tsv $(if $(5),--used $(5))) > $$log 2>&1; \
+	status=$$?; grep -v '^read ' $$log; [ $$status -eq 0 ] || failed=$$((failed + 1));
+endef
+
+check-spares-1250:
+	@mkdir -p $(SPARES_OUT)
+	@failed=0; \
+	$(call spares_level,$(TILE_1250_BUILD)/final/$(TILE).def,$(TILE),$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),$(SPARE_USED_TILE)) \
+	$(call spares_level,$(TOP_1250_BUILD)/final/$(TOP).def,$(TOP),$(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF),$(SPARE_REACH_TOP_UM),$(SPARE_USED_TOP)) \
+	[ $$failed -eq 0 ] && echo "spares of both levels passed" || { echo "spares failed at $$failed levels"; exit 1; }
+
+# Made-up level of 2,151 cells with three clusters (1.8% spares) and eight
+# registers within 20 um of one, written by the generator beside it. With
+# cluster 2 gone the share (1.2%) and the mix still pass and two registers
+# lie beyond reach; with one input off its tie net only the ties fail. The
+# same level cut short must fail as unread.
+SPARES_CASE := tests/cases/spares_bad
+SPARES_BAD := $(SPARES_OUT)/bad
+spares_case = $(call spares_run,$(SPARES_CASE)/$(1).def,$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),$(2)) > $(SPARES_BAD)/$(1).log 2>&1
+
+test-check-spares-bad:
+	@rm -rf $(SPARES_BAD)
+	@mkdir -p $(SPARES_BAD)/cases
+	@python3 $(SPARES_CASE)/make_cases.py --out $(SPARES_BAD)/cases
+	@for case in good cluster_removed floating_input; do \
+	    cmp -s $(SPARES_BAD)/cases/$$case.def $(SPARES_CASE)/$$case.def || \
+	    { echo "$(SPARES_CASE)/$$case.def differs from what make_cases.py writes"; exit 1; }; done
+
+	@$(call spares_case,good,--list $(SPARES_BAD)/good_spares.tsv) || \
+	    { cat $(SPARES_BAD)/good.log; echo "check_spares failed the good level"; exit 1; }
+	@grep -q '^4 passed, 0 failed$$' $(SPARES_BAD)/good.log
+	@test $$(grep -c '^spare_[0-9]*_' $(SPARES_BAD)/good_spares.tsv) -eq 39 || \
+	    { echo "the list of the good level does not hold its 39 spares"; exit 1; }
+
+	@if $(call spares_case,cluster_removed,); then \
+	    cat $(SPARES_BAD)/cluster_removed.log; echo "check_spares passed a level with a cluster removed"; exit 1; fi
+	@grep -q '^FAIL reach: .* 2 of 8 registers .* beyond: u_core.shift\[4\]$$_DFF_P_, u_core.shift\[5\]$$_DFF_P_$$' $(SPARES_BAD)/cluster_removed.log && \
+	 grep -q '^PASS mix: 2 of 2 clusters complete' $(SPARES_BAD)/cluster_removed.log && \
+	 grep -q '^3 passed, 1 failed$$' $(SPARES_BAD)/cluster_removed.log || \
+	    { cat $(SPARES_BAD)/cluster_removed.log; echo "check_spares failed the removed cluster for another reason"; exit 1; }
+
+	@if $(call spares_case,floating_input,); then \
+	    cat $(SPARES_BAD)/floating_input.log; echo "check_spares passed a floating spare input"; exit 1; fi
+	@grep -q '^FAIL ties: 1 fault in .*: spare_1_nand2_0/B is on no net$$' $(SPARES_BAD)/floating_input.log && \
+	 grep -q '^3 passed, 1 failed$$' $(SPARES_BAD)/floating_input.log || \
+	    { cat $(SPARES_BAD)/floating_input.log; echo "check_spares failed the floating input for another reason"; exit 1; }
+
+	@head -n -20 $(SPARES_CASE)/good.def > $(SPARES_BAD)/cut.def
+	@if $(call spares_run,$(SPARES_BAD)/cut.def,$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),) > $(SPARES_BAD)/cut.log 2>&1; then \
+	    echo "check_spares passed a DEF cut short"; exit 1; fi
+	@grep -q '^FAIL input: .*the NETS section has no end$$' $(SPARES_BAD)/cut.log
+
+	@grep -h '^FAIL' $(SPARES_BAD)/cluster_removed.log $(SPARES_BAD)/floating_input.log $(SPARES_BAD)/cut.log
+	@echo "check_spares passed the good level and failed the removed cluster, the floating input and the cut DEF, as it must"
