@@ -1,7 +1,8 @@
-# Lead of the row registers' clock over the mean arrival at the top's registers, on the routed top at one corner
+# Lead of the row registers' and the macros' clock over the mean arrival at the top's registers, and the macros' clock slew, on the routed top at one corner
 
 foreach name {ROW_LEAD_CORNER ROW_LEAD_DEF ROW_LEAD_SPEF ROW_LEAD_SDC ROW_LEAD_TILE_LEF ROW_LEAD_TILE_LIB
-              ROW_LEAD_RAM_LEF ROW_LEAD_RAM_LIB ROW_LEAD_ROWS ROW_LEAD_MIN_PS ROW_LEAD_MAX_PS ROW_LEAD_TABLE FLOW_LEFS} {
+              ROW_LEAD_RAM_LEF ROW_LEAD_RAM_LIB ROW_LEAD_ROWS ROW_LEAD_MIN_PS ROW_LEAD_MAX_PS ROW_LEAD_TABLE FLOW_LEFS
+              ROW_LEAD_RAM_MIN_PS ROW_LEAD_RAM_SLEW_PS} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL input: $name is not set"
         exit 1
@@ -12,6 +13,12 @@ set minimum $::env(ROW_LEAD_MIN_PS)
 set maximum $::env(ROW_LEAD_MAX_PS)
 if {![string is double -strict $minimum] || ![string is double -strict $maximum] || $minimum > $maximum} {
     puts "FAIL input: bounds $minimum to $maximum ps are not a range"
+    exit 1
+}
+set ram_minimum $::env(ROW_LEAD_RAM_MIN_PS)
+set ram_slew_limit $::env(ROW_LEAD_RAM_SLEW_PS)
+if {![string is double -strict $ram_minimum] || ![string is double -strict $ram_slew_limit]} {
+    puts "FAIL input: macro bounds $ram_minimum and $ram_slew_limit ps are not numbers"
     exit 1
 }
 if {![info exists ::env(FLOW_LIBS_$corner)]} {
@@ -41,10 +48,11 @@ read_liberty $::env(ROW_LEAD_TILE_LIB)
 # Routed layout and its parasitics
 read_def $::env(ROW_LEAD_DEF)
 read_spef $::env(ROW_LEAD_SPEF)
-with_output_to_variable annotation { report_parasitic_annotation }
-if {![regexp {Found 0 unannotated drivers} $annotation] || ![regexp {Found 0 partially unannotated drivers} $annotation]} {
-    puts $annotation
-    puts "FAIL input: $::env(ROW_LEAD_SPEF) leaves drivers of the layout without parasitics"
+source [file join [file dirname [info script]] annotation.tcl]
+set unread [unread_drivers]
+if {[llength $unread]} {
+    foreach name [lrange $unread 0 9] { puts "  no parasitics at $name" }
+    puts "FAIL input: $::env(ROW_LEAD_SPEF) leaves [llength $unread] loaded nets of the layout without parasitics"
     exit 1
 }
 
@@ -134,6 +142,50 @@ foreach group [lsort [dict keys $port_registers]] {
         [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 }
 
+# Macro clock pins: lead on the same mean, and slew
+set ram_leads {}
+set ram_slews {}
+foreach pin [get_pins -hierarchical */clk] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram7_64x256"} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    set slew [get_property $pin slew_max_rise]
+    foreach value [list $early $late $slew] {
+        if {![string is double -strict $value] || abs($value) > 1e20} {
+            puts "FAIL input: no clock arrival or slew at [get_full_name $pin]"
+            exit 1
+        }
+    }
+    dict set ram_leads [get_full_name $pin] [expr {$mean - ($early + $late) / 2.0}]
+    dict set ram_slews [get_full_name $pin] $slew
+}
+if {[dict size $ram_leads] != 16} {
+    puts "FAIL input: [dict size $ram_leads] macro clock pins found, not 16"
+    exit 1
+}
+set ram_sorted [lsort -real -stride 2 -index 1 $ram_leads]
+set slew_sorted [lsort -real -stride 2 -index 1 $ram_slews]
+puts [format "macro lead %s: %.1f to %.1f ps, least at %s" $corner [lindex $ram_sorted 1] [lindex $ram_sorted end] \
+    [lindex $ram_sorted 0]]
+puts [format "macro clock slew %s: %.1f to %.1f ps, most at %s" $corner [lindex $slew_sorted 1] [lindex $slew_sorted end] \
+    [lindex $slew_sorted end-1]]
+set ram_failed 0
+foreach {name lead} $ram_sorted {
+    if {$lead < $ram_minimum} {
+        puts [format "FAIL macro lead %s: %s leads by %.1f ps, below the minimum of %s ps" $corner $name $lead $ram_minimum]
+        incr ram_failed
+    }
+}
+foreach {name slew} $slew_sorted {
+    if {$slew > $ram_slew_limit} {
+        puts [format "FAIL macro clock slew %s: %.1f ps at %s, over %s ps" $corner $slew $name $ram_slew_limit]
+        incr ram_failed
+    }
+}
+if {!$ram_failed} {
+    puts [format "PASS macro clock %s: 16 pins lead by at least %s ps, with slew at most %s ps" $corner $ram_minimum $ram_slew_limit]
+}
+
 # Verdict on the register furthest outside the bounds
 set outside 0
 set worst {}
@@ -155,4 +207,4 @@ if {$outside} {
     exit 1
 }
 puts [format "PASS row lead %s: %d row registers within %s to %s ps" $corner [dict size $leads] $minimum $maximum]
-exit 0
+exit [expr {$ram_failed ? 1 : 0}]

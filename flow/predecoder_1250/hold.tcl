@@ -30,6 +30,13 @@ if {$hold_slack < $hold_margin} {
     set_false_path -hold -from [get_ports syndrome_valid*]
     unset_dont_use $hold_delay_cells
     repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+    # Sign-off read the row inputs' hold within about a picosecond of this
+    # session, but the scan path into a tile's scan_in 3 ps under it, so the
+    # other ends get the wider margin
+    set_false_path -hold -from [get_ports syndrome_data*]
+    repair_timing -hold -hold_margin $hold_margin_other -hold_missed_only
+    unset_path_exceptions -hold -from [get_ports syndrome_data*]
     set_dont_use $hold_delay_cells
     unset_path_exceptions -hold -from [get_ports syndrome_valid*]
     detailed_placement

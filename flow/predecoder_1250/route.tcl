@@ -25,10 +25,13 @@ report_stage $build/route global_route
 
 # Setup repair on the global routes, then route again what moved. Their
 # estimates put the tree's latency about 30 ps over the extracted figure at
-# FF, so hold waits for the extracted wires of the hold round.
+# FF, so hold waits for the extracted wires of the hold round. The setup
+# repair mends hold where its own moves break it, and without a hold margin
+# of minus that bias it padded a stream-valid input of band 2 that met hold
+# on the extraction, at 42 ps of the top's setup.
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $setup_margin -hold_margin -$global_route_hold_bias
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $build/route/congestion_repair.rpt
