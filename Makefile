@@ -121,7 +121,7 @@ own-checks:
 # Release 1.1: the tile, the 1.0 top that the ECO starts from, the ECO'd
 # top, the tile's own checks and those of the ECO'd top. Then the 1.25 GHz
 # grade, its tile before its top, and the grade's own checks.
-OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile
+OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile check-budgets-top
 
 signoff:
 	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS) \
@@ -134,14 +134,23 @@ HANDOFF := build/handoff
 
 # Constraints of each mode as the timer reads them on the routed layout. The
 # port budgets there name the register from whose clock arrival they count.
-TILE_MODE_SDC := $(foreach mode,func shift,$(TILE_VIEWS)/$(TILE)_$(mode).sdc)
 TOP_MODE_SDC := $(foreach mode,func shift,$(TOP_VIEWS)/$(TOP)_$(mode).sdc)
 
-$(TILE_VIEWS)/modes.sha: $(TILE_VIEWS)/$(TILE)_SS.lib FORCE
-	$(call content_stamp,$(TILE_BUILD)/final/inputs.sha $(TILE_VIEWS)/$(TILE)_SS.spef $(TILE_SDC) $(TILE_SCRIPTS) flow/$(TILE)/modes.tcl,$(LAYOUT_VERSION))
+# The tile's modes are written from its sign-off constraints, whose budgets
+# were measured at the top, while its layout and views keep the planned ones.
+# The mode script reads constraints/predecoder_tile/MODE.sdc and writes
+# views/predecoder_tile_MODE.sdc, so the mode signoff/func reads the sign-off
+# file and writes into a folder of its own. The hand-off renames the files.
+TILE_SIGNOFF_SDC := $(wildcard constraints/$(TILE)/signoff/*.sdc)
+TILE_MODES := $(TILE_VIEWS)/$(TILE)_signoff
+TILE_MODE_SDC := $(foreach mode,func shift,$(TILE_MODES)/$(mode).sdc)
 
-$(TILE_MODE_SDC): $(TILE_VIEWS)/$(TILE)_%.sdc: $(TILE_VIEWS)/modes.sha
-	VIEW_MODE=$* $(LAYOUT) flow/$(TILE)/modes.tcl > $(TILE_BUILD)/logs/modes_$*.log 2>&1
+$(TILE_MODES)/modes.sha: $(TILE_VIEWS)/$(TILE)_SS.lib FORCE
+	$(call content_stamp,$(TILE_BUILD)/final/inputs.sha $(TILE_VIEWS)/$(TILE)_SS.spef $(TILE_SDC) $(TILE_SIGNOFF_SDC) \
+	$(TILE_SCRIPTS) flow/$(TILE)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TILE_MODE_SDC): $(TILE_MODES)/%.sdc: $(TILE_MODES)/modes.sha
+	VIEW_MODE=signoff/$* $(LAYOUT) flow/$(TILE)/modes.tcl > $(TILE_BUILD)/logs/modes_signoff_$*.log 2>&1
 
 $(TOP_VIEWS)/modes.sha: $(TOP_VIEWS)/$(TOP)_SS.lib FORCE
 	$(call content_stamp,$(TOP_VIEWS)/inputs.sha $(TOP_VIEWS)/$(TOP)_SS.spef flow/$(TOP)/modes.tcl,$(LAYOUT_VERSION))
@@ -166,7 +175,8 @@ IR_MAPS_MORE = $(filter-out $(IR_MAPS)/summary.tsv $(IR_MAPS)/instance_%.png,$(w
 handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/$(TILE) $(HANDOFF)/$(TOP)/ir
-	cp $(HANDOFF_TILE) $(HANDOFF)/$(TILE)/
+	cp $(filter-out $(TILE_MODE_SDC),$(HANDOFF_TILE)) $(HANDOFF)/$(TILE)/
+	$(foreach mode,func shift,cp $(TILE_MODES)/$(mode).sdc $(HANDOFF)/$(TILE)/$(TILE)_$(mode).sdc;)
 	cp $(HANDOFF_TOP) $(HANDOFF)/$(TOP)/
 	cp -r constraints/$(TILE) $(HANDOFF)/$(TILE)/constraints
 	cp -r constraints/$(TOP) $(HANDOFF)/$(TOP)/constraints

@@ -26,7 +26,9 @@ Hand-off views
 --------------
 
 Both levels are delivered as the views below, all built by ``make`` from
-the repository. The tile's views are those of release 1.0, unchanged. The
+the repository. The tile's views are those of release 1.0, unchanged, but
+its mode constraints carry the port budgets measured at the top (Timing
+between the levels). The
 top's views are those of the ECO'd top, in ``build/predecoder_eco/final``
 and ``build/predecoder_eco/views``, written by the 1.0 views and modes
 scripts run on the ECO's folder. Its LEF abstract is the same file as that
@@ -42,7 +44,7 @@ LEF abstract     ``predecoder_tile.lef``                   ``predecoder.lef``
 Liberty          SS, TT and FF, one session a corner       SS, TT and FF, one session a corner, each with the tiles' view of its corner
 Netlist          final, with scan                          final, with scan, count flops included
 SPEF             per corner                                per corner
-SDC              func and shift, as the timer reads them   func and shift, as the timer reads them
+SDC              func and shift with the sign-off budgets  func and shift, as the timer reads them
 SDC sources      ``constraints/``, with their reasons      ``constraints/``, with their reasons
 IR maps          included in the instance maps             map and values of every tile instance, from the ECO'd top
 Manifest         ``MANIFEST.rst``, ``SHA256SUMS``          the same files
@@ -182,22 +184,73 @@ the ECO'd top with the tile's own parasitics reads +14.3 ps.
 Timing between the levels
 -------------------------
 
-The tile's port budgets are derived from the top's floorplan and written,
-with their derivation, in ``constraints/predecoder_tile/interface.sdc``.
-They count from the mean clock arrival at the tile's registers, so the top
-must balance its own registers and the macros' clock pins against the
-tile's insertion delay, which its Liberty view carries.
+The tile's port budgets count from the mean clock arrival at the tile's
+registers, so the top must balance its own registers and the macros' clock
+pins against the tile's insertion delay, which its Liberty view carries
+(135.4 ps at SS).
 
-================================= ============ ============
-Tile ports                        Max (ps)     Min (ps)
-================================= ============ ============
-``state_in`` in                   430          50
-``row_*`` in                      250          0
-``rst_n``, ``config_*``, scan in  400          0
-``state_write*``, ``state_out``   300          0
-``event_*`` out                   250          0
-``config_rdata``, ``scan_out``    400          0
-================================= ============ ============
+The tile was laid out with budgets that we planned from the top's
+floorplan, in ``constraints/predecoder_tile/interface.sdc``. Measured on
+the routed tops, the top's part of five of those six groups is larger than
+planned, by up to 188 ps on ``state_in``. The tile had the slack to cover
+it, and flat timing across both levels passes. The tile is therefore signed
+off and handed off with budgets taken from the measurement, in
+``constraints/predecoder_tile/signoff/``. Each is the top's part at SS, the
+larger of the 1.0 and the 1.1 top, rounded up to the next 10 ps that leaves
+more than 5 ps, as for the 1.25 GHz grade. Where the part is under the
+planned budget, the planned one stays. For example, ``config_wdata`` takes
+521 ps at the 1.1 top, so its budget is 530 ps. The part is the arrival at
+each input, or the time from each output to the top's capturing register,
+from the mean clock arrival at the tile's registers (``make
+check-budgets``). Every minimum delay stays as planned: 50 ps on
+``state_in`` and 0 on every other port.
+
+=========================================== ======= ======= ======= ========= ======
+Tile ports                                  1.0 top 1.1 top Planned Sign-off  Margin
+=========================================== ======= ======= ======= ========= ======
+``state_in`` in                             618.0   617.7   430     630       +12.0
+``row_index``, ``row_history``,             159.6   162.1   250     250       +87.9
+``row_syndrome``, ``row_valid``
+``row_parity``                              392.5   395.5   250     410       +14.5
+``rst_n``, ``config_valid``,                370.4   376.3   400     400       +23.7
+``config_write``, ``config_address``
+``scan_in``                                 457.5   459.1   400     470       +10.9
+``config_wdata``                            511.3   520.7   400     530       +9.3
+``state_write*``, ``state_out`` out         407.3   406.9   300     420       +12.7
+``event_*`` out                             101.8   101.8   250     250       +148.2
+``config_rdata`` out                        500.3   498.8   400     510       +9.7
+``scan_out`` out                            92.8    92.8    400     400       +307.2
+=========================================== ======= ======= ======= ========= ======
+
+All figures are in ps at SS. The margin is that of the larger part.
+``scan_en`` keeps 400 ps, though the top holds it constant in ``func``.
+The released tile meets the new budgets with its layout unchanged: its
+sign-off run at them passed with the same +56.7 ps of setup at SS, on a
+path inside the tile. Its least slack from a port is +60.8 ps, from
+``rst_n``, whose budget did not change, and the least from a port whose
+budget grew is +137.9 ps, from ``config_wdata``.
+
+The stamps of the tile's flow hash every ``.sdc`` file in
+``constraints/predecoder_tile/`` but none in its subfolders, and the tops'
+stamps hash the tile's Liberty, so the new files moved no stamp and every
+final DEF keeps its checksum:
+
+========================================= ==============================================
+Use                                       Tile constraints
+========================================= ==============================================
+layout of the tile, synthesis to GDS      ``constraints/predecoder_tile/*.sdc``, planned
+tile's Liberty, LEF and parasitics        ``views.sdc``, which reads the planned budgets
+layout and views of the 1.0 and 1.1 tops  the tile's Liberty above
+sign-off of the tile                      ``signoff/func.sdc`` and ``signoff/shift.sdc``
+tile's mode SDCs in the hand-off set      the same, written on the routed tile
+``make check-budgets``                    ``signoff/interface.sdc``
+``make report-budgets``                   ``interface.sdc``, for the planned table
+========================================= ==============================================
+
+The tile's Liberty view holds the tile's own arcs and no budget, so the
+tops are timed through it as before. A design that times the tile alone
+must use the mode SDCs of the hand-off set, not the sources in
+``constraints/predecoder_tile/`` itself.
 
 The tile's views are written from an SDC without ``set_driving_cell``, one
 corner a session, because a view written with several corners loaded takes

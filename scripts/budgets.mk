@@ -22,7 +22,7 @@ ifndef TOP_1250_BUILD
 include flow/predecoder_1250/flow.mk
 endif
 
-.PHONY: check-budgets-1250 check-budgets report-budgets test-check-budgets-bad
+.PHONY: check-budgets-1250 check-budgets check-budgets-top check-budgets-eco report-budgets test-check-budgets-bad
 
 BUDGETS_OUT := build/checks/budgets
 BUDGETS_CORNER := SS
@@ -46,7 +46,11 @@ BUDGETS_TILE_RUN ?= build/signoff/$(TILE)
 # clock arrival at SS in func is the tile's insertion delay) and its DEF
 BUDGETS_1250_TILE = $(TILE_1250_VIEWS) constraints/$(TILE_1250)/interface.sdc $(BUDGETS_1250_TILE_RUN) \
 	$(TILE_1250_BUILD)/final/$(TILE).def
-BUDGETS_TILE = $(TILE_VIEWS) constraints/$(TILE)/interface.sdc $(BUDGETS_TILE_RUN) $(TILE_BUILD)/final/$(TILE).def
+
+# The 1.06 GHz tile is signed off and handed off with the budgets in its
+# signoff folder. Its layout was built with the planned ones.
+BUDGETS_TILE = $(TILE_VIEWS) constraints/$(TILE)/signoff/interface.sdc $(BUDGETS_TILE_RUN) $(TILE_BUILD)/final/$(TILE).def
+BUDGETS_TILE_BUILT = $(TILE_VIEWS) constraints/$(TILE)/interface.sdc $(BUDGETS_TILE_RUN) $(TILE_BUILD)/final/$(TILE).def
 
 # One timing session and one comparison: $(1) folder under BUDGETS_OUT,
 # $(2) top DEF, $(3) top's sign-off run or none, $(4) top constraints, $(5) tile
@@ -74,19 +78,28 @@ check-budgets-1250:
 	$(call budget_run,$(TOP_1250),$(BUDGETS_1250_DEF),$(BUDGETS_1250_RUN),constraints/$(TOP_1250),$(BUDGETS_1250_TILE)) \
 	[ $$failed -eq 0 ]
 
-# Releases 1.0 and 1.1 against the tile's budgets as released. Both tops
-# are over them on some groups, which the tile's slack covers, so
-# report-budgets records the tables and fails only where a group could not
-# be measured.
-budget_releases = \
-	$(call budget_run,$(TOP),$(TOP_BUILD)/final/$(TOP).def,$(BUDGETS_TOP_RUN),constraints/$(TOP),$(BUDGETS_TILE),$(1)) \
-	$(call budget_run,$(ECO),$(ECO_BUILD)/final/$(TOP).def,$(BUDGETS_ECO_RUN),constraints/$(TOP),$(BUDGETS_TILE),$(1))
+# Releases 1.0 and 1.1, each top in a session of its own: $(1) prefix of
+# the folder, $(2) tile, $(3) options of the comparison
+budget_top = $(call budget_run,$(1)$(TOP),$(TOP_BUILD)/final/$(TOP).def,$(BUDGETS_TOP_RUN),constraints/$(TOP),$(2),$(3))
+budget_eco = $(call budget_run,$(1)$(ECO),$(ECO_BUILD)/final/$(TOP).def,$(BUDGETS_ECO_RUN),constraints/$(TOP),$(2),$(3))
+
+check-budgets-top:
+	@failed=0; $(call budget_top,,$(BUDGETS_TILE)) [ $$failed -eq 0 ]
+
+check-budgets-eco:
+	@failed=0; $(call budget_eco,,$(BUDGETS_TILE)) [ $$failed -eq 0 ]
 
 check-budgets:
-	@failed=0; $(call budget_releases,) echo "$$failed of 2 tops failed"; [ $$failed -eq 0 ]
+	@failed=0; $(call budget_top,,$(BUDGETS_TILE)) $(call budget_eco,,$(BUDGETS_TILE)) \
+	echo "$$failed of 2 tops failed"; [ $$failed -eq 0 ]
 
+# Both tops against the budgets that the tile was built with, which they
+# exceed on five of six groups. The tables are kept in built/, and only a
+# group that could not be measured fails.
 report-budgets:
-	@failed=0; $(call budget_releases,--report) echo "$$failed of 2 tops not measured in full"; [ $$failed -eq 0 ]
+	@failed=0; $(call budget_top,built/,$(BUDGETS_TILE_BUILT),--report) \
+	$(call budget_eco,built/,$(BUDGETS_TILE_BUILT),--report) \
+	echo "$$failed of 2 tops not measured in full"; [ $$failed -eq 0 ]
 
 # The grade's top against a copy of its tile's budgets with row_parity cut
 # from 360 to 300 ps, and against one with a line that the script can't read

@@ -24,15 +24,19 @@ workload = "$power_run"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# The layout and views were built with constraints/predecoder_tile/*.sdc.
+# Sign-off and hand-off read the copies in its signoff folder, whose port
+# budgets are those measured on the 1.0 and 1.1 tops.
 [[mode]]
 name = "func"
-sdc = ["constraints/predecoder_tile/func.sdc"]
+sdc = ["constraints/predecoder_tile/signoff/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/predecoder_tile/shift.sdc"]
+sdc = ["constraints/predecoder_tile/signoff/shift.sdc"]
 
-# Port budgets of the tile, from the top's floorplan; the SDC gives their derivation
+# Port budgets of the tile, from the top's part of each path; the SDC gives
+# the measured figures
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -40,26 +44,42 @@ load_ff = 4
 
 [[timing.port]]
 name = "state_in*"
-input_ns = [0.05, 0.43]
+input_ns = [0.05, 0.63]
 
 [[timing.port]]
-name = "row_*"
+name = ["row_index*", "row_history", "row_syndrome*", "row_valid"]
 input_ns = [0.0, 0.25]
 
 [[timing.port]]
-name = ["rst_n", "config_valid", "config_write", "config_address*", "config_wdata*", "scan_en", "scan_in*"]
+name = "row_parity"
+input_ns = [0.0, 0.41]
+
+[[timing.port]]
+name = ["rst_n", "config_valid", "config_write", "config_address*", "scan_en"]
 input_ns = [0.0, 0.40]
 
 [[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.47]
+
+[[timing.port]]
+name = "config_wdata*"
+input_ns = [0.0, 0.53]
+
+[[timing.port]]
 name = ["state_write*", "state_out*"]
-output_ns = [0.0, 0.30]
+output_ns = [0.0, 0.42]
 
 [[timing.port]]
 name = "event_*"
 output_ns = [0.0, 0.25]
 
 [[timing.port]]
-name = ["config_rdata*", "scan_out*"]
+name = "config_rdata*"
+output_ns = [0.0, 0.51]
+
+[[timing.port]]
+name = "scan_out*"
 output_ns = [0.0, 0.40]
 
 [[inserted]]

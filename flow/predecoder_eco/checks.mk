@@ -12,7 +12,7 @@ ECO_CONFIG ?= signoff/$(ECO).toml
 ECO_CHECKS ?= build/checks/eco
 
 OWN_CHECK_ECO_STEPS := xcheck-eco check-channels-eco scan-shift-eco check-vt-eco check-skew-eco \
-	power-peak-eco ir-instances-eco flat-timing-eco
+	power-peak-eco ir-instances-eco flat-timing-eco check-budgets-eco
 
 own-checks-eco:
 	@scripts/run_steps.sh $(OWN_CHECK_ECO_STEPS)
