@@ -52,7 +52,7 @@ power-breakdown-1250:
 	$(call power_release,POWER,work)
 	$(POWER_SCRIPT) table $(R12_TABLES) $(POWER_OUT)/work_tile.tsv $(POWER_OUT)/work_top.tsv --out $(POWER_OUT)/breakdown.rst
 
-# A small tile with one cell of each group. The good run must give the
+# A small tile with one cell of each group but the spares. The good run must give the
 # expected groups, and every other run must stop with its own message.
 POWER_BAD := tests/cases/power_breakdown_bad
 POWER_BAD_CASES := malformed_line line_sum total_off missing_table

@@ -14,7 +14,7 @@ from pathlib import Path
 
 import netlist
 
-GROUPS = ("clock", "registers", "hold", "logic", "physical", "macros", "macros_configured", "tiles")
+GROUPS = ("clock", "registers", "hold", "logic", "spares", "physical", "macros", "macros_configured", "tiles")
 FLAVOURS = ("R", "L", "SL")
 LEAKAGE_ROWS = tuple(f"leakage_{flavour}" for flavour in FLAVOURS) + ("leakage_macros",)
 RUNS = ("workload", "peak")
@@ -25,6 +25,7 @@ LABELS = {
     "registers": "Registers and clock gates",
     "hold": "Hold buffers",
     "logic": "Combinational logic",
+    "spares": "Spare cells",
     "physical": "Fill, decap and tap cells",
     "macros": "SRAM macros, Liberty",
     "macros_configured": "SRAM macros, configured figure",
@@ -235,7 +236,7 @@ def configured_macros(path):
 
 
 def classify(rows, components, clock_cells, macro_mw, tile_cell, tile_mw):
-    groups = {group: [0, 0.0, 0.0] for group in GROUPS + LEAKAGE_ROWS}
+    groups = {group: [0, 0.0, 0.0] for group in GROUPS + LEAKAGE_ROWS + ("spare_registers",)}
 
     def add(group, dynamic_mw, leakage_mw):
         groups[group][0] += 1
@@ -265,7 +266,11 @@ def classify(rows, components, clock_cells, macro_mw, tile_cell, tile_mw):
             continue
 
         master, flavour = kit.groups()
-        if PHYSICAL.match(master):
+        if instance.startswith("spare_"):
+            group = "spares"
+            if SEQUENTIAL.match(master):
+                add("spare_registers", dynamic_mw, leakage_mw)
+        elif PHYSICAL.match(master):
             group = "physical"
         elif SEQUENTIAL.match(master):
             group = "registers"
@@ -356,9 +361,10 @@ def level_breakdown(arguments):
         split = [figures.get(f"{name}_power_mw") for name in ("clock", "sequential", "combinational")]
         if all(isinstance(value, (int, float)) for value in split):
             gated = sum(row[2] + row[3] for row in rows if row[0] in gates) * 1e3
+            spare_registers = groups["spare_registers"][1] + groups["spare_registers"][2]
             ours = (groups["clock"][1] + groups["clock"][2] + gated,
-                    groups["registers"][1] + groups["registers"][2] - gated,
-                    sum(groups[group][1] + groups[group][2] for group in ("hold", "logic")))
+                    groups["registers"][1] + groups["registers"][2] - gated + spare_registers,
+                    sum(groups[group][1] + groups[group][2] for group in ("hold", "logic", "spares")) - spare_registers)
             print("  clock, sequential and combinational: " + ", ".join(f"{mine:.4f}" for mine in ours)
                   + " mW with the clock gates in the clock, the report states "
                   + ", ".join(f"{value:.4f}" for value in split))
@@ -399,8 +405,12 @@ def table(arguments):
 
     columns = [(release, level, run) for release in releases for level in LEVELS for run in RUNS]
     rows = GROUPS + LEAKAGE_ROWS + ("total", "signoff")
+    # Tables of the releases before spare cells have no spare row
     for column in columns:
+        spareless = column + ("spares",) not in figures
         for group in rows:
+            if group == "spares" and spareless:
+                continue
             if column + (group,) not in figures:
                 raise InputError(f"no {group} figure for {column[0]}, {column[1]} {column[2]}")
 
@@ -421,7 +431,8 @@ def table(arguments):
     text.append(line([""] + [run for _, _, run in columns], widths))
     text.append(rule)
     for group in rows:
-        text.append(line([LABELS[group]] + [f"{figures[column + (group,)]:.3f}" for column in columns], widths))
+        text.append(line([LABELS[group]] + [f"{figures[column + (group,)]:.3f}" if column + (group,) in figures
+                                             else "none" for column in columns], widths))
     text.append(rule)
 
     lead = ("Power at TT in mW, from the power check of each whole run. The group rows are internal and "
