@@ -433,7 +433,9 @@ current, which changed by about 1% of the top's total.
      - A second search at twice the tap reach for late groups made the
        spread worse (24 ps early to 44 ps late, against 9 early to 24
        late) and was taken back. The groups stay as they are, and their
-       lead is now bounded.
+       lead is now bounded. Release 1.4 did not close it: with the lead
+       target at 38 ps the least lead at FF is 9.7 ps (band 1), and the
+       trim still only adds delay.
      - ``check-row-lead-1250`` (at least 3 ps at FF), with its bad input
    * - K3
      - medium
@@ -451,16 +453,21 @@ current, which changed by about 1% of the top's total.
        203.9 ps of slew at SS (release 1.2: 108.7). The macro's tables end
        at 227 ps. Sign-off's 60 ps bound at TT covers registers only.
      - ``BUFx4`` as the smallest group buffer was tried in the same trial
-       as K2 and made the arrivals worse, so it was taken back. The slew
-       stays within the macro's Liberty limit (320 ps) and its tables, and
-       is listed as open.
-     - ``electrical`` (Liberty slew limits); open
+       as K2 and made the arrivals worse, so it was taken back. Closed in
+       release 1.4: each pair's buffer is ``BUFx8`` to ``BUFx12f``, delay
+       cells ahead of it set the lead, and the pins see 43 to 61 ps at SS,
+       leading the mean by 26 to 47 ps.
+     - ``check-row-lead-1250`` (macro clock slew at most 100 ps, lead at
+       least 15 ps at SS and 10 ps at FF), and its bad input with a
+       20 ps limit
    * - K5
      - low
      - The rows of a chain segment are ordered by distance to the tile,
        not by clock group, so a chain hops both ways between groups up to
        17 ps apart at FF. The trial had 81 hold cells on such hops.
-     - None. Scan paths carry 49 hold cells in all after K1.
+     - None. Scan paths carry 49 hold cells in all after K1, and 72 in
+       release 1.4, whose hold round gives ends other than the row inputs
+       a 13 ps margin. Not closed.
      - ``check-goals-1250`` (scan paths), ``scan-shift-1250``
    * - K6
      - low
@@ -482,7 +489,17 @@ current, which changed by about 1% of the top's total.
        and sign-off gives +80.6 ps, and the scan outputs' hold differs in
        the same way. The last round judges its setup target on the flow's
        figures.
-     - None found. The flow is the pessimistic side, so the target errs
-       safe. Listed as open.
-     - Sign-off ``slack`` (``output_setup``)
+     - Closed in release 1.4 with the cause: sign-off takes the reference
+       register's arrival on the data's side with no reconvergence credit,
+       and the layout tool took it as a capture clock (early, with
+       10.7 ps of credit), and at FF kept the slow corner's reference
+       register. The flow's constraints now give each output budget from
+       the clock edge less that register's arrival. The worst paths then
+       agree within 0.7 ps in hold and 3 to 5 ps in setup on the event
+       outputs (``event_data`` 5.1 ps), the rest from the flow's
+       extraction, 7.3% higher in capacitance, which stays as it is
+       (Spare cells of the 1.25 GHz grade, release 1.4, in the run
+       records).
+     - Sign-off ``slack`` (``output_setup``); the comparison in the
+       spare-cell record
 

@@ -554,3 +554,45 @@ These are estimates (1.06 GHz: release 1.1), with each macro at its Liberty powe
 (1.06 GHz) or 4.72 mW (1.25 GHz). The drop at every instance at 1.25 times
 the larger load is 1.25% at worst (band 7, VDD), against 3%
 (``ir-instances-1250`` on ``signoff-full-5``).
+
+Spare cells and metal-only fixes
+--------------------------------
+
+From release 1.4 both levels of the grade hold 28 spare clusters each
+(Specification, Speed grade at 1.25 GHz, Spare cells). ``make
+handoff-1250`` ships the list of every spare of each level as
+``predecoder_tile/predecoder_tile_spares.tsv`` and
+``predecoder/predecoder_spares.tsv``:
+
+=============== ===================================================
+Column          Content
+=============== ===================================================
+instance        ``spare_K_KIND``, such as ``spare_11_inv_0``
+cell            the ASAP7 cell
+x, y            the cell's origin in um, and its orientation
+cluster         ``K``
+tie net         ``spare_K_tie_lo``, which holds every input low
+clock net       the tree's leaf net at a spare flop's clock pin
+=============== ===================================================
+
+A fix of a few gates is made in metal by the grade's metal stage, on the
+routed database of either level:
+
+.. code-block:: sh
+
+    make metal-top-1250 METAL_PATCH=fix.patch    # or metal-tile-1250
+
+A patch holds one change a line. ``connect SPARE/PIN NET`` moves a spare's
+input from its tie net onto a net of the design, ``move CELL/PIN
+SPARE/PIN`` moves a load pin onto the net of a spare's output, and ``tie
+SPARE/PIN`` puts an input back on its tie net or leaves an output open.
+The stage stops on a line it cannot read, an unknown name, or a net left
+without exactly one driver. It routes only the touched nets, then checks
+that every cell, fill included, has the master, place and orientation it
+had, and writes the DEF, netlist, parasitics and GDS into
+``build/LEVEL/metal``. A fix is signed off with ``frozen`` keeping
+``base_layers`` against the routed layout, and with the whole timing
+check (``signoff/predecoder_1250_metal.toml`` is the form, for the trial
+in ``runs/metal-trial.rst``). A spare used by a fix is then passed to the
+spare check in ``SPARE_USED_TILE`` or ``SPARE_USED_TOP``, so that its new
+connections are not read as a floating input or a used output.

@@ -938,26 +938,44 @@ The plan moves the clock, not the budgets, which are the specification's:
   group has its own SLVT buffer, fed from the tree net whose arrival
   brings the group closest to its target, and up to three buffers more in
   front of it where the tree's levels (30 to 50 ps apart) leave it early.
-  The target is 42 ps ahead of the other registers' mean on placement
-  estimates, which is about 49 ps at SS and 31 ps at FF on the extraction.
-  The row registers then sit 17 to 40 ps below the mean of all registers
-  at SS (it moves down by about 0.38 of the lead, since they are 38% of the
-  registers), and 9 to 27 ps at FF.
+  The target is 38 ps ahead of the other registers' mean on placement
+  estimates (42 ps in release 1.3, which left a group of band 5 47.5 ps
+  ahead at SS once the spares were in). The row registers then sit 16 to
+  36 ps below the mean of all registers at SS (it moves down by about 0.38
+  of the lead, since they are 38% of the registers), and 10 to 27 ps at FF.
 * The macros' clock pins are hung as before, 45 ps ahead of the other
-  registers' mean on estimates (27 to 38 ps at FF on the extraction).
-* The rest of the tree is built to a skew of 30 ps, against 60 ps at
+  registers' mean on estimates (12 to 31 ps at FF and 26 to 47 ps at SS on
+  the extraction). Each pair's buffer is BUFx8, BUFx10 or BUFx12f, and
+  delay cells ahead of it set the lead. Up to release 1.3 the buffer's own
+  size set the lead, the pairs got BUFx2 and BUFx3, and their pins saw
+  206 ps of slew at SS, close to the end of the macro's tables (227 ps).
+  They now see 43 to 61 ps, and a project check holds them to 100 ps.
+* The rest of the tree is built to a skew of 24 ps, against 60 ps at
   1.06 GHz, since the early rows take part of the 100 ps across both
-  levels.
+  levels and pull the mean about 15 ps ahead of the other registers, whose
+  late end must stay within 40 ps of it on port paths (30 ps in release
+  1.3 left a port register 40.2 ps late once the spares were in).
 * Hold is repaired on extracted wires in a session with FF alone, where
   the budgets' reference register is the one that sign-off picks at that
   corner, and with delay cells (``HB1xp67`` to ``HB4xp67``) in place of
   chains of buffers. Repair may also swap an input buffer for a delay
   cell, and the goal counts such a swap as a hold cell. It keeps nothing
-  in hand at ends that meet the 9 ps margin (Design review, K1). The
-  global-route step repairs setup only. The stream-valid inputs are left
-  to the last round, which has both corners in view, because their fan-out
-  into the row counter and the alignment logic has the top's least setup
-  at SS. That round sizes for +48 ps of setup and keeps the hold cells.
+  in hand at ends that meet the margin (Design review, K1): 10 ps on the
+  row inputs, whose hold sign-off reads within about a picosecond of this
+  session, and 13 ps elsewhere, since the scan path into a tile's
+  ``scan_in`` read 3 ps under it. The global-route step repairs setup only,
+  and its repair keeps a hold margin of -30 ps, the estimates' bias at FF,
+  where its moves touch hold. The stream-valid inputs are left to the last
+  round, which has both corners in view, because their fan-out into the
+  row counter and the alignment logic has the top's least setup at SS.
+  That round runs whenever hold is under the margin, sizes for +48 ps of
+  setup, and gives each register input that still misses hold a delay cell
+  of its own, so the counter's inputs keep their setup.
+* The flow's output budgets count from the reference register's arrival
+  on the data's side, late for setup and early for hold, as sign-off times
+  them. The layout tool takes a reference pin as a capture clock, with
+  reconvergence credit, and read the event outputs 26 ps worse than
+  sign-off until release 1.3 (Design review, K8).
 * A project check holds the row registers' lead on the mean to 5 to 45 ps
   at SS and 3 to 32 ps at FF (Design review, K7).
 * Every timing session of the top's flow reads the constraints after the
