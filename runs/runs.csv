@@ -98,3 +98,16 @@ predecoder_tile_1250,signoff-4,sign-off,40.5,,9.0,0,0,3682.2,b513f26 same run; l
 predecoder_1250,signoff-full-6,sign-off,49.0,,8.0,0,0,2892.9,b513f26 same run; layout equal to signoff-full-5; SIGNOFF PASS (31 checks); faults 12 of 12; own checks 35 steps passed in all
 predecoder_tile_1250,release-1.3,sign-off --release,40.5,,9.0,0,0,3682.2,b513f26 after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal
 predecoder_1250,release-1.3,sign-off --release,49.0,,8.0,0,0,2892.9,b513f26 after make handoff and make handoff-1250; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 6 of 6
+predecoder_tile,s1-budgets,sign-off,56.7,0.0,9.1,0,0,3659.0,9022fe7 1.06 GHz tile at the budgets re-derived from both 1.06 GHz tops; layout unchanged; SIGNOFF PASS (29 checks); record 19 of 19 equal
+predecoder_tile_1250,tile-spares-1,sign-off,55.7,,7.7,0,0,3725.5,3e598e7 first layout with 28 spare clusters (364 cells); SIGNOFF FAIL on faults only: the floorplan check counted the 56 spare flops as unchained
+predecoder_1250,spares-1,sign-off slack clocks,33.6,,6.9,,,,spares and strong macro clock buffers; a 41.6 ps hold buffer of the global-route repair at syndrome_valid[2]
+predecoder_1250,spares-2,sign-off slack clocks,56.2,,8.4,,,,global-route repair with a -30 ps hold margin; hold margin 11 ps; a row group of band 5 47.5 ps ahead at SS
+predecoder_1250,spares-3,sign-off slack clocks,52.7,,2.2,,,,row lead 38 ps and the flow's output budgets as sign-off's; syndrome_valid[1] hold left unrepaired; port skew 40.2 ps; clocks FAIL
+predecoder_1250,spares-4,flow,14.8,,11.1,,,,tree to 24 ps; last round when hold is under the margin; its buffer at the stream-valid port took the flow's setup; not signed off
+predecoder_1250,spares-5,sign-off slack clocks,50.5,,9.1,,,,delay cells at the stream-valid register inputs; port skew 32.6 ps; 932 row-input hold cells over the 900 goal
+predecoder_1250,spares-6,sign-off slack clocks,54.3,,7.0,,,,hold margin 10 ps; 879 row-input hold cells; scan_in[1] into tile 0 at +7.0 ps
+predecoder_1250,spares-7,sign-off slack clocks,54.1,,8.4,,,,f844a98 margin 13 ps on ends other than the row inputs; candidate of release 1.4
+predecoder_tile_1250,tile-spares-2,sign-off,55.7,,7.7,0,0,3725.5,b30e6dc candidate layout, equal to tile-spares-1; SIGNOFF PASS (30 checks); goals 2 of 2
+predecoder_1250,spares-full-1,sign-off,54.1,,8.4,0,0,2989.1,b30e6dc candidate of spares-7; 31 passed (frozen, levels, goals 6 of 6, faults 12 of 12); record FAIL against release 1.3's figures, run without --record; power 262.3 mW
+predecoder_1250,metal-trial-1,metal-only ECO,33.6,,6.9,,0,,spares-3 layout with two spare inverters ahead of reg_rdata[13]; frozen base_layers PASS on the second run (the first failed on an except matching no change); 4 nets rerouted
+predecoder_1250,metal-trial-2,metal-only ECO,54.1,,8.4,,0,,b30e6dc candidate with the same patch; frozen base_layers and slack PASS; 0 cells added or moved; 4 nets rerouted
