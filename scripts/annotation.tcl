@@ -7,8 +7,6 @@
 proc unread_drivers {} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set unread {}
-    set open 0
-    set unloaded 0
     foreach line [split $annotation "\n"] {
         set name [string trim $line]
         if {$name eq "" || [string match "Found *" $name]} continue
@@ -16,16 +14,15 @@ proc unread_drivers {} {
         if {$driver eq ""} { set driver [get_ports -quiet $name] }
         set net [get_nets -quiet -of_objects $driver]
         if {$driver ne "" && $net eq ""} {
-            incr open
+            puts "no parasitics at $name, which is on no net"
             continue
         }
         if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
             || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
             lappend unread $name
         } else {
-            incr unloaded
+            puts "no parasitics at $name, which drives no load"
         }
     }
-    if {$open || $unloaded} { puts "no parasitics at $open open outputs and $unloaded drivers without a load" }
     return $unread
 }
