@@ -1,4 +1,4 @@
-# Power of the 1.25 GHz grade by group of cells, at both bench runs, beside release 1.2
+# Power of the 1.25 GHz grade by group of cells, at both bench runs, beside releases 1.2 and 1.3
 
 .PHONY: power-breakdown-1250 power-breakdown-r12 test-power-breakdown-bad
 
@@ -7,7 +7,7 @@ POWER_SCRIPT := python3 scripts/power_breakdown.py
 
 # Runs and layouts of the release under work, as the grade's sign-off and
 # peak runs leave them
-POWER_LABEL ?= Release 1.3
+POWER_LABEL ?= Release 1.4
 POWER_TILE_WORKLOAD ?= build/signoff/$(TILE_1250)
 POWER_TILE_PEAK ?= $(GRADE_CHECKS)/ir/$(TILE_1250)_peak
 POWER_TOP_WORKLOAD ?= build/signoff/$(TOP_1250)
@@ -44,13 +44,15 @@ power-breakdown-r12:
 	$(call power_release,R12,r12)
 	$(POWER_SCRIPT) table $(POWER_OUT)/r12_tile.tsv $(POWER_OUT)/r12_top.tsv --out $(POWER_OUT)/breakdown_r12.rst
 
-# Release 1.2's tables, as power-breakdown-r12 wrote them from its preserved runs
+# Release 1.2's tables, as power-breakdown-r12 wrote them from its preserved runs,
+# and release 1.3's, as its own power-breakdown-1250 wrote them
 R12_TABLES := runs/power/release-1.2_tile.tsv runs/power/release-1.2_top.tsv
+R13_TABLES := runs/power/release-1.3_tile.tsv runs/power/release-1.3_top.tsv
 
 power-breakdown-1250:
 	@mkdir -p $(POWER_OUT)
 	$(call power_release,POWER,work)
-	$(POWER_SCRIPT) table $(R12_TABLES) $(POWER_OUT)/work_tile.tsv $(POWER_OUT)/work_top.tsv --out $(POWER_OUT)/breakdown.rst
+	$(POWER_SCRIPT) table $(R12_TABLES) $(R13_TABLES) $(POWER_OUT)/work_tile.tsv $(POWER_OUT)/work_top.tsv --out $(POWER_OUT)/breakdown.rst
 
 # A small tile with one cell of each group but the spares. The good run must give the
 # expected groups, and every other run must stop with its own message.
