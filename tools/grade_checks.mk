@@ -16,7 +16,8 @@ xcheck-1250: eco-src
 # benches of release 1.1. Both trace their chain lengths from the netlists.
 GRADE_SCAN_SETTINGS = SCAN_BUILD=$(GRADE_CHECKS)/scan SCAN_TILE_NETLIST=$(TILE_1250_BUILD)/final/$(TILE).v \
 	SCAN_TOP_NETLIST=$(TOP_1250_BUILD)/final/$(TOP).v SCAN_TESTS=$(ECO_SRC)/tests/scan \
-	SCAN_RAM_MODEL="$(ECO_SRC)/tb/tb_fault_pkg.sv $(ECO_SRC)/tb/fakeram7_64x256.sv" SCAN_OUTSIDE='spare_*'
+	SCAN_RAM_MODEL="$(ECO_SRC)/tb/tb_fault_pkg.sv $(ECO_SRC)/tb/fakeram7_64x256.sv" SCAN_OUTSIDE='spare_*' \
+	SCAN_USED_TILE=$(SPARE_USED_TILE) SCAN_USED_TOP=$(SPARE_USED_TOP)
 
 scan-shift-tile-1250: eco-src
 	@$(MAKE) --no-print-directory scan-shift-tile $(GRADE_SCAN_SETTINGS)

@@ -42,9 +42,15 @@ $(SCAN_CELLS)/SL_%.v: $(ASAP7_DIR)/verilog/stdcell/%.v
 
 .PHONY: scan-shift-tile scan-shift-top test-scan-shift-bad scan-shift-cut
 
-# Flops kept out of the chains by design, by name (the grade's spare cells)
+# Flops kept out of the chains by design, by name (the grade's spare cells),
+# and the files of spares that a fix has used at each level, whose flops
+# must be on a chain again
 SCAN_OUTSIDE ?=
+SCAN_USED_TILE ?=
+SCAN_USED_TOP ?=
 SCAN_KEPT_OUT = $(foreach pattern,$(SCAN_OUTSIDE),--outside '$(pattern)')
+SCAN_KEPT_OUT_TILE = $(SCAN_KEPT_OUT) $(if $(SCAN_USED_TILE),--used $(SCAN_USED_TILE))
+SCAN_KEPT_OUT_TOP = $(SCAN_KEPT_OUT) $(if $(SCAN_USED_TOP),--used $(SCAN_USED_TOP))
 
 # Trace in folder $(1) with the options $(2), then shift bench $(3) through
 # the netlists $(4) for as long as the longest chain needs, and hold the
@@ -74,16 +80,16 @@ $(SCAN_BUILD)/top/top.v: FORCE
 	@python3 scripts/netlist_copy.py $(SCAN_TOP_NETLIST) $@ --top $(TOP) --drop-pinless > /dev/null
 
 scan-shift-tile: $(SCAN_BUILD)/tile/tile.v $(SCAN_MODELS)
-	$(call scan_shift,$(SCAN_BUILD)/tile,--netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT),tb_scan_tile,$<)
+	$(call scan_shift,$(SCAN_BUILD)/tile,--netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT_TILE),tb_scan_tile,$<)
 
 # The whole top at gate level, each tile as its own netlist. The trace
 # counts each tile chain by the tile's own trace.
 scan-shift-top: $(SCAN_BUILD)/top/top.v $(SCAN_BUILD)/top/tile.v $(SCAN_MODELS)
 	@mkdir -p $(SCAN_BUILD)/top/tile
-	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT) \
+	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT_TILE) \
 	    --json $(SCAN_BUILD)/top/tile/chains.json > $(SCAN_BUILD)/top/tile/trace.log 2>&1 || \
 	    { tail -3 $(SCAN_BUILD)/top/tile/trace.log; exit 1; }
-	$(call scan_shift,$(SCAN_BUILD)/top,--netlist $(SCAN_TOP_NETLIST) --top $(TOP) $(SCAN_KEPT_OUT) \
+	$(call scan_shift,$(SCAN_BUILD)/top,--netlist $(SCAN_TOP_NETLIST) --top $(TOP) $(SCAN_KEPT_OUT_TOP) \
 	    --block $(TILE)=$(SCAN_BUILD)/top/tile/chains.json,tb_scan_top,$(wordlist 1,2,$^) $(SCAN_RAM_MODEL))
 
 # A copy of the tile with the scan input of one flop on chain 3 left open.
@@ -91,7 +97,7 @@ scan-shift-top: $(SCAN_BUILD)/top/top.v $(SCAN_BUILD)/top/tile.v $(SCAN_MODELS)
 SCAN_BAD := $(SCAN_BUILD)/bad
 test-scan-shift-bad: $(SCAN_MODELS)
 	@mkdir -p $(SCAN_BAD)/good
-	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT) \
+	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT_TILE) \
 	    --json $(SCAN_BAD)/good/chains.json > $(SCAN_BAD)/good/trace.log 2>&1 || \
 	    { tail -3 $(SCAN_BAD)/good/trace.log; exit 1; }
 	@python3 tests/scan/cut_chain.py $(SCAN_TILE_NETLIST) $(SCAN_BAD)/cut.v --chains $(SCAN_BAD)/good/chains.json --chain 3
@@ -114,10 +120,10 @@ scan-shift-cut:
 SCAN_TOP_BAD = $(SCAN_BUILD)/top_bad
 test-scan-shift-top-bad: $(SCAN_BUILD)/top/tile.v $(SCAN_MODELS)
 	@mkdir -p $(SCAN_TOP_BAD)/tile $(SCAN_TOP_BAD)/good
-	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT) \
+	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TILE_NETLIST) --top $(TILE) $(SCAN_KEPT_OUT_TILE) \
 	    --json $(SCAN_TOP_BAD)/tile/chains.json > $(SCAN_TOP_BAD)/tile/trace.log 2>&1 || \
 	    { tail -3 $(SCAN_TOP_BAD)/tile/trace.log; exit 1; }
-	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TOP_NETLIST) --top $(TOP) $(SCAN_KEPT_OUT) \
+	@python3 scripts/scan_chains.py trace --netlist $(SCAN_TOP_NETLIST) --top $(TOP) $(SCAN_KEPT_OUT_TOP) \
 	    --block $(TILE)=$(SCAN_TOP_BAD)/tile/chains.json --json $(SCAN_TOP_BAD)/good/chains.json \
 	    > $(SCAN_TOP_BAD)/good/trace.log 2>&1 || { tail -3 $(SCAN_TOP_BAD)/good/trace.log; exit 1; }
 	@python3 $(SCAN_TESTS)/cut_chain.py $(SCAN_TOP_NETLIST) $(SCAN_TOP_BAD)/cut.v --chains $(SCAN_TOP_BAD)/good/chains.json --chain 11
