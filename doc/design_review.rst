@@ -503,3 +503,128 @@ current, which changed by about 1% of the top's total.
      - Sign-off ``slack`` (``output_setup``); the comparison in the
        spare-cell record
 
+
+Spare cells of the 1.25 GHz grade
+---------------------------------
+
+The spare-cell plan of release 1.4 (Specification, Speed grade at
+1.25 GHz, Spare cells) had the same review, on copies of the candidate
+layouts of both levels (``tile-spares-2`` and ``spares-full-1`` in the
+table of runs): a reviewer with no part in it read the requirements and
+the plan and worked the tile's routing at 62% with clusters among the
+per-check logic and the state buses, the spine's channels and the early
+row groups beside the clusters, the spare flops on the tree against the
+skew bounds, LVS and DRC of the tied inputs and open outputs, equivalence
+and scan shift, the drop at the worst instance, and the distance from the
+claim loop, the compactor, the register port and the overflow counts to
+their nearest spares, with a metal-only trial of its own on the tile.
+Eight faults came back (P1 to P8). Every check of the layouts passed.
+
+The reviewer found no fault in routing (with and without the spares on the
+same placement, the tile's global route demand rose 0.16% and its
+wirelength 0.26%, no cluster stands in the busiest tenth of the tile, and
+the top's three leftover overflow edges lie 20 to 28 um from any cluster),
+the channels (9.90 um widest) and the row lead (15.1 to 36.0 ps at SS,
+9.2 to 27.2 ps at FF), the skew (no spare flop outside the span of the
+design's registers; the mean arrival moved by 0.02 ps at most; 15.8 ps in
+the tile and 75.4 ps across the levels at SS, 84.6 ps with the macros),
+LVS (no open net at either level), the tie nets (26 pins, 5.2 to 9.6 um
+and 0.8 to 1.9 fF each, within every limit), equivalence (6,202 of 6,202
+registers proved) and scan shift (9 of 9 and 66 of 66), the drop (0.258%
+in the tile at peak, 1.271% at the worst instance), the share and mix, the
+power of the spares (0.070 mW a tile and 0.079 mW at the top), the goals,
+and later repair (no spare removed or resized, none moved by more than
+0.43 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - P1
+     - high
+     - Five of the tile's 28 clusters (0, 1, 5, 12 and 19) were seeded on
+       tail-store flops, so their ten spare flops hang on the gated clocks
+       of slots 5, 4, 0 and 2, which pulse once a round. A fix that takes
+       one as a plain register gets the wrong clock. The spare check
+       passes them, since it traces the clock through the gate. Counting
+       only clusters whose flops run freely, 108 of 6,208 registers lie
+       beyond 20 um (worst 26.5 um, ``tail_store.slots[0].unclaimed[126]``).
+     - Open in release 1.4, whose layouts were being rebuilt for release
+       when the finding came back. The specification and the integration
+       notes say which clusters' flops are gated, and the spare list gives
+       each flop's clock net. The next layout seeds a cluster's flops from
+       the net ahead of the clock gate, and the spare check is to fail a
+       flop behind a gate and measure flop reach to free-running clusters.
+     - None yet; the reviewer's measurement
+   * - P2
+     - medium
+     - At the top the two clusters at the west end (11 and 19) were seeded
+       on ``reg_clk`` registers and carry ``reg_clk`` flops, which leaves 27
+       ``clk`` registers (``u_regs.wdata`` and ``address``, the request,
+       reset and core-reset synchronizers) 40.1 to 63.6 um from the
+       nearest ``clk`` spare flop. Spare gates there are at most 30.7 um
+       away.
+     - Open in release 1.4, as P1. The next layout picks sites for each
+       clock domain, and the check measures flop reach by clock root.
+     - None yet; the reviewer's measurement
+   * - P3
+     - medium
+     - 20 of the top's clusters stand within 10 um of row registers, but
+       their flops hang on the main tree and lag the row registers beside
+       them by 24 to 69 ps at SS. Used on a row input, such a flop would
+       fall below the row window's 5 ps floor and lose hold.
+     - The specification states that a row-path fix moves the flop's clock
+       pin onto its row group's buffer net, and that the fix's run repeats
+       the row-lead check with the flop counted as a row register.
+     - ``check-row-lead-1250`` on the fixed layout
+   * - P4
+     - medium
+     - Reach costs setup. Two spare inverters ahead of
+       ``claim_loop.free[108]`` (cluster 12, 12.7 um) took its setup from
+       +75.0 to +24.8 ps at SS, under the tile's +35 ps goal, and the same
+       pair at the compactor register farthest from a cluster cost 47.0 ps.
+       A change to the loop's per-check term needs 128 gates, and the ten
+       nearest clusters hold 100.
+     - The specification gives the cost of a spare stage (about 25 ps at
+       SS) and the cones that can take none. Denser clusters over the
+       claim loop and the event count are left to the next layout.
+     - The reviewer's metal trial on the tile
+   * - P5
+     - medium
+     - The scan check keeps ``spare_*`` out of the chains by name. That is
+       safe on the base layout (no design flop has the name, and every one
+       is chained), but after a fix a used spare flop is a real register
+       with ``SE`` tied low, and a scratch netlist with one in the
+       compactor path still passed.
+     - The scan check takes the fix's list of used spares, as the spare
+       check does, and fails a used flop that is on no chain.
+     - ``test-scan-shift-used-spare-bad``
+   * - P6
+     - low
+     - The DRC deck runs on a sample of windows: 36 of 70 in the tile,
+       where 10 clusters were never touched, and 195 of 975 at the top,
+       where 4 were not. The router and the routing check cover the whole
+       die with no violation.
+     - Open. Further runs with other seeds, or over a fix's windows, are
+       not part of the release.
+     - Sign-off ``drc`` (sampled); ``routing``
+   * - P7
+     - low
+     - Reach counts registers and the nearest cluster only. 223 tile logic
+       cells lie beyond 20 um and 145 at the top beyond 40 um (worst
+       61.7 um), and a fix larger than one cluster reaches the second one
+       at up to 25.5 um in the tile and 65.8 um at the top.
+     - The specification states that the reach holds for one cluster's mix
+       and gives the second-cluster figures.
+     - The specification
+   * - P8
+     - low
+     - The top's whole run failed ``record`` alone, since its cell area
+       (2,989.1 um2, 48 um2 of it spares) differs from release 1.3's.
+     - The release run records the new figures (``--record``).
+     - ``make signoff`` of the release

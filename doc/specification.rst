@@ -1098,6 +1098,22 @@ Room. The tile at 62% takes 28 clusters (about 48 um2, 0.9% of its core),
 which places at about 68%. The top's clusters stand in the spine and the
 channels between the macros, where its registers are.
 
+Using a spare. Reach is measured from each register to the nearest
+complete cluster, so it holds for a fix within one cluster's mix. A fix
+that needs a second cluster reaches it at up to 25.5 um in the tile and
+65.8 um at the top. Each spare stage with its detour costs about 25 ps at
+SS: two inverters ahead of ``claim_loop.free[108]`` took its setup from
++75.0 to +24.8 ps. The claim loop's inputs (+65.9 ps) can take one stage
+at most, and the event count (+48.7 ps) none. A spare flop is on the
+clock of the register that seeded its cluster, so its clock net must be
+read from the spare list before it is used. In the tile the flops of
+clusters 0, 1, 5, 12 and 19 hang behind tail-store clock gates, and at the
+top those of clusters 11 and 19 are on ``reg_clk``. A spare flop used on a
+row input must have its clock pin moved onto its row group's buffer net
+(``row_clock_K``), since on the main tree it lags the row registers beside
+it by 24 to 69 ps at SS, and the row-lead check is then run on the fixed
+layout with the flop counted among the rows.
+
 Metal-only fix. A flow stage of the grade reads the routed database,
 reconnects named spares from a patch file, checks that no cell was added,
 removed, moved or resized (fill included), and routes only the changed

@@ -162,7 +162,16 @@ def trace(arguments):
 
     on_chains = {name for chain in chains for name in chain["flops"]}
     flops = level.flops()
-    outside = [name for name in flops if any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.outside)]
+    used = set()
+    if arguments.used:
+        with open(arguments.used) as listing:
+            used = {line.split("#")[0].strip() for line in listing} - {""}
+        unknown = sorted(used - {instance.name for instance in module.instances})
+        if unknown:
+            sys.exit(f"scan_chains: {arguments.used} names {len(unknown)} cells that {arguments.top} lacks, {unknown[0]} first")
+        print(f"read {arguments.used}: {len(used)} spares used by a fix, their flops held to the chains")
+    outside = [name for name in flops if name not in used
+               and any(fnmatch.fnmatchcase(name, pattern) for pattern in arguments.outside)]
     flops = [name for name in flops if name not in outside]
     missing = [name for name in flops if name not in on_chains]
     chained_outside = [name for name in outside if name in on_chains]
@@ -278,6 +287,8 @@ def main():
     tracing.add_argument("--json", required=True)
     tracing.add_argument("--outside", action="append", default=[], metavar="PATTERN",
                          help="flops kept out of the chains by design, such as spare cells")
+    tracing.add_argument("--used", metavar="FILE",
+                         help="spare cells that a fix has used, one a line; their flops must be on a chain")
     comparing = commands.add_parser("compare", help="hold a shift simulation's log to the trace")
     comparing.add_argument("--chains", required=True)
     comparing.add_argument("--log", required=True)

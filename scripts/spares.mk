@@ -83,3 +83,25 @@ test-check-spares-bad:
 
 	@grep -h '^FAIL' $(SPARES_BAD)/cluster_removed.log $(SPARES_BAD)/floating_input.log $(SPARES_BAD)/cut.log
 	@echo "check_spares passed the good level and failed the removed cluster, the floating input and the cut DEF, as it must"
+
+# Scan with a fix's used spares: a spare flop that a fix has taken into
+# the logic must be on a chain, so the grade tile's own netlist with its
+# spare_0_flop_0 named as used must fail the trace on that flop, and a
+# used name that the netlist lacks must stop it
+.PHONY: test-scan-shift-used-spare-bad
+SPARES_SCAN := $(SPARES_OUT)/scan_used
+spares_trace = python3 scripts/scan_chains.py trace --netlist $(TILE_1250_BUILD)/final/$(TILE).v --top $(TILE) \
+	--outside 'spare_*' --json $(SPARES_SCAN)/$(1).json $(2) > $(SPARES_SCAN)/$(1).log 2>&1
+
+test-scan-shift-used-spare-bad:
+	@rm -rf $(SPARES_SCAN) && mkdir -p $(SPARES_SCAN)
+	@$(call spares_trace,clean,) || { tail -3 $(SPARES_SCAN)/clean.log; echo "the trace failed the tile as built"; exit 1; }
+	@echo "spare_0_flop_0  # taken into the logic, left off the chains" > $(SPARES_SCAN)/used.txt
+	@if $(call spares_trace,used,--used $(SPARES_SCAN)/used.txt); then \
+	    echo "the trace passed a used spare flop on no chain"; exit 1; fi
+	@grep '^  not on a chain: spare_0_flop_0$$' $(SPARES_SCAN)/used.log
+	@echo "spare_0_flop_9" > $(SPARES_SCAN)/unknown.txt
+	@if $(call spares_trace,unknown,--used $(SPARES_SCAN)/unknown.txt); then \
+	    echo "the trace took a used spare that the netlist lacks"; exit 1; fi
+	@grep "^scan_chains: .* names 1 cells that predecoder_tile lacks, spare_0_flop_9 first$$" $(SPARES_SCAN)/unknown.log
+	@echo "the scan trace failed on a used spare flop off the chains and on an unknown used spare, as it must"

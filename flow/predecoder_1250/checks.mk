@@ -13,7 +13,7 @@ GRADE_TILE_LEF := $(TILE_1250_VIEWS)/$(TILE).lef
 
 OWN_CHECK_1250_STEPS := check-floorplan-tile-1250 check-channels-1250 xcheck-1250 scan-shift-tile-1250 scan-shift-1250 \
 	check-vt-1250 check-skew-1250 check-row-lead-1250 test-check-row-lead-bad equivalence-tile-1250 power-peak-tile-1250 power-peak-1250 ir-instances-1250 \
-	flat-timing-1250 check-goals-1250 check-budgets-1250 test-check-budgets-bad power-breakdown-1250 check-spares-1250
+	flat-timing-1250 check-goals-1250 check-budgets-1250 test-check-budgets-bad power-breakdown-1250 check-spares-1250 test-scan-shift-used-spare-bad
 
 own-checks-1250:
 	@scripts/run_steps.sh $(OWN_CHECK_1250_STEPS)
