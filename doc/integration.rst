@@ -471,89 +471,89 @@ The grade (levels ``predecoder_tile_1250`` and ``predecoder_1250``) has the
 function, ports, outline, pin shapes and pin order of release 1.1, so it
 takes the same place in the controller and the same pin map. Only its
 timing and power differ. ``make handoff-1250`` collects its views in
-``build/handoff_1250``, in the same form as the 1.06 GHz set. From release
-1.3 the grade's top is the one with the early row clock (Specification,
-Speed grade at 1.25 GHz, Clock trees); the tile is that of release 1.2.
-The figures below come from ``signoff-full-5`` and ``signoff-2``, the
-grade's recorded whole runs.
+``build/handoff_1250``, in the same form as the 1.06 GHz set, with the
+lists of the spare cells. From release 1.4 both levels are laid out anew
+with spare cells, the early row clock of release 1.3 and strong macro
+clock buffers (Specification, Speed grade at 1.25 GHz). The figures below
+come from the grade's whole runs of the release candidate (``tile-spares-2``
+and ``spares-full-1``, whose layouts the release rebuilt).
 
 The budgets count from the mean clock arrival at the top's port registers,
-which is 279.5 ps after the ``clk`` pin at SS, 218.2 ps at TT and 185.9 ps
-at FF, and 59.0, 44.4 and 36.8 ps after the ``reg_clk`` pin. The 1,024
-row registers (``row_syndrome``) are clocked 17.8 to 40.3 ps ahead of that
-mean at SS and 9.1 to 26.8 ps at FF, on purpose, and the sign-off
-configuration lists them as clocked apart. The other port registers of
-``clk`` lie within 25.5 ps of the mean at SS.
+which is 288.1 ps after the ``clk`` pin at SS, 225.8 ps at TT and 193.1 ps
+at FF, and 56.8, 42.5 and 35.0 ps after the ``reg_clk`` pin. The 1,024
+row registers (``row_syndrome``) are clocked 15.1 to 36.0 ps ahead of the
+mean of all registers at SS and 9.2 to 27.2 ps at FF, on purpose, and the
+sign-off configuration lists them as clocked apart. The other port
+registers of ``clk`` lie within 34.0 ps of the mean at SS.
 
 ======================================================= =========== ================== =========== ==========
 Ports                                                   Clock       Delay, max and min Setup slack Hold slack
 ======================================================= =========== ================== =========== ==========
-``syndrome_data``                                       ``clk``     input 420 ps, 0    +128.2 ps   +8.6 ps
-``syndrome_valid``                                      ``clk``     input 420 ps, 0    +49.0 ps    +8.1 ps
-``event_*``                                             ``clk``     output 470 ps, 0   +80.6 ps    +66.6 ps
-``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.35 ns    +8.2 ps
-``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.21 ns    +69.1 ps
-``scan_in[64:0]``                                       ``clk``     input 40 ps, 0     +206.6 ps   +8.8 ps
-``scan_out[63:0]``                                      ``clk``     output 40 ps, 0    +229.9 ps   +44.7 ps
+``syndrome_data``                                       ``clk``     input 420 ps, 0    +138.7 ps   +8.4 ps
+``syndrome_valid``                                      ``clk``     input 420 ps, 0    +54.1 ps    +11.2 ps
+``event_*``                                             ``clk``     output 470 ps, 0   +78.8 ps    +68.7 ps
+``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata`` ``reg_clk`` input 4.5 ns, 0    +5.32 ns    +12.4 ps
+``reg_ack``, ``reg_rdata``                              ``reg_clk`` output 4.5 ns, 0   +5.21 ns    +68.3 ps
+``scan_in[64:0]``                                       ``clk``     input 40 ps, 0     +215.2 ps   +12.9 ps
+``scan_out[63:0]``                                      ``clk``     output 40 ps, 0    +186.0 ps   +40.0 ps
 ======================================================= =========== ================== =========== ==========
 
-Setup is at SS and hold at FF. The stream-valid inputs have the least
-setup margin, through the row counter. Of the 1,024 ``syndrome_data``
-inputs, 321 have their input buffer swapped for a delay cell and 97 more
-cells sit on them (418 in all, against 3,595 hold buffers in release 1.2),
-so the surrounding design must still not change a row bit before the clock
-edge. ``rst_n`` and ``reg_rst_n`` keep one core period (800 ps) to their
-synchronizers, with a token input delay of 40 ps in both modes, and meet it
-with +393.1 ps and +613.3 ps at SS.
+Setup is at SS and hold at FF, timed by OpenSTA on sign-off's parasitics
+and constraints, one corner a session. The stream-valid inputs have the
+least setup margin, through the row counter. Of the 1,024
+``syndrome_data`` inputs, 463 have their input buffer swapped for a delay
+cell and 416 more cells sit on them (879 in all, against 3,595 hold
+buffers in release 1.2), so the surrounding design must still not change
+a row bit before the clock edge. ``rst_n`` and ``reg_rst_n`` keep one core
+period (800 ps) to their synchronizers, with a token input delay of 40 ps
+in both modes, and meet it with +391.9 ps and +612.8 ps at SS.
 
-The tiles' clock pins are reached 165.9 to 184.3 ps after the ``clk`` pin
-at SS and 111.6 to 127.4 ps at FF, timed on the routed database of
-``signoff-full-5``. Each tile adds 106 to 143 ps of its own at SS (its
-timing view's clock tree paths). The early branch of the row registers
-arrives 243 to 265 ps after the pin at SS and 160 to 178 ps at FF, the
-macro clock pins 247.8 to 255.6 ps and 148.7 to 160.2 ps. Skew across both
-levels is 79.0 ps at SS with the early branch and the macros counted, set
-by the row registers against the latest tile register (``check-skew-1250``).
+The macro clock pins lead the mean by 27.3 to 43.8 ps at SS and 16.8 to
+32.2 ps at FF, with 43 to 61 ps of slew at SS. Skew across both levels is
+75.4 ps at SS over the registers and 84.6 ps with the macros, the early
+rows and the spare flops counted (``check-skew-1250``).
 
 The tile's port budgets hold against the top's measured part of each
-group, at SS (``check-budgets-1250``, on ``signoff-full-5``'s parasitics):
+group, at SS (``check-budgets-1250``, on the candidate's sign-off parasitics):
 
 ===================================================== ========= ============ ======== ========
 Tile port group                                       Direction Top part     Budget   Margin
 ===================================================== ========= ============ ======== ========
-``state_in``                                          input     484.5 ps     500 ps   +15.5 ps
-``row_index``, ``row_history``, ``row_syndrome``      input     197.7 ps     250 ps   +52.3 ps
-``row_valid``                                         input     226.2 ps     270 ps   +43.8 ps
-``row_parity``                                        input     313.1 ps     360 ps   +46.9 ps
-``rst_n``, ``config_valid``, ``config_write``,        input     396.0 ps     400 ps   +4.0 ps
+``state_in``                                          input     491.8 ps     500 ps   +8.2 ps
+``row_index``, ``row_history``, ``row_syndrome``      input     201.1 ps     250 ps   +48.9 ps
+``row_valid``                                         input     258.5 ps     270 ps   +11.5 ps
+``row_parity``                                        input     315.8 ps     360 ps   +44.2 ps
+``rst_n``, ``config_valid``, ``config_write``,        input     396.6 ps     400 ps   +3.4 ps
 ``config_address``, ``scan_in``
-``config_wdata``                                      input     439.4 ps     480 ps   +40.6 ps
-``state_write*``, ``state_out``                       output    345.3 ps     380 ps   +34.7 ps
-``event_*``                                           output    94.9 ps      250 ps   +155.1 ps
-``config_rdata``                                      output    425.2 ps     470 ps   +44.8 ps
-``scan_out``                                          output    59.8 ps      400 ps   +340.2 ps
+``config_wdata``                                      input     443.9 ps     480 ps   +36.1 ps
+``state_write*``, ``state_out``                       output    374.5 ps     380 ps   +5.5 ps
+``event_*``                                           output    90.6 ps      250 ps   +159.4 ps
+``config_rdata``                                      output    427.4 ps     470 ps   +42.6 ps
+``scan_out``                                          output    66.5 ps      400 ps   +333.5 ps
 ===================================================== ========= ============ ======== ========
 
 The part is measured from the mean clock arrival at the tile's registers
-(the tile's pin plus its own 129.0 ps at SS), as the arrival at each input
+(the tile's pin plus its own 121.5 ps at SS), as the arrival at each input
 or the time from each output to the top's capturing register. The least
 margin is on ``scan_in``, which carries the tester's token delay in
-``func``.
+``func``, and the next on the write-back outputs (+5.5 ps) and
+``state_in`` (+8.2 ps).
 
 ================================= ============ ============
 Power                             1.06 GHz     1.25 GHz
 ================================= ============ ============
-tile, ``workload``                11.46 mW     13.47 mW
-tile, ``peak``                    12.70 mW     14.93 mW
-whole block, ``workload``         223.1 mW     261.9 mW
-whole block, ``peak``             232.4 mW     273.0 mW
-leakage, whole block              2.07 mW      2.10 mW
+tile, ``workload``                11.46 mW     13.46 mW
+tile, ``peak``                    12.70 mW     14.94 mW
+whole block, ``workload``         223.1 mW     262.3 mW
+whole block, ``peak``             232.4 mW     273.5 mW
+leakage, whole block              2.07 mW      2.11 mW
 ================================= ============ ============
 
 These are estimates (1.06 GHz: release 1.1), with each macro at its Liberty power and 4 mW
 (1.06 GHz) or 4.72 mW (1.25 GHz). The drop at every instance at 1.25 times
-the larger load is 1.25% at worst (band 7, VDD), against 3%
-(``ir-instances-1250`` on ``signoff-full-5``).
+the larger load is 1.27% at worst (band 7, VDD), against 3%
+(``ir-instances-1250`` on ``spares-full-1``). The grade's figures include
+the spare cells, 0.070 mW a tile and 0.079 mW at the top.
 
 Spare cells and metal-only fixes
 --------------------------------
