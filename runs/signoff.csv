@@ -22,19 +22,19 @@ predecoder_1250,bench_latency_cycles,9
 predecoder_1250,bench_rows_per_cycle,1
 predecoder_1250,bench_window_end_ns,509
 predecoder_1250,bench_window_start_ns,236
-predecoder_1250,cell_area_um2,2892.88
+predecoder_1250,cell_area_um2,2989.12
 predecoder_1250,core_area_um2,45881.5
 predecoder_1250,die_area_um2,95308.4
 predecoder_1250,excepted_endpoints,328
 predecoder_1250,exceptions,14
-predecoder_1250,hold_slack_ns,0.008065
+predecoder_1250,hold_slack_ns,0.008351
 predecoder_1250,max_delays_ns,0.8
 predecoder_1250,period_ns,0.8
-predecoder_1250,power_mw,261.914
-predecoder_1250,setup_slack_ns,0.048969
+predecoder_1250,power_mw,262.291
+predecoder_1250,setup_slack_ns,0.054123
 predecoder_1250,synth_cells,20608
 predecoder_1250,timed_endpoints,28868
-predecoder_1250,wire_length_um,624738
+predecoder_1250,wire_length_um,626696
 predecoder_eco,bench_cycles,689
 predecoder_eco,bench_latency_cycles,9
 predecoder_eco,bench_rows_per_cycle,1
@@ -75,15 +75,15 @@ predecoder_tile_1250,bench_latency_cycles,9
 predecoder_tile_1250,bench_rows_per_cycle,1
 predecoder_tile_1250,bench_window_end_ns,509
 predecoder_tile_1250,bench_window_start_ns,236
-predecoder_tile_1250,cell_area_um2,3682.18
+predecoder_tile_1250,cell_area_um2,3725.54
 predecoder_tile_1250,core_area_um2,5537.48
 predecoder_tile_1250,die_area_um2,5870.26
 predecoder_tile_1250,excepted_endpoints,0
 predecoder_tile_1250,exceptions,2
-predecoder_tile_1250,hold_slack_ns,0.008965
+predecoder_tile_1250,hold_slack_ns,0.007713
 predecoder_tile_1250,period_ns,0.8
-predecoder_tile_1250,power_mw,13.4716
-predecoder_tile_1250,setup_slack_ns,0.040518
+predecoder_tile_1250,power_mw,13.4649
+predecoder_tile_1250,setup_slack_ns,0.055726
 predecoder_tile_1250,synth_cells,19393
 predecoder_tile_1250,timed_endpoints,25690
-predecoder_tile_1250,wire_length_um,144237
+predecoder_tile_1250,wire_length_um,144522
