@@ -111,3 +111,11 @@ predecoder_tile_1250,tile-spares-2,sign-off,55.7,,7.7,0,0,3725.5,b30e6dc candida
 predecoder_1250,spares-full-1,sign-off,54.1,,8.4,0,0,2989.1,b30e6dc candidate of spares-7; 31 passed (frozen, levels, goals 6 of 6, faults 12 of 12); record FAIL against release 1.3's figures, run without --record; power 262.3 mW
 predecoder_1250,metal-trial-1,metal-only ECO,33.6,,6.9,,0,,spares-3 layout with two spare inverters ahead of reg_rdata[13]; frozen base_layers PASS on the second run (the first failed on an except matching no change); 4 nets rerouted
 predecoder_1250,metal-trial-2,metal-only ECO,54.1,,8.4,,0,,b30e6dc candidate with the same patch; frozen base_layers and slack PASS; 0 cells added or moved; 4 nets rerouted
+predecoder_tile,signoff-11,sign-off,56.7,0.0,9.1,0,0,3659.0,b30e6dc make signoff from an empty build folder; layout equal to release 1.3; corrected budgets; SIGNOFF PASS (28 checks); faults 5 of 5
+predecoder,signoff-full-11,sign-off,72.0,,6.8,0,0,2766.9,b30e6dc same run; 1.0 layout rebuilt equal; SIGNOFF PASS (30 checks); faults 7 of 7; budgets 10 of 10
+predecoder_eco,signoff-eco-6,sign-off,70.1,,7.4,0,0,2896.7,b30e6dc same run; ECO layout equal; SIGNOFF PASS (31 checks); faults 5 of 5; budgets 10 of 10
+predecoder_tile_1250,signoff-5,sign-off,55.7,,7.7,0,0,3725.5,b30e6dc same run; layout equal to tile-spares-2; SIGNOFF PASS (29 checks); goals 2 of 2; faults 5 of 5
+predecoder_1250,signoff-full-7,sign-off,54.1,,8.4,0,0,2989.1,b30e6dc same run; layout equal to spares-full-1; SIGNOFF FAIL on faults alone (no space left on device while copying the project); 30 of 31 passed
+predecoder_1250,signoff-full-8,sign-off,54.1,,8.4,0,0,2989.1,b30e6dc the step run again with space freed; SIGNOFF PASS (31 checks); goals 6 of 6; faults 12 of 12; own checks of the grade 19 of 19 on the first run's folder
+predecoder_tile_1250,release-1.4,sign-off --release,55.7,,7.7,0,0,3725.5,b30e6dc after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal
+predecoder_1250,release-1.4,sign-off --release,54.1,,8.4,0,0,2989.1,b30e6dc after make handoff and make handoff-1250; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 6 of 6; faults 12 of 12
