@@ -85,6 +85,42 @@ proc spare_cluster {iterm where} {
     return $cluster
 }
 
+# Paths through the nets that the patch names, on the start: setup and
+# hold through each, so that the record can set them against the same
+# paths after the fix
+proc report_through {file names} {
+    set report [open $file w]
+    close $report
+    foreach name [lsort -unique $names] {
+        set net [get_nets -quiet $name]
+        if {$net eq ""} continue
+        set report [open $file a]
+        puts $report "Net $name"
+        close $report
+        report_checks -through $net -path_delay max -fields {slew cap fanout} -digits 1 >> $file
+        report_checks -through $net -path_delay min -digits 1 >> $file
+    }
+}
+
+set named {}
+set file [open $patch]
+foreach line [split [read $file] \n] {
+    set fields [regexp -inline -all {\S+} [lindex [split $line #] 0]]
+    if {[llength $fields] != 3} continue
+    switch -- [lindex $fields 0] {
+        connect { lappend named [lindex $fields 2] }
+        move {
+            set slash [string last / [lindex $fields 1]]
+            set inst [$block findInst [string range [lindex $fields 1] 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [string range [lindex $fields 1] [expr {$slash + 1}] end]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend named [[$iterm getNet] getName] }
+        }
+    }
+}
+close $file
+report_through $out/touched_before.rpt $named
+
 # Spare cells and tie nets carry dont_touch, which is lifted for the edit
 # and given back afterwards, so that later repairs leave the fix alone.
 set touched [dict create]
@@ -233,3 +269,4 @@ read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 report_stage $out $design
 puts [format "Metal fix: setup %.1f ps, hold %.1f ps after the fix, extracted" [sta::worst_slack -max] [sta::worst_slack -min]]
+report_through $out/touched_after.rpt [dict keys $touched]
