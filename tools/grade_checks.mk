@@ -5,18 +5,19 @@
 # Reset check
 
 # The grade's RTL is that of release 1.1, so the check runs as xcheck-eco
-# does, on the files of the grade's design
+# does, on the files of the grade's design in the sources under check
 xcheck-1250: eco-src
 	@$(MAKE) --no-print-directory xcheck XCHECK_BUILD=$(GRADE_CHECKS)/xcheck \
-	    XCHECK_RTL="$(TOP_1250_RTL)" XCHECK_BENCH="$(ECO_XCHECK_BENCH)"
+	    XCHECK_RTL="$(call grade_sources,$(TOP_1250_RTL))" XCHECK_BENCH="$(call grade_sources,$(ECO_XCHECK_BENCH))"
 
 # Scan shift
 
 # The grade's final netlists, with the grade's tile in every band and the
-# benches of release 1.1. Both trace their chain lengths from the netlists.
+# benches of release 1.1 from the sources under check. Both trace their
+# chain lengths from the netlists.
 GRADE_SCAN_SETTINGS = SCAN_BUILD=$(GRADE_CHECKS)/scan SCAN_TILE_NETLIST=$(TILE_1250_BUILD)/final/$(TILE).v \
-	SCAN_TOP_NETLIST=$(TOP_1250_BUILD)/final/$(TOP).v SCAN_TESTS=$(ECO_SRC)/tests/scan \
-	SCAN_RAM_MODEL="$(ECO_SRC)/tb/tb_fault_pkg.sv $(ECO_SRC)/tb/fakeram7_64x256.sv" SCAN_OUTSIDE='spare_*' \
+	SCAN_TOP_NETLIST=$(GRADE_TOP_FINAL)/$(TOP).v SCAN_TESTS=$(GRADE_TOP_SRC)/tests/scan \
+	SCAN_RAM_MODEL="$(GRADE_TOP_SRC)/tb/tb_fault_pkg.sv $(GRADE_TOP_SRC)/tb/fakeram7_64x256.sv" SCAN_OUTSIDE='spare_*' \
 	SCAN_USED_TILE=$(SPARE_USED_TILE) SCAN_USED_TOP=$(SPARE_USED_TOP)
 
 scan-shift-tile-1250: eco-src
