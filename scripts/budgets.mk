@@ -24,7 +24,7 @@ endif
 
 .PHONY: check-budgets-1250 check-budgets check-budgets-top check-budgets-eco report-budgets test-check-budgets-bad
 
-BUDGETS_OUT := build/checks/budgets
+BUDGETS_OUT ?= build/checks/budgets
 BUDGETS_CORNER := SS
 
 # The tile's clock needs no budget. Its scan enable is held at 0 by the
@@ -35,8 +35,8 @@ BUDGETS_EXEMPT := --no-budget clk --untimed scan_en
 # must have extracted the DEF given beside it, which the script compares.
 # With the run set empty, the flow's own SPEF beside the DEF is read, for
 # a layout that has had no sign-off run yet.
-BUDGETS_1250_DEF ?= $(TOP_1250_BUILD)/final/$(TOP).def
-BUDGETS_1250_RUN ?= build/signoff/$(TOP_1250)
+BUDGETS_1250_DEF ?= $(GRADE_TOP_FINAL)/$(TOP).def
+BUDGETS_1250_RUN ?= $(GRADE_TOP_RUN)
 BUDGETS_1250_TILE_RUN ?= build/signoff/$(TILE_1250)
 BUDGETS_TOP_RUN ?= build/signoff/$(TOP)
 BUDGETS_ECO_RUN ?= build/signoff/$(ECO)

@@ -2,7 +2,7 @@
 
 .PHONY: check-goals-1250 test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass
 
-GOALS_OUT := build/checks/goals
+GOALS_OUT ?= build/checks/goals
 
 # Goals against the figures of release 1.2. Nearly all of its 3,999 hold
 # buffers at the top sat on the row inputs (3,595), because their registers
@@ -18,7 +18,7 @@ GOAL_FLAT_SETUP_PS := 28.0
 # Hold buffers and own cells
 
 # The routed top under check, which no rule here builds
-GOALS_LAYOUT ?= $(TOP_1250_BUILD)/final
+GOALS_LAYOUT ?= $(GRADE_TOP_FINAL)
 GOALS_LEFS = $(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF)
 goals_run = python3 scripts/check_goals.py --def $(1)/$(TOP).def --netlist $(1)/$(TOP).v $(addprefix --lef ,$(2)) \
 	--row-hold-limit $(3) --hold-limit $(4) --placed-limit $(5)

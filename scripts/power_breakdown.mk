@@ -9,12 +9,12 @@ POWER_SCRIPT := python3 scripts/power_breakdown.py
 # peak runs leave them
 POWER_LABEL ?= Release 1.4
 POWER_TILE_WORKLOAD ?= build/signoff/$(TILE_1250)
-POWER_TILE_PEAK ?= $(GRADE_CHECKS)/ir/$(TILE_1250)_peak
-POWER_TOP_WORKLOAD ?= build/signoff/$(TOP_1250)
-POWER_TOP_PEAK ?= $(GRADE_CHECKS)/ir/$(TOP_1250)_peak
+POWER_TILE_PEAK ?= $(GRADE_PEAK_TILE)
+POWER_TOP_WORKLOAD ?= $(GRADE_TOP_RUN)
+POWER_TOP_PEAK ?= $(GRADE_PEAK_TOP)
 POWER_TILE_LAYOUT ?= $(TILE_1250_BUILD)/final/$(TILE).def
-POWER_TOP_LAYOUT ?= $(TOP_1250_BUILD)/final/$(TOP).def
-POWER_CONFIG ?= signoff/$(TOP_1250).toml
+POWER_TOP_LAYOUT ?= $(GRADE_TOP_FINAL)/$(TOP).def
+POWER_CONFIG ?= signoff/$(GRADE_TOP_LEVEL).toml
 
 # Release 1.2 as preserved. The tile's layout comes from its hand-off set,
 # because the preserved folders hold only the top's. The script stops if

@@ -18,7 +18,7 @@ endif
 
 .PHONY: check-row-lead-1250 test-check-row-lead-bad
 
-ROW_LEAD_OUT := build/checks/row_lead
+ROW_LEAD_OUT ?= build/checks/row_lead
 
 # Bounds on the lead (ps) below the mean arrival at the top's registers
 # At SS a lead under 5 ps gives the row inputs back the hold that took hold cells in release 1.2
@@ -38,7 +38,7 @@ ROW_LEAD_RAM_MIN_SS := 15
 ROW_LEAD_RAM_MIN_FF := 10
 
 # The routed top under check, which no rule here builds
-ROW_LEAD_LAYOUT ?= $(TOP_1250_BUILD)/final
+ROW_LEAD_LAYOUT ?= $(GRADE_TOP_FINAL)
 ROW_LEAD_INPUTS = ROW_LEAD_DEF=$(ROW_LEAD_LAYOUT)/$(TOP).def ROW_LEAD_SPEF=$(ROW_LEAD_LAYOUT)/$(TOP).spef \
 	ROW_LEAD_SDC=constraints/$(TOP_1250)/func.sdc ROW_LEAD_TILE_LEF=$(TILE_1250_VIEWS)/$(TILE).lef \
 	ROW_LEAD_RAM_LEF=$(RAM_LEF) ROW_LEAD_RAM_LIB=$(RAM_LIB) ROW_LEAD_ROWS='g_band*.u_band.row_syndrome*'

@@ -2,7 +2,7 @@
 
 .PHONY: check-spares-1250 test-check-spares-bad
 
-SPARES_OUT := build/checks/spares
+SPARES_OUT ?= build/checks/spares
 
 # Plan of a cluster, kind and cell (Specification, Spare cells)
 SPARE_MIX := flop_0=SDFHx1_ASAP7_75t_R flop_1=SDFHx1_ASAP7_75t_R nand2_0=NAND2x1_ASAP7_75t_R nand2_1=NAND2x1_ASAP7_75t_R \
@@ -20,8 +20,9 @@ SPARE_LIBERTY := $(foreach lib,$(FLOW_LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$
 spares_run = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(2)) $(addprefix --liberty ,$(SPARE_LIBERTY)) \
 	$(addprefix --mix ,$(SPARE_MIX)) --share $(SPARE_SHARE_PCT) $(addprefix --clock-port ,$(SPARE_CLOCK_PORTS)) --reach $(3) $(4)
 
-# Both routed levels, which no rule here builds. A fix's used spares come
-# in as SPARE_USED_TILE or SPARE_USED_TOP, a file of names. The lists go
+# Both routed levels, which no rule here builds, the top from the final
+# folder under check. A fix's used spares come in as SPARE_USED_TILE or
+# SPARE_USED_TOP, a file of names. The lists go
 # where the hand-off set wants them when SPARE_LISTS names its folder.
 SPARE_LISTS ?= $(SPARES_OUT)/lists
 SPARE_USED_TILE ?=
@@ -37,7 +38,7 @@ check-spares-1250:
 	@mkdir -p $(SPARES_OUT)
 	@failed=0; \
 	$(call spares_level,$(TILE_1250_BUILD)/final/$(TILE).def,$(TILE),$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),$(SPARE_USED_TILE)) \
-	$(call spares_level,$(TOP_1250_BUILD)/final/$(TOP).def,$(TOP),$(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF),$(SPARE_REACH_TOP_UM),$(SPARE_USED_TOP)) \
+	$(call spares_level,$(GRADE_TOP_FINAL)/$(TOP).def,$(TOP),$(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF),$(SPARE_REACH_TOP_UM),$(SPARE_USED_TOP)) \
 	[ $$failed -eq 0 ] && echo "spares of both levels passed" || { echo "spares failed at $$failed levels"; exit 1; }
 
 # Made-up level of 2,151 cells with three clusters (1.8% spares) and eight

@@ -11,6 +11,15 @@ GRADE_TILE_RUN ?= build/signoff/$(TILE_1250)
 GRADE_TOP_RUN ?= build/signoff/$(TOP_1250)
 GRADE_TILE_LEF := $(TILE_1250_VIEWS)/$(TILE).lef
 
+# The top under check: its level, the target of its whole run, its final
+# layout folder and its patched sources. A metal revision of the grade's top
+# names its own, with the grade's tile.
+GRADE_TOP_LEVEL ?= $(TOP_1250)
+GRADE_TOP_SIGNOFF ?= signoff-top-1250
+GRADE_TOP_FINAL ?= $(TOP_1250_BUILD)/final
+GRADE_TOP_SRC ?= $(ECO_SRC)
+grade_sources = $(patsubst $(ECO_SRC)/%,$(GRADE_TOP_SRC)/%,$(1))
+
 OWN_CHECK_1250_STEPS := check-floorplan-tile-1250 check-channels-1250 xcheck-1250 scan-shift-tile-1250 scan-shift-1250 \
 	check-vt-1250 check-skew-1250 check-row-lead-1250 test-check-row-lead-bad equivalence-tile-1250 power-peak-tile-1250 power-peak-1250 ir-instances-1250 \
 	flat-timing-1250 check-goals-1250 check-budgets-1250 test-check-budgets-bad power-breakdown-1250 check-spares-1250 test-scan-shift-used-spare-bad
@@ -31,14 +40,14 @@ check-channels-1250:
 	    --setup flow/$(TOP)/setup.tcl --setup flow/$(TOP_1250)/setup.tcl
 
 check-vt-1250:
-	@python3 scripts/check_vt_share.py --tile $(TILE_1250_BUILD)/final/$(TILE).v --top $(TOP_1250_BUILD)/final/$(TOP).v
+	@python3 scripts/check_vt_share.py --tile $(TILE_1250_BUILD)/final/$(TILE).v --top $(GRADE_TOP_FINAL)/$(TOP).v
 
 # Clock skew
 
 # The sessions of check-skew with the grade's netlists, parasitics and
 # constraints in place of those of 1.06 GHz
 grade_inputs = $(subst constraints/$(TOP)/,constraints/$(TOP_1250)/,$(subst constraints/$(TILE)/,constraints/$(TILE_1250)/,\
-	$(subst $(TOP_BUILD)/final/,$(TOP_1250_BUILD)/final/,$(subst $(TILE_BUILD)/final/,$(TILE_1250_BUILD)/final/,$(1)))))
+	$(subst $(TOP_BUILD)/final/,$(GRADE_TOP_FINAL)/,$(subst $(TILE_BUILD)/final/,$(TILE_1250_BUILD)/final/,$(1)))))
 GRADE_SKEW_TILE_RUN = $(call grade_inputs,$(SKEW_TILE_RUN))
 GRADE_SKEW_TOP_RUN = $(call grade_inputs,$(SKEW_TOP_RUN))
 
@@ -55,8 +64,8 @@ check-skew-1250:
 # Each peak run is repeated when its layout, its configuration or, at the
 # top, the tile's peak figure changes. The top's copy of its configuration
 # names the tile's peak power, as for 1.06 GHz.
-GRADE_PEAK_TILE := $(GRADE_CHECKS)/ir/$(TILE_1250)_peak
-GRADE_PEAK_TOP := $(GRADE_CHECKS)/ir/$(TOP_1250)_peak
+GRADE_PEAK_TILE ?= $(GRADE_CHECKS)/ir/$(TILE_1250)_peak
+GRADE_PEAK_TOP := $(GRADE_CHECKS)/ir/$(GRADE_TOP_LEVEL)_peak
 
 power-peak-tile-1250: $(GRADE_PEAK_TILE)/report.json
 power-peak-1250: $(GRADE_PEAK_TOP)/report.json
@@ -69,22 +78,23 @@ $(GRADE_PEAK_TILE)/report.json: $(GRADE_PEAK_TILE).sha
 	signoff run signoff/$(TILE_1250).toml -j 4 --only power,ir -D power_run=$(PEAK_RUN) --out $(@D)
 
 $(GRADE_PEAK_TOP).sha: $(GRADE_PEAK_TILE)/report.json FORCE
-	$(call top_stamp,$< $(TOP_1250_BUILD)/final/$(TOP).def signoff/$(TOP_1250).toml signoff/$(TOP_1250).limits.toml,$(PEAK_RUN))
+	$(call top_stamp,$< $(GRADE_TOP_FINAL)/$(TOP).def signoff/$(GRADE_TOP_LEVEL).toml signoff/$(TOP_1250).limits.toml,$(PEAK_RUN))
 
 $(GRADE_PEAK_TOP)/report.json: $(GRADE_PEAK_TOP).sha
-	@$(call grade_need,$(TOP_1250_BUILD)/final/$(TOP).def)
-	{ echo 'include = "signoff/$(TOP_1250).toml"'; echo 'name = "$(TOP_1250)"'; echo '[power]'; \
+	@$(call grade_need,$(GRADE_TOP_FINAL)/$(TOP).def)
+	{ echo 'include = "signoff/$(GRADE_TOP_LEVEL).toml"'; echo 'name = "$(GRADE_TOP_LEVEL)"'; echo '[power]'; \
 	  python3 -c 'import json, sys; print("macro_mw.predecoder_tile = %.4f" % json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
 	  $(GRADE_PEAK_TILE)/report.json; } > $(GRADE_PEAK_TOP).toml
 	signoff run $(GRADE_PEAK_TOP).toml -j 4 --only power,ir -D power_run=$(PEAK_RUN) --out $(@D)
 
 # Drop at every tile instance
 
-# The drop script reads the database that the top's setup names, so it
-# runs through the grade's wrapper with the grade's tile views. The top's
-# run must have judged the database on disk, whose instances its power
-# table names, and the bump feed points that the grade shares with the
-# 1.06 GHz top must still be the grade's own.
+# The drop script runs through the grade's wrapper with the grade's tile
+# views, on the database in the final folder under check. The top's run
+# must have judged the database on disk, whose instances its power table
+# names, and the bump feed points that the grade shares with the 1.06 GHz
+# top must still be the grade's own. A metal revision keeps release 1.4's
+# floorplan, so its feed points and bumps are read from there.
 GRADE_IR := $(GRADE_CHECKS)/ir
 GRADE_IR_TOP_RUNS := $(GRADE_TOP_RUN) $(GRADE_PEAK_TOP)
 GRADE_IR_TILE_RUNS := $(GRADE_TILE_RUN) $(GRADE_PEAK_TILE)
@@ -92,7 +102,7 @@ GRADE_IR_TILE_RUNS := $(GRADE_TILE_RUN) $(GRADE_PEAK_TILE)
 define grade_ir_solution
 	IR_OUT=$(GRADE_IR)/$(1) IR_MODE=$(1) IR_POWERS=$(GRADE_IR)/inputs/powers.tsv \
 	IR_SINKS_VDD=$(GRADE_IR)/inputs/sinks_VDD.csv IR_SINKS_VSS=$(GRADE_IR)/inputs/sinks_VSS.csv \
-	IR_TILE_WATTS=$$(cat $(GRADE_IR)/inputs/tile_watts) IR_VSRC=$(GRADE_IR)/inputs/feeds_NET.vsrc \
+	IR_TILE_WATTS=$$(cat $(GRADE_IR)/inputs/tile_watts) IR_VSRC=$(GRADE_IR)/inputs/feeds_NET.vsrc IR_LAYOUT=$(GRADE_TOP_FINAL) \
 	TILE_LEF=$(GRADE_TILE_LEF) TILE_LIB_TT=$(TILE_1250_VIEWS)/$(TILE)_TT.lib \
 	$(LAYOUT) flow/$(TOP_1250)/ir_instances.tcl > $(GRADE_IR)/$(1).log 2>&1 || { tail -3 $(GRADE_IR)/$(1).log; exit 1; }
 endef
@@ -104,9 +114,9 @@ grade_same_layout = python3 -c 'import hashlib, json, sys; \
 
 ir-instances-1250: $(GRADE_PEAK_TOP)/report.json
 	@$(call grade_need_run,$(GRADE_TILE_RUN),signoff-tile-1250)
-	@$(call grade_need_run,$(GRADE_TOP_RUN),signoff-top-1250)
-	@$(call grade_need,$(TOP_1250_BUILD)/final/$(TOP).odb $(TOP_1250_BUILD)/floorplan/power_sources.toml)
-	@$(call grade_same_layout,$(GRADE_TOP_RUN),$(TOP_1250_BUILD)/final/$(TOP).def)
+	@$(call grade_need_run,$(GRADE_TOP_RUN),$(GRADE_TOP_SIGNOFF))
+	@$(call grade_need,$(GRADE_TOP_FINAL)/$(TOP).odb $(TOP_1250_BUILD)/floorplan/power_sources.toml)
+	@$(call grade_same_layout,$(GRADE_TOP_RUN),$(GRADE_TOP_FINAL)/$(TOP).def)
 	@sed 1,3d signoff/$(TOP)_power.toml | diff -q - $(TOP_1250_BUILD)/floorplan/power_sources.toml > /dev/null || \
 	    { echo "FAIL input: the grade's bump feed points differ from signoff/$(TOP)_power.toml"; exit 1; }
 	rm -rf $(GRADE_IR)/inputs $(GRADE_IR)/resolved $(GRADE_IR)/lumped $(GRADE_IR)/instance_* $(GRADE_IR)/summary.tsv
@@ -121,6 +131,6 @@ ir-instances-1250: $(GRADE_PEAK_TOP)/report.json
 # Flat timing: the grade's whole runs, each mode timed by the grade's constraints
 flat-timing-1250:
 	@$(call grade_need_run,$(GRADE_TILE_RUN),signoff-tile-1250)
-	@$(call grade_need_run,$(GRADE_TOP_RUN),signoff-top-1250)
+	@$(call grade_need_run,$(GRADE_TOP_RUN),$(GRADE_TOP_SIGNOFF))
 	@$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(GRADE_CHECKS) FLAT_TOP_RUN=$(GRADE_TOP_RUN) \
 	    FLAT_TILE_RUN=$(GRADE_TILE_RUN) FLAT_CONSTRAINTS=constraints/$(TOP_1250)
