@@ -1,3 +1,11 @@
+=========
+ECO plans
+=========
+
+The block takes changes after its layout is signed off in two ways: an ECO
+that adds logic to a routed top (release 1.1) and a change made in metal
+alone with the spare cells of the base layers (release 1.5).
+
 ECO plan: overflow counts (release 1.1)
 =======================================
 
@@ -160,3 +168,156 @@ against the resynthesized patched RTL, and every other check of the top
 as for 1.0. The own checks run on the ECO'd top: flat timing, skew, SLVT
 share, channels, the four-state reset check, scan shift and the drop at
 every instance.
+
+
+Metal revision 1 of the 1.25 GHz grade top (release 1.5)
+========================================================
+
+Release 1.5 changes two registers of the grade's top (Interface, Metal
+revision 1 of the 1.25 GHz grade): a count is cleared only by a write with
+bit 0 = 1, and ``REVISION`` at ``0x005`` reads 1. Both changes are
+combinational, so the release takes spare gates of release 1.4's base
+layers and no spare flop. The tile, the 1.06 GHz grade and release 1.4 stay
+as they are.
+
+The change is made in three parts, as for release 1.1:
+
+* Patches in ``eco/m1/`` change a copy of the grade's sources (release
+  1.1's patched copy): the register block, the reference model and the
+  testbench. make applies them to ``build/predecoder_1250_m1/src``.
+* A patch file of spare reconnections, ``flow/predecoder_1250_m1/metal.patch``,
+  drives the metal stage on release 1.4's routed top, which make rebuilds
+  from that release's unchanged sources and scripts.
+* ``signoff/predecoder_1250_m1.toml`` judges the result with the grade
+  top's locked limits, a ``[frozen]`` table against release 1.4's final DEF,
+  and equivalence against the synthesis of the patched RTL.
+
+From the syntheses to the patch
+-------------------------------
+
+The patched RTL is synthesized with the grade top's settings
+(``make synth-m1``). ``scripts/metal_cones.py changed`` compares its
+registers with those of release 1.4's synthesis. Registers whose gates are
+the same in both are equal. The solver decides the rest one by one and
+gives an input that tells the two apart. It finds 129 changed registers and
+no new or removed one:
+
+=========================== ========= =====================================
+Registers                   Count     Every input that tells them apart has
+=========================== ========= =====================================
+``u_regs.overflow_count``   128       ``decoded`` = 1, ``write`` = 1,
+                                      address bits 11:3 = 1,
+                                      ``wdata[0]`` = 0
+``u_reg_port.read_data[0]`` 1         a read of address ``0x005``
+=========================== ========= =====================================
+
+The nets of the change are then found in release 1.4's routed netlist by
+their function (``scripts/metal_cones.py find``, which evaluates every net
+that depends on the named registers alone, over all their values):
+
+============================================ ============ ==================
+Product of registers                         Net          Driver
+============================================ ============ ==================
+``decoded`` & ``write`` & address 11:3 = 1   ``_24401_``  ``remap5750``
+``wdata[0]``                                 ``_10287_``  ``_28122_``
+not (address 11:3 = 0)                       ``net5556``  ``rebuffer5897``
+not ``address[2]``                           ``net3863``  ``rebuffer3928``
+address 1:0 = 1                              ``net4528``  ``rebuffer4593``
+not ``write``, ``performed`` and the port's  ``_16035_``  ``_33870_``
+core-side reset released
+address 11:0 = 5                             none
+============================================ ============ ==================
+
+``_24401_`` reaches the 128 count registers and nothing else, through the
+clear decode of each band (five loads). The input gate of ``read_data[0]``
+is ``_33874_`` (AO33), whose first product is the port's request, ``_16035_``
+and ``_16033_``. ``_16033_`` is bit 0 of the read data of a read, and its
+only load is that gate. No net decodes ``0x005``, so the revision takes two
+gates.
+
+=================== =========================== ===============================
+Spare               Connections                 Function
+=================== =========================== ===============================
+``spare_9_oa21``    A1 ``_24401_``, B           ``_24401_`` & ``wdata[0]``,
+                    ``_10287_``, A2 on its tie  which takes the five loads of
+                                                ``_24401_``
+``spare_9_nor2_0``  A ``net5556``, B            address 11:3 = 0 and
+                    ``net3863``                 ``address[2]``
+``spare_9_ao21``    A1 the NOR, A2 ``net4528``, ``_16033_`` or address
+                    B ``_16033_``               ``0x005``, which takes the A2
+                                                pin of ``_33874_``
+=================== =========================== ===============================
+
+An OR-AND gate with one OR input on its tie is an AND of the other two
+inputs, so the clear costs one stage, and the revision adds one stage to
+the read data. ``scripts/metal_cones.py check`` holds the patch to the syntheses:
+the registers that its moved pins reach in release 1.4's netlist must be
+exactly the 129 changed ones. With the revision's lines taken out it fails
+on ``read_data[0]`` (``test-metal-cones-bad``).
+
+Equivalence is proved by the sign-off command's ``equiv`` between the final
+netlist and the synthesis of the patched RTL, register by register.
+
+Where the spares are
+--------------------
+
+Cluster 9 stands at (156.5, 117.6) um, beside ``read_data[0]`` and the
+clear decode of the counts, which release 1.4's register block placed at
+x 150 to 157 um, y 117 to 129 um. Distances are from the spare's centre to
+each cell that it now connects to:
+
+=================== ==================================================== ==========
+Spare               Cells                                                Distance
+=================== ==================================================== ==========
+``spare_9_oa21``    ``remap5750`` (driver of ``_24401_``)                36.1 um
+                    ``_28122_`` (driver of ``wdata[0]``)                 82.6 um
+                    five clear-decode gates                              3.6 to 14.2 um
+``spare_9_nor2_0``  ``rebuffer5897``, ``rebuffer3928`` (drivers)         79.3, 7.0 um
+``spare_9_ao21``    ``rebuffer4593``, ``_33868_`` (drivers), ``_33874_`` 5.9, 1.5, 0.9 um
+=================== ==================================================== ==========
+
+``wdata[0]`` and ``net5556`` are driven from the register block's west end
+near x 75 um. ``net5556`` already runs to a gate at x 150.7 um, so its new
+branch is short. ``wdata[0]`` gains about 80 um of wire. Cluster 16 at
+(78.1, 118.4) um is nearer to the drivers but puts both the clear's loads
+and the read data 75 um away, which would cost more.
+
+Cluster 9 keeps both spare flops, both NAND gates, the second NOR, both
+inverters, the XOR and the buffer, and the other 27 clusters are unused.
+
+Timing
+------
+
+A spare stage costs about 25 ps at SS (design review, row P4). Both touched
+paths start at the register block's address, write and data registers,
+which are loaded with the request two edges before they are used, and end
+at the count registers and ``read_data[0]``. The layout tool's timing of
+release 1.4's top at SS gives them 142.2 ps (clear) and 119.6 ps (read
+data) of setup slack, so one stage and 80 um of wire leave them well above
+the top's goal of +40 ps. The worst path of the top is elsewhere (+54.1 ps),
+and no touched path reaches it. The changes make the touched paths slower,
+so hold can only gain.
+
+The metal stage writes the slack through every touched net before and
+after the fix (``touched_before.rpt``, ``touched_after.rpt``), and the run
+record gives them.
+
+Routing
+-------
+
+The stage rips up and reroutes the nets that the patch touches: the five
+named nets above, ``_16033_``, the tie net of cluster 9 and the three new
+output nets, ten in all. The router may move a few neighbours to make way.
+The release's goal is at most 150 rerouted nets, which the sign-off
+command's ``frozen`` counts.
+
+Scan, clocks and views
+----------------------
+
+No flop is taken, so the chains, the clock tree and the scan-shift
+lengths stay those of release 1.4. The scan trace and the spare check are
+given the three used spares, and the spare check then holds every other
+spare to its tie. The hand-off views of the top change where the wiring
+does: GDS, DEF, netlist, SPEF and the Liberty and SDC views written from
+the new database. The LEF keeps its pins and outline. The tile's views are
+release 1.4's files.

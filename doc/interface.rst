@@ -193,14 +193,18 @@ Address       Name            Access Fields
                                      3 ``bist_drop`` (sticky); writing 1 to a
                                      sticky bit clears it, unless it is set
                                      again on the same edge
+``0x005``     ``REVISION``    R      bits 7:0: metal revision, 1 (1.25 GHz grade
+                                     from release 1.5); writes are ignored
 ``0x008+b``   ``OVERFLOW_``   R/WC   bits 15:0: overflowed event words of band
-              ``COUNT_b``            ``b``, saturating at 65,535; a write of any
-                                     value clears it (added in release 1.1)
+              ``COUNT_b``            ``b``, saturating at 65,535; a write clears
+                                     it (added in release 1.1; from release 1.5
+                                     the grade clears only on bit 0 = 1)
 ``0x100+16b`` band ``b``      RW     tile registers of band ``b``, below
 ============= =============== ====== ==============================================
 
-Every address that the table does not list is unmapped, ``0x005`` to
-``0x007`` and ``0x010`` to ``0x0FF`` among them.
+Every address that the table does not list is unmapped, ``0x006``,
+``0x007`` and ``0x010`` to ``0x0FF`` among them. Before release 1.5,
+and in every release of the 1.06 GHz grade, ``0x005`` is unmapped as well.
 
 Overflow counts
 ~~~~~~~~~~~~~~~
@@ -243,6 +247,50 @@ read either, so a read followed by a clear can lose words. Exact totals
 come from reads alone: the host reads each count often enough that it
 never reaches 65,535 (at most 61.8 us apart at one overflowed word a
 cycle) and takes the difference of successive values.
+
+Metal revision 1 of the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 changes two registers of the 1.25 GHz grade, in the metal
+layers alone. The 1.06 GHz grade and release 1.4 of the 1.25 GHz grade keep
+the behaviour above: any write clears a count, and ``0x005`` reads 0.
+
+A write of ``OVERFLOW_COUNT_b`` clears the count only when write data bit 0
+is 1, like the other action registers (``BIST``, ``COMMIT`` and the sticky
+bits of ``BAND_STATUS``), which act on a 1 and ignore a 0. A host that
+writes zeros to the top registers at start-up, or writes back a value that
+it has read, then leaves the counts alone. A write with bit 0 = 0 is
+acknowledged, reads back nothing (``reg_rdata`` is 0, as for every write)
+and changes no register. Bits 31:1 of the write data are ignored. A
+clearing write follows every rule of release 1.1 above. Where a write
+meets a counted word on its perform edge:
+
+================================ ========== ==================================
+Write on the perform edge        Count      Count after that edge
+                                 before
+================================ ========== ==================================
+bit 0 = 1, word counted          any        1
+bit 0 = 1, no word               any        0
+bit 0 = 0, word counted          0          1
+bit 0 = 0, word counted          ``n``      ``n+1``, for ``n`` below 65,535
+bit 0 = 0, word counted          65,535     65,535
+bit 0 = 0, no word               ``n``      ``n``
+================================ ========== ==================================
+
+A write held through a register port reset is performed again after it.
+With bit 0 = 1 the count is cleared twice, as in release 1.1, and with
+bit 0 = 0 it is left alone both times and keeps counting. A write that is
+held through a core reset is performed once, after it, on counts that the
+reset has cleared.
+
+``REVISION`` at ``0x005`` reads 1 in bits 7:0 and 0 in bits 31:8. It is a
+constant of the metal layers, so it reads 1 from the first access after
+either reset, in the first cycle in which an access can start, and is the
+same in every mode. A write to it is acknowledged and ignored, and the next
+read still returns 1. ``0x006`` and ``0x007`` stay unmapped, and the counts
+keep their decode on address bits 11:3 (``0x008`` to ``0x00F``), so an
+access to ``0x005`` never reaches a count and an access to a count never
+reads ``REVISION``.
 
 Band registers, at ``0x100 + 16b + offset``:
 

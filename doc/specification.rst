@@ -1118,10 +1118,40 @@ Metal-only fix. A flow stage of the grade reads the routed database,
 reconnects named spares from a patch file, checks that no cell was added,
 removed, moved or resized (fill included), and routes only the changed
 nets, then writes the DEF, netlist and GDS. A fix is signed off with
-``frozen`` keeping ``base_layers`` against the routed layout, with the
-spares excepted by name, and with the whole timing check. The list of
+``frozen`` keeping ``base_layers`` against the routed layout and with the
+whole timing check. A reconnected spare keeps its master, place and
+orientation, so ``base_layers`` needs no exception for it. The list of
 spares (instance, cell, place, tie net and clock net) goes out with the
-hand-off.
+hand-off, and a fix's list marks the spares that it used.
+
+Spares that a fix may take. Every spare gate of either level may be used
+within its reach, at the cost of a stage above. The spare flops are
+limited by their clocks, which the base layers fix:
+
+========= =============================== ======================================
+Level     Flops that a fix may take       Flops that it may not take as a plain
+                                          ``clk`` register
+========= =============================== ======================================
+tile      clusters 2 to 4, 6 to 11, 13    clusters 0, 1, 5, 12 and 19, behind
+          to 18 and 20 to 27, on ``clk``  tail-store clock gates (only for logic
+                                          of the same gated slot)
+top       every cluster but 11 and 19,    clusters 11 and 19, on ``reg_clk``
+          on ``clk``                      (only for the register port's host
+                                          side)
+========= =============================== ======================================
+
+A flop that a fix takes is stitched into a chain in metal and listed as
+used, so that the scan trace holds it to a chain. A later spin of the base
+layers seeds each cluster's flops from the net ahead of any clock gate and
+picks sites for each clock domain, so that every ``clk`` register of the
+tile lies within 20 um of a free-running ``clk`` spare flop and every
+``clk`` register of the top within 40 um, and the spare check then fails a
+flop behind a gate and measures flop reach by clock root.
+
+Metal revision 1. Release 1.5 takes three gates of cluster 9 at the top
+(``spare_9_oa21``, ``spare_9_nor2_0`` and ``spare_9_ao21``) for the count
+clear on write bit 0 and the ``REVISION`` register (ECO plans, Metal
+revision 1 of the 1.25 GHz grade top). It takes no flop, and the tile's spares are all free.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
