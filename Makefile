@@ -25,11 +25,14 @@ include scripts/power_breakdown.mk
 include scripts/row_lead.mk
 include scripts/spares.mk
 include flow/predecoder_1250/metal.mk
+include flow/predecoder_1250_m1/flow.mk
+include flow/predecoder_1250_m1/checks.mk
 
 CHECK_OUT := build/checks
 
 .PHONY: help ci handoff signoff signoff-tile signoff-top signoff-eco own-checks lock-bench-top lock-design-tile lock-bench-eco early-tile early-top equivalence-tile
 .PHONY: handoff-1250 signoff-tile-1250 signoff-top-1250 lock-design-tile-1250 lock-design-1250 early-tile-1250 early-top-1250
+.PHONY: signoff-m1 lock-bench-m1 handoff-1250-m1
 
 help:
 	@echo "make ci        what CI runs: lock, design and bench, tile flow to global placement,"
@@ -40,6 +43,8 @@ help:
 	@echo "               ECO'd top in build/handoff"
 	@echo "make handoff-1250"
 	@echo "               after make signoff: the same of both levels of the 1.25 GHz grade in build/handoff_1250"
+	@echo "make handoff-1250-m1"
+	@echo "               after make signoff: the grade's set with the top of metal revision 1 in build/handoff_1250_m1"
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
@@ -67,6 +72,10 @@ lock-design-tile-1250:
 lock-design-1250: eco-src
 	signoff run signoff/$(TOP_1250).toml -j 4 --only lock,design --out $(CHECK_OUT)/$(TOP_1250)
 
+# Metal revision 1 on its patched sources
+lock-bench-m1: m1-src
+	signoff run signoff/$(M1).toml -j 8 --only lock,design,bench --out $(CHECK_OUT)/$(M1)
+
 early-tile-1250: $(TILE_1250_BUILD)/place/place.def
 	signoff run signoff/$(TILE_1250).toml -j 4 --early $< --out $(CHECK_OUT)/$(TILE_1250).early
 
@@ -80,7 +89,7 @@ CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-ba
 
 CI_STEPS += lock-design-tile-1250 lock-design-1250 early-tile-1250 check-floorplan-tile-1250 synth-top-1250 early-top-1250
 CI_STEPS += test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass test-power-breakdown-bad
-CI_STEPS += test-check-spares-bad
+CI_STEPS += test-check-spares-bad lock-bench-m1
 
 ci:
 	@scripts/run_steps.sh $(CI_STEPS)
@@ -115,6 +124,12 @@ signoff-top-1250: final-top-1250 views-top-1250
 	@test -s $(GRADE_TILE_RUN)/report.json || { echo "no finished run of the grade's tile in $(GRADE_TILE_RUN)"; exit 1; }
 	signoff run signoff/$(TOP_1250).toml -j 8 $(SIGNOFF_FLAGS)
 
+# Metal revision 1 of the grade's top, on release 1.4's routed top and the
+# grade tile's run, which its check of levels reads
+signoff-m1: final-m1 views-tile-1250 m1-src
+	@test -s $(GRADE_TILE_RUN)/report.json || { echo "no finished run of the grade's tile in $(GRADE_TILE_RUN)"; exit 1; }
+	signoff run signoff/$(M1).toml -j 8 $(SIGNOFF_FLAGS)
+
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
 	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-instances flat-timing
 
@@ -128,7 +143,7 @@ OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile po
 
 signoff:
 	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS) \
-	    signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS)
+	    signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS)
 
 # Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
 # constraints of both levels, the drop map of every tile instance, and a
@@ -185,7 +200,7 @@ handoff: $(HANDOFF_TILE) $(HANDOFF_TOP)
 	cp -r constraints/$(TOP) $(HANDOFF)/$(TOP)/constraints
 	cp $(IR_MAPS)/summary.tsv $(IR_MAPS)/instance_*.png $(IR_MAPS_MORE) $(HANDOFF)/$(TOP)/ir/
 	python3 scripts/handoff_manifest.py $(HANDOFF) --run $(TILE)=build/signoff/$(TILE) --run $(TOP)=build/signoff/$(ECO) \
-	    --layout $(TOP)=$(ECO_BUILD)/final --record-as $(TOP)=$(ECO)
+	    --layout $(TOP)=$(ECO_BUILD)/final
 	@echo "hand-off set in $(HANDOFF)"
 
 # Hand-off set of the 1.25 GHz grade: the same views of both of its levels,
@@ -231,6 +246,29 @@ handoff-1250: $(HANDOFF_1250_TILE) $(HANDOFF_1250_TOP)
 	$(MAKE) --no-print-directory check-spares-1250 SPARE_LISTS=$(HANDOFF_1250)
 	python3 scripts/handoff_manifest.py $(HANDOFF_1250) --target handoff-1250 \
 	    --run $(TILE)=$(GRADE_TILE_RUN) --run $(TOP)=$(GRADE_TOP_RUN) \
-	    --layout $(TILE)=$(TILE_1250_BUILD)/final --layout $(TOP)=$(TOP_1250_BUILD)/final \
-	    --record-as $(TILE)=$(TILE_1250) --record-as $(TOP)=$(TOP_1250)
+	    --layout $(TILE)=$(TILE_1250_BUILD)/final --layout $(TOP)=$(TOP_1250_BUILD)/final
 	@echo "hand-off set of the 1.25 GHz grade in $(HANDOFF_1250)"
+
+# Hand-off set of metal revision 1: the grade's set with the revised top's
+# views, the tile's views of release 1.4 and the spare lists with the used
+# spares marked
+HANDOFF_1250_M1 := build/handoff_1250_m1
+HANDOFF_M1_TOP := $(M1_FINAL)/$(TOP).gds $(M1_FINAL)/$(TOP).def $(M1_VIEWS)/$(TOP).lef $(M1_VIEWS)/$(TOP).v $(M1_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(M1_VIEWS)/$(TOP)_$(corner).lib $(M1_VIEWS)/$(TOP)_$(corner).spef)
+IR_MAPS_M1 := $(M1_CHECKS)/ir
+IR_MAPS_M1_MORE = $(filter-out $(IR_MAPS_M1)/summary.tsv $(IR_MAPS_M1)/instance_%.png,$(wildcard $(IR_MAPS_M1)/*.png $(IR_MAPS_M1)/*.csv $(IR_MAPS_M1)/*.tsv))
+
+handoff-1250-m1: $(HANDOFF_1250_TILE) $(HANDOFF_M1_TOP) $(M1_USED_SPARES)
+	@test -s $(IR_MAPS_M1)/summary.tsv || { echo "no drop maps in $(IR_MAPS_M1) (make ir-instances-m1)"; exit 1; }
+	rm -rf $(HANDOFF_1250_M1)
+	mkdir -p $(HANDOFF_1250_M1)/$(TILE) $(HANDOFF_1250_M1)/$(TOP)/ir
+	cp $(HANDOFF_1250_TILE) $(HANDOFF_1250_M1)/$(TILE)/
+	cp $(HANDOFF_M1_TOP) $(HANDOFF_1250_M1)/$(TOP)/
+	cp -r constraints/$(TILE_1250) $(HANDOFF_1250_M1)/$(TILE)/constraints
+	cp -r constraints/$(TOP_1250) $(HANDOFF_1250_M1)/$(TOP)/constraints
+	cp $(IR_MAPS_M1)/summary.tsv $(IR_MAPS_M1)/instance_*.png $(IR_MAPS_M1_MORE) $(HANDOFF_1250_M1)/$(TOP)/ir/
+	$(MAKE) --no-print-directory check-spares-m1 SPARE_LISTS=$(HANDOFF_1250_M1)
+	python3 scripts/handoff_manifest.py $(HANDOFF_1250_M1) --target handoff-1250-m1 \
+	    --run $(TILE)=$(GRADE_TILE_RUN) --run $(TOP)=$(M1_RUN) \
+	    --layout $(TILE)=$(TILE_1250_BUILD)/final --layout $(TOP)=$(M1_FINAL)
+	@echo "hand-off set of metal revision 1 in $(HANDOFF_1250_M1)"

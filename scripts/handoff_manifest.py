@@ -2,7 +2,6 @@
 """Manifest of the hand-off set: every file with its size, the step that built it and the sign-off run of its layout."""
 
 import argparse
-import csv
 import hashlib
 import json
 import re
@@ -39,18 +38,6 @@ def checkout_state():
     return f"commit ``{head.decode().strip()}``, tree not clean ({len(changed)} paths differ)", changed
 
 
-def last_signoff(runs_table, level):
-    """Name and commit of the level's last sign-off row in the table of runs."""
-    name, commit = None, None
-    with open(runs_table, newline="") as file:
-        for row in csv.DictReader(file):
-            if row["level"] == level and row["stage"] == "sign-off":
-                name = row["run"]
-                first = (row.get("commit_note") or "").split(" ", 1)[0]
-                commit = first if re.fullmatch(r"[0-9a-f]{7,40}", first) else None
-    return name, commit
-
-
 def sources_at(commit, inputs):
     """Repository files that the run read, and how many of them equal the commit's"""
     sources = {path: digest for path, digest in inputs.items() if not path.startswith("build/")}
@@ -63,27 +50,33 @@ def sources_at(commit, inputs):
 
 
 class Run:
-    def __init__(self, level, folder, runs_table, layout_folder, record_level):
+    """A whole sign-off run, named by the checksum of its report, which the run records quote"""
+
+    def __init__(self, level, folder, layout_folder):
         self.level = level
         self.folder = folder
-        report = json.loads((Path(folder) / "report.json").read_text())
+        report_path = Path(folder) / "report.json"
+        report = json.loads(report_path.read_text())
         self.verdict = report["verdict"]
         self.inputs = report["inputs"]
-        self.name, self.commit = last_signoff(runs_table, record_level)
-        self.label = self.name or folder
+        self.digest = sha256(report_path)[:12]
+        self.label = f"{folder}, report {self.digest}"
+        checks = report["checks"]
+        states = [check.get("status", check.get("verdict")) if isinstance(check, dict) else check
+                  for check in (checks.values() if isinstance(checks, dict) else checks)]
+        passed = sum(1 for state in states if str(state).upper() == "PASS")
 
         # The layout that the run judged, against the one on disk now
         layout = [f"{layout_folder}/{level}.def", f"{layout_folder}/{level}.gds"]
         self.same_layout = all(path in self.inputs and Path(path).is_file() and sha256(path) == self.inputs[path]
                                for path in layout)
 
-        if self.name is None:
-            self.record = "no sign-off row in the table of runs"
-        elif self.commit is None:
-            self.record = f"``{self.name}``, no commit in its row"
-        else:
-            equal, total = sources_at(self.commit, self.inputs)
-            self.record = f"``{self.name}`` at ``{self.commit}``, {equal} of {total} sources equal to that commit"
+        head = git("rev-parse", "--short", "HEAD")
+        sources = ""
+        if head is not None:
+            equal, total = sources_at(head.decode().strip(), self.inputs)
+            sources = f", {equal} of {total} sources equal to ``{head.decode().strip()}``"
+        self.record = f"report ``{self.digest}``, {passed} checks passed{sources}"
 
 
 def describe(level, relative):
@@ -154,20 +147,15 @@ def main():
                         help="whole sign-off run of a level")
     parser.add_argument("--layout", action="append", default=[], metavar="LEVEL=FOLDER",
                         help="folder of a level's final layout, if not build/LEVEL/final")
-    parser.add_argument("--record-as", action="append", default=[], metavar="LEVEL=NAME",
-                        help="name of a level's rows in the table of runs, if not the level's")
-    parser.add_argument("--runs-table", default="runs/runs.csv")
     parser.add_argument("--target", default="handoff", help="make target that collects the set")
     arguments = parser.parse_args()
     layouts = dict(text.split("=", 1) for text in arguments.layout)
-    records = dict(text.split("=", 1) for text in arguments.record_as)
 
     runs = {}
     for text in arguments.run:
         level, folder = text.split("=", 1)
         try:
-            runs[level] = Run(level, folder, arguments.runs_table, layouts.get(level, f"build/{level}/final"),
-                              records.get(level, level))
+            runs[level] = Run(level, folder, layouts.get(level, f"build/{level}/final"))
         except (OSError, KeyError, ValueError) as error:
             print(f"handoff_manifest: no readable sign-off run for {level} in {folder}: {error}", file=sys.stderr)
             return 1
@@ -205,11 +193,12 @@ def main():
         lines += [f"- ``{entry[3:]}`` ({entry[:2].strip()})" for entry in changed]
         lines += [""]
     lines += ["Sign-off runs", "-------------", ""]
-    lines += table(("Level", "Run folder", "Verdict", "Record in the table of runs", "Judged this layout"),
+    lines += table(("Level", "Run folder", "Verdict", "Run", "Judged this layout"),
                    [(f"``{run.level}``", f"``{run.folder}``", run.verdict, run.record,
                      "yes" if run.same_layout else "NO") for run in runs.values()])
-    lines += ["", "A run judged this layout when the final DEF and GDS on disk are the files whose",
-              "checksums its report lists.", ""]
+    lines += ["", "A run is named by the first 12 digits of its report's SHA-256, which the run records",
+              "quote beside the run's row in the table of runs. It judged this layout when the final",
+              "DEF and GDS on disk are the files whose checksums its report lists.", ""]
     lines += ["Files", "-----", ""]
     lines += table(("File", "View", "Size (bytes)", "Built by", "Sign-off"), rows)
     lines += ["", "The checksums of every file are in ``SHA256SUMS``.", ""]
