@@ -126,7 +126,7 @@ signoff-top-1250: final-top-1250 views-top-1250
 
 # Metal revision 1 of the grade's top, on release 1.4's routed top and the
 # grade tile's run, which its check of levels reads
-signoff-m1: final-m1 views-tile-1250 m1-src
+signoff-m1: final-m1 views-tile-1250 m1-src $(M1_BUILD)/synth/$(TOP).v
 	@test -s $(GRADE_TILE_RUN)/report.json || { echo "no finished run of the grade's tile in $(GRADE_TILE_RUN)"; exit 1; }
 	signoff run signoff/$(M1).toml -j 8 $(SIGNOFF_FLAGS)
 

@@ -325,17 +325,21 @@ def judge(level, arguments, mix, used):
     # Standard cells as the sign-off placement figure counts them: every row
     # cell with a signal pin, so tie cells count and taps, fill and decap do not
     cells = [instance for instance in instances.values() if instance.master.kind.startswith("CORE") and instance.master.has_signals]
-    own = len(cells) - len(spares)
-    share = 100.0 * len(spares) / len(cells) if cells else 0.0
+    # A spare that a fix has used is one of the design's own cells
+    free = len(spares) - len(used)
+    own = len(cells) - free
+    share = 100.0 * free / len(cells) if cells else 0.0
     low, high = arguments.share
+    taken = f", {len(used)} used by a fix counted as own cells" if used else ""
     results.append(verdict(low <= share <= high,
-                           f"share: {len(spares)} spares (tie cells included) of {len(cells)} standard cells as placed, "
-                           f"{share:.2f}% (limit {low:g}% to {high:g}%); {100.0 * len(spares) / max(own, 1):.2f}% "
+                           f"share: {free} free spares (tie cells included) of {len(cells)} standard cells as placed{taken}, "
+                           f"{share:.2f}% (limit {low:g}% to {high:g}%); {100.0 * free / max(own, 1):.2f}% "
                            f"of the {own} own cells"))
 
     # Mix of every cluster
     faults = [f"{name} is not named spare_<cluster>_<kind>" for name in misnamed]
     complete = {}
+    in_use = []
     for number in sorted(clusters):
         cluster = clusters[number]
         lacking = [kind for kind in mix if kind not in cluster]
@@ -344,13 +348,18 @@ def judge(level, arguments, mix, used):
         if lacking or unknown or swapped:
             faults.append(f"spare_{number}: " + "; ".join(
                 ([f"lacks {' '.join(lacking)}"] if lacking else []) + ([f"has {' '.join(unknown)} beside the plan"] if unknown else []) + swapped))
+        elif any(instance_name in used for instance_name in (f"spare_{number}_{kind}" for kind in cluster)):
+            in_use.append(number)
         else:
             boxes = [instance.box(units) for instance in cluster.values()]
             complete[number] = (min(box[0] for box in boxes), min(box[1] for box in boxes),
                                 max(box[2] for box in boxes), max(box[3] for box in boxes))
     if not clusters:
         faults.append("the layout has no spare cluster")
-    results.append(verdict(not faults, f"mix: {len(complete)} of {len(clusters)} clusters complete, "
+    # A cluster that a fix has drawn on no longer holds the whole mix, so
+    # reach counts only the clusters that are complete and unused
+    drawn = f" ({len(in_use)} drawn on by a fix: {', '.join(f'spare_{number}' for number in in_use)})" if in_use else ""
+    results.append(verdict(not faults, f"mix: {len(complete)} of {len(clusters)} clusters complete and unused{drawn}, "
                            f"{len(mix)} cells each as planned" + (": " + ", ".join(faults[:6]) if faults else "")
                            + (f", and {len(faults) - 6} more faults" if len(faults) > 6 else "")))
 
@@ -442,7 +451,7 @@ def judge(level, arguments, mix, used):
     return results, spares, clusters, tie_nets, clock_nets
 
 
-def write_list(path, level, spares, tie_nets, clock_nets, mix):
+def write_list(path, level, spares, tie_nets, clock_nets, mix, used):
     order = {kind: index for index, kind in enumerate(mix)}
 
     def place(name):
@@ -450,7 +459,7 @@ def write_list(path, level, spares, tie_nets, clock_nets, mix):
         return (int(match.group(1)), order.get(match.group(2), len(order)), name) if match else (-1, 0, name)
 
     with open(path, "w") as file:
-        file.write("instance\tcell\tx_um\ty_um\torientation\tcluster\ttie_net\tclock_net\n")
+        file.write("instance\tcell\tx_um\ty_um\torientation\tcluster\ttie_net\tclock_net\tused\n")
         for name in sorted(spares, key=place):
             instance = spares[name]
             match = SPARE_NAME.match(name)
@@ -458,7 +467,7 @@ def write_list(path, level, spares, tie_nets, clock_nets, mix):
                 name, instance.master.name, f"{instance.x / level.units:.3f}", f"{instance.y / level.units:.3f}",
                 instance.orientation, f"spare_{match.group(1)}" if match else "-",
                 ",".join(plain(net) for net in tie_nets.get(name, [])) or "-",
-                plain(clock_nets[name]) if name in clock_nets else "-")) + "\n")
+                plain(clock_nets[name]) if name in clock_nets else "-", "yes" if name in used else "no")) + "\n")
 
 
 def main():
@@ -500,7 +509,7 @@ def main():
         print(f"read {arguments.layout}: {layout['design']}, {len(level.instances)} components, {len(layout['nets'])} nets")
         results, spares, clusters, tie_nets, clock_nets = judge(level, arguments, mix, used)
         if arguments.list:
-            write_list(arguments.list, level, spares, tie_nets, clock_nets, mix)
+            write_list(arguments.list, level, spares, tie_nets, clock_nets, mix, used)
             print(f"wrote {arguments.list}: {len(spares)} spares in {len(clusters)} clusters")
     except (OSError, ValueError, IndexError, InputError) as error:
         print(f"FAIL input: {error}")

@@ -77,13 +77,21 @@ test-check-spares-bad:
 	 grep -q '^3 passed, 1 failed$$' $(SPARES_BAD)/floating_input.log || \
 	    { cat $(SPARES_BAD)/floating_input.log; echo "check_spares failed the floating input for another reason"; exit 1; }
 
+	@echo "spare_2_nand2_0" > $(SPARES_BAD)/used.txt
+	@if $(call spares_run,$(SPARES_CASE)/good.def,$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),--used $(SPARES_BAD)/used.txt) \
+	    > $(SPARES_BAD)/good_used.log 2>&1; then \
+	    cat $(SPARES_BAD)/good_used.log; echo "check_spares counted a cluster that a fix drew on as complete"; exit 1; fi
+	@grep -q '^FAIL reach: .* 2 of 8 registers .* beyond: u_core.shift\[4\]$$_DFF_P_, u_core.shift\[5\]$$_DFF_P_$$' $(SPARES_BAD)/good_used.log && \
+	 grep -q '^PASS mix: 2 of 3 clusters complete and unused (1 drawn on by a fix: spare_2)' $(SPARES_BAD)/good_used.log || \
+	    { cat $(SPARES_BAD)/good_used.log; echo "check_spares failed the drawn-on cluster for another reason"; exit 1; }
+
 	@head -n -20 $(SPARES_CASE)/good.def > $(SPARES_BAD)/cut.def
 	@if $(call spares_run,$(SPARES_BAD)/cut.def,$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),) > $(SPARES_BAD)/cut.log 2>&1; then \
 	    echo "check_spares passed a DEF cut short"; exit 1; fi
 	@grep -q '^FAIL input: .*the NETS section has no end$$' $(SPARES_BAD)/cut.log
 
-	@grep -h '^FAIL' $(SPARES_BAD)/cluster_removed.log $(SPARES_BAD)/floating_input.log $(SPARES_BAD)/cut.log
-	@echo "check_spares passed the good level and failed the removed cluster, the floating input and the cut DEF, as it must"
+	@grep -h '^FAIL' $(SPARES_BAD)/cluster_removed.log $(SPARES_BAD)/floating_input.log $(SPARES_BAD)/good_used.log $(SPARES_BAD)/cut.log
+	@echo "check_spares passed the good level and failed the removed cluster, the floating input, the cluster drawn on by a fix and the cut DEF, as it must"
 
 # Scan with a fix's used spares: a spare flop that a fix has taken into
 # the logic must be on a chain, so the grade tile's own netlist with its
