@@ -628,3 +628,82 @@ and later repair (no spare removed or resized, none moved by more than
        (2,989.1 um2, 48 um2 of it spares) differs from release 1.3's.
      - The release run records the new figures (``--record``).
      - ``make signoff`` of the release
+
+
+Metal revision 1 of the 1.25 GHz grade top
+------------------------------------------
+
+The plan of release 1.5 (ECO plans, Metal revision 1 of the 1.25 GHz grade
+top) had the same review before the release's layout was made, on the plan,
+the patches and a candidate of the fixed top that took cluster 9. A reviewer
+with no part in it worked the clear where it meets a counted word, a core
+reset, a port reset and a held write, the ``REVISION`` decode against
+``0x005`` to ``0x007``, the counts and the band registers, the read data of
+a write, the touched paths at SS, the reach from each touched gate, scan and
+equivalence with used spares, the DRC windows over the touched nets and the
+hand-off views. Four faults came back (F1 to F4).
+
+The reviewer found no fault in the function (every row of the interface's
+table holds in the RTL, the decode nets of release 1.4's netlist decode
+``0x005`` alone, ``_24401_`` reaches the 128 counts and nothing else, and a
+write reads 0 through ``_16035_``), in equivalence (2,772 of 2,772
+registers and 1,081 outputs), in ``frozen`` (no cell changed), in the
+top's slack (+54.1 ps setup and +8.4 ps hold on the candidate), in the
+plan's distances, in scan (no flop used, chains unchanged) or in the views
+(the LEF is the same file, the other top views change).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - F1
+     - medium
+     - ``make signoff`` from an empty build folder runs ``signoff-m1``
+       before any step that synthesizes the patched RTL, so ``equiv``,
+       ``size`` and ``gatesim`` find no ``files.synth`` and fail, and the
+       own checks and hand-off that read the run follow.
+     - ``signoff-m1`` depends on the synthesis of the patched RTL.
+     - The release run from an empty build folder (Release 1.5 in the run
+       records)
+   * - F2
+     - medium
+     - The candidate took three gates of cluster 9, so that cluster no
+       longer held the whole mix, yet the spare check still counted 28
+       complete clusters and a worst reach of 34.6 um. Measured to the
+       clusters left complete, 15 count registers of bands 0 and 3 lay
+       40.1 to 43.4 um away, over the top's 40 um.
+     - The spare check no longer counts a cluster that a fix drew on, and
+       counts used spares as own cells. The fix takes cluster 27 instead,
+       whose loss leaves every register within 38.7 um, and its gate on
+       the read data moves to the count and top branch to pay for the
+       longer detour (F4).
+     - ``check-spares-m1``; the drawn-on case of ``test-check-spares-bad``
+   * - F3
+     - low
+     - The kit's DRC deck reads a sample of the die's 10 um windows. On
+       the candidate the 16 rerouted nets crossed 33 windows, and 12 of
+       them were read. The new ``wdata[0]`` route crossed 16, of which 2.
+       The router's check and ``routing`` cover the whole die.
+     - Row P6 stays open for the fix. The run record lists which windows
+       over the touched nets the release's DRC read.
+     - Sign-off ``drc`` (sampled), ``routing``; the window list in the
+       metal fix's record
+   * - F4
+     - low
+     - The plan's timing section gave about 25 ps a spare stage, paths
+       that start only at the address and data registers, and hold that
+       can only gain. Measured at SS the clear lost 54.3 ps and the read
+       data 35.7 ps, the read data's gate also carried the tiles'
+       ``config_rdata[0]`` (its budget margin fell from +38.7 to
+       +24.6 ps), and one hold path lost 29.1 ps.
+     - The plan gives the measured figures of the release's layout (about
+       86 ps a path with cluster 27's 30 um detour), names the branch that
+       the revision's gate sits on, which leaves the tiles' read path as it
+       was, and gives hold both ways.
+     - ``touched_before.rpt`` and ``touched_after.rpt`` of the metal stage;
+       ``check-budgets-m1``

@@ -230,30 +230,33 @@ address 11:0 = 5                             none
 
 ``_24401_`` reaches the 128 count registers and nothing else, through the
 clear decode of each band (five loads). The input gate of ``read_data[0]``
-is ``_33874_`` (AO33), whose first product is the port's request, ``_16035_``
-and ``_16033_``. ``_16033_`` is bit 0 of the read data of a read, and its
-only load is that gate. No net decodes ``0x005``, so the revision takes two
-gates.
+is ``_33874_`` (AO33), whose first product is the port's request,
+``_16035_`` and ``_16033_``. ``_16033_`` is bit 0 of the read data of a
+read, the output of ``_33868_`` (AO331), whose last input ``_16032_``
+(from ``_33867_``) carries the counts and the top registers and whose other
+inputs carry the tiles' registers. No net decodes ``0x005``, so the
+revision takes two gates.
 
 =================== =========================== ===============================
 Spare               Connections                 Function
 =================== =========================== ===============================
-``spare_9_oa21``    A1 ``_24401_``, B           ``_24401_`` & ``wdata[0]``,
+``spare_27_oa21``   A1 ``_24401_``, B           ``_24401_`` & ``wdata[0]``,
                     ``_10287_``, A2 on its tie  which takes the five loads of
                                                 ``_24401_``
-``spare_9_nor2_0``  A ``net5556``, B            address 11:3 = 0 and
+``spare_27_nor2_0`` A ``net5556``, B            address 11:3 = 0 and
                     ``net3863``                 ``address[2]``
-``spare_9_ao21``    A1 the NOR, A2 ``net4528``, ``_16033_`` or address
-                    B ``_16033_``               ``0x005``, which takes the A2
-                                                pin of ``_33874_``
+``spare_27_ao21``   A1 the NOR, A2 ``net4528``, ``_16032_`` or address
+                    B ``_16032_``               ``0x005``, which takes the C
+                                                pin of ``_33868_``
 =================== =========================== ===============================
 
 An OR-AND gate with one OR input on its tie is an AND of the other two
 inputs, so the clear costs one stage, and the revision adds one stage to
-the read data. ``scripts/metal_cones.py check`` holds the patch to the syntheses:
-the registers that its moved pins reach in release 1.4's netlist must be
-exactly the 129 changed ones. With the revision's lines taken out it fails
-on ``read_data[0]`` (``test-metal-cones-bad``).
+the count and top branch of the read data. ``scripts/metal_cones.py check``
+holds the patch to the syntheses: the registers that its moved pins reach
+in release 1.4's netlist must be exactly the 129 changed ones. With the
+revision's lines taken out it fails on ``read_data[0]``
+(``test-metal-cones-bad``).
 
 Equivalence is proved by the sign-off command's ``equiv`` between the final
 netlist and the synthesis of the patched RTL, register by register.
@@ -261,55 +264,76 @@ netlist and the synthesis of the patched RTL, register by register.
 Where the spares are
 --------------------
 
-Cluster 9 stands at (156.5, 117.6) um, beside ``read_data[0]`` and the
-clear decode of the counts, which release 1.4's register block placed at
-x 150 to 157 um, y 117 to 129 um. Distances are from the spare's centre to
-each cell that it now connects to:
+Release 1.4's register block placed the clear decode of the counts and the
+read data of bit 0 at x 150 to 157 um, y 117 to 129 um. Cluster 9 stands
+among them at (156.5, 117.6) um and cluster 27 at (181.4, 121.1) um. A
+cluster that a fix draws on no longer holds the whole mix, so it leaves the
+reach count. Without cluster 9, 15 count registers of bands 0 and 3 would
+lie 40.1 to 43.4 um from a complete cluster, over the top's 40 um. Without
+cluster 27 the worst register lies 38.7 um away
+(``g_band[6].u_band.band_reset_n``, to cluster 21). The fix therefore takes
+cluster 27, and its three gates come from it. Distances are Manhattan, from
+the spare's centre to each cell that it now connects to:
 
-=================== ==================================================== ==========
-Spare               Cells                                                Distance
-=================== ==================================================== ==========
-``spare_9_oa21``    ``remap5750`` (driver of ``_24401_``)                36.1 um
-                    ``_28122_`` (driver of ``wdata[0]``)                 82.6 um
-                    five clear-decode gates                              3.6 to 14.2 um
-``spare_9_nor2_0``  ``rebuffer5897``, ``rebuffer3928`` (drivers)         79.3, 7.0 um
-``spare_9_ao21``    ``rebuffer4593``, ``_33868_`` (drivers), ``_33874_`` 5.9, 1.5, 0.9 um
-=================== ==================================================== ==========
+=================== ===================================================== ==============
+Spare               Cells                                                 Distance
+=================== ===================================================== ==============
+``spare_27_oa21``   ``remap5750`` (driver of ``_24401_``)                 58.2 um
+                    ``_28122_`` (driver of ``wdata[0]``)                  109.1 um
+                    five clear-decode gates                               33.3 to 36.4 um
+``spare_27_nor2_0`` ``rebuffer5897``, ``rebuffer3928`` (drivers)          103.0, 32.4 um
+``spare_27_ao21``   ``rebuffer4593``, ``_33867_`` (drivers), ``_33868_``  31.6, 32.7, 27.2 um
+=================== ===================================================== ==============
 
 ``wdata[0]`` and ``net5556`` are driven from the register block's west end
-near x 75 um. ``net5556`` already runs to a gate at x 150.7 um, so its new
-branch is short. ``wdata[0]`` gains about 80 um of wire. Cluster 16 at
-(78.1, 118.4) um is nearer to the drivers but puts both the clear's loads
-and the read data 75 um away, which would cost more.
-
-Cluster 9 keeps both spare flops, both NAND gates, the second NOR, both
+near x 75 um. ``net5556`` already runs to gates at x 150 to 154 um, so it
+grows by about 27 um. ``wdata[0]`` grows from about 58 um to 165 um of wire.
+Cluster 27 keeps both flops, both NAND gates, the second NOR, both
 inverters, the XOR and the buffer, and the other 27 clusters are unused.
 
 Timing
 ------
 
-A spare stage costs about 25 ps at SS (design review, row P4). Both touched
-paths start at the register block's address, write and data registers,
-which are loaded with the request two edges before they are used, and end
-at the count registers and ``read_data[0]``. The layout tool's timing of
-release 1.4's top at SS gives them 142.2 ps (clear) and 119.6 ps (read
-data) of setup slack, so one stage and 80 um of wire leave them well above
-the top's goal of +40 ps. The worst path of the top is elsewhere (+54.1 ps),
-and no touched path reaches it. The changes make the touched paths slower,
-so hold can only gain.
+The spares are RVT cells of drive 1 or 2, and each of these paths goes out
+to cluster 27 and back, about 30 um each way. The layout tool's timing at
+SS on the start and after the fix (``touched_before.rpt`` and
+``touched_after.rpt`` of the metal stage) gives:
 
-The metal stage writes the slack through every touched net before and
-after the fix (``touched_before.rpt``, ``touched_after.rpt``), and the run
-record gives them.
+============================ =========================== ========== =========
+Path through                 Start and end               Setup      Setup
+                                                         before     after
+============================ =========================== ========== =========
+``_24401_`` (clear)          ``address[10]`` to          +142.2 ps  +56.2 ps
+                             ``overflow_count[20]``
+``_16032_`` (revision)       ``address[1]`` to           +132.4 ps  +45.4 ps
+                             ``read_data[0]``
+``_10287_`` (``wdata[0]``)   ``wdata[0]`` to band 4's    +320.6 ps  +124.6 ps
+                             tile, then to the counts
+============================ =========================== ========== =========
+
+Each costs about 86 ps, well over the 25 ps of row P4, which was measured
+with two inverters a few microns from their loads. The revision's gate was
+first tried on the last input of ``read_data[0]``'s gate, where the same
+detour took the read path's setup to +34.7 ps, under the top's goal of
++40 ps. On the count and top branch it leaves the tiles' registers, whose
+read path carries the tile budget of ``config_rdata``, as they were. The
+sign-off command's ``slack`` keeps the top's worst setup elsewhere. The
+longer ``wdata[0]`` net also reaches the tiles' ``config_wdata[0]`` later,
+but bit 31 stays that group's worst. Hold through a touched net changes
+both ways (``address[1]`` to ``read_data[0]`` goes from +143.8 to +147.8
+ps, ``wdata[0]`` from +37.9 to +56.5 ps), and stays far above the top's
+worst.
 
 Routing
 -------
 
 The stage rips up and reroutes the nets that the patch touches: the five
-named nets above, ``_16033_``, the tie net of cluster 9 and the three new
-output nets, ten in all. The router may move a few neighbours to make way.
-The release's goal is at most 150 rerouted nets, which the sign-off
-command's ``frozen`` counts.
+named nets above, ``_16032_``, the tie net of cluster 27 and the three new
+output nets, ten in all. The router moved eight neighbours to make way, so
+18 nets are rerouted, against the release's goal of at most 150, which the
+sign-off command's ``frozen`` counts. The kit's DRC deck runs on a sample
+of the die's 10 um windows (design review, row P6), so the run record
+lists which windows over the touched nets it read.
 
 Scan, clocks and views
 ----------------------
@@ -317,7 +341,8 @@ Scan, clocks and views
 No flop is taken, so the chains, the clock tree and the scan-shift
 lengths stay those of release 1.4. The scan trace and the spare check are
 given the three used spares, and the spare check then holds every other
-spare to its tie. The hand-off views of the top change where the wiring
+spare to its tie, counts the used ones as own cells and leaves cluster 27
+out of the reach. The hand-off views of the top change where the wiring
 does: GDS, DEF, netlist, SPEF and the Liberty and SDC views written from
 the new database. The LEF keeps its pins and outline. The tile's views are
 release 1.4's files.

@@ -1148,10 +1148,12 @@ tile lies within 20 um of a free-running ``clk`` spare flop and every
 ``clk`` register of the top within 40 um, and the spare check then fails a
 flop behind a gate and measures flop reach by clock root.
 
-Metal revision 1. Release 1.5 takes three gates of cluster 9 at the top
-(``spare_9_oa21``, ``spare_9_nor2_0`` and ``spare_9_ao21``) for the count
+Metal revision 1. Release 1.5 takes three gates of cluster 27 at the top
+(``spare_27_oa21``, ``spare_27_nor2_0`` and ``spare_27_ao21``) for the count
 clear on write bit 0 and the ``REVISION`` register (ECO plans, Metal
-revision 1 of the 1.25 GHz grade top). It takes no flop, and the tile's spares are all free.
+revision 1 of the 1.25 GHz grade top). It takes no flop, and the tile's spares are all free. A cluster that a
+fix draws on no longer counts toward reach: after revision 1 every top
+register lies within 38.7 um of a complete, unused cluster.
 
 Threshold voltage mix
 ~~~~~~~~~~~~~~~~~~~~~
