@@ -74,3 +74,13 @@ check-budgets-m1:
 power-breakdown-m1:
 	@$(call grade_need_run,$(M1_RUN),signoff-m1)
 	@$(MAKE) --no-print-directory power-breakdown-1250 $(M1_GRADE)
+
+# DRC windows over the fix
+
+# The deck reads a sample of the die's 10 um windows. This lists, for each
+# net that the fix rerouted, the windows that its wires cross and those
+# that the revision's whole run read.
+.PHONY: drc-windows-m1
+drc-windows-m1:
+	@$(call grade_need,$(M1_RUN)/report.json $(M1_FINAL)/$(TOP).def $(M1_FINAL)/rerouted.txt)
+	$(PYTHON_EXE) scripts/drc_windows.py $(M1_RUN) $(M1_FINAL)/$(TOP).def $(M1_FINAL)/rerouted.txt
