@@ -596,3 +596,42 @@ check (``signoff/predecoder_1250_metal.toml`` is the form, for the trial
 in ``runs/metal-trial.rst``). A spare used by a fix is then passed to the
 spare check in ``SPARE_USED_TILE`` or ``SPARE_USED_TOP``, so that its new
 connections are not read as a floating input or a used output.
+
+Metal revision 1 of the 1.25 GHz grade (release 1.5)
+-----------------------------------------------------
+
+Release 1.5 is the grade's top changed in metal alone (ECO plans, Metal
+revision 1 of the 1.25 GHz grade top). Software sees two changes
+(Interface, Metal revision 1 of the 1.25 GHz grade): a count is cleared
+only by a write with bit 0 = 1, and ``REVISION`` at ``0x005`` reads 1, so a
+driver can tell the revision from release 1.4, where that address reads 0.
+Ports, pins, pin order, outline, budgets, clocks and every cell of the base
+layers are those of release 1.4, so the block drops into the same place
+and the same base masks serve both.
+
+``make handoff-1250-m1`` collects the set in ``build/handoff_1250_m1``,
+with a manifest that names each view's sign-off run by its report's
+checksum:
+
+==================================== ================================================
+View                                 Against release 1.4
+==================================== ================================================
+top GDS, DEF                         new: the metal layers and vias of 18 nets differ,
+                                     and every cell is where it was
+top netlist                          new: three spares of cluster 27 connected
+top SPEF (SS, TT, FF)                new, extracted from the revised database
+top Liberty (SS, TT, FF)             new, written from the revised database; the
+                                     arcs of the ports barely move
+top SDC (func, shift)                written again from the same constraints
+top LEF                              the same file (pins, outline and obstructions)
+tile GDS, LEF, Liberty, SPEF, SDC,   the same files as release 1.4's
+netlist, DEF
+drop maps of the tile instances      from the revision's own drop check
+spare lists                          both levels, with a column that marks the
+                                     spares that the fix used
+==================================== ================================================
+
+A later metal fix of this block starts from the revised database and its
+spare list. Cluster 27 is drawn on, so its remaining cells are for a fix
+nearby, and reach to complete clusters is 38.7 um at worst (Specification,
+Spare cells, for the flops that a fix may take at each level).

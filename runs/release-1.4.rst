@@ -155,3 +155,237 @@ Caveats
 * The own checks of commit b30e6dc did not yet include
   ``test-scan-shift-used-spare-bad`` (row P5), which later commits add.
 * Power and drop are estimates, as before.
+
+
+Summary as it stood in the README
+---------------------------------
+
+Release 1.4 lays out both grade levels anew from the same sources, limits
+and outlines, with spare cells in their base layers, so that a fix of a
+few gates and flops can be made in metal alone (Specification, Speed grade
+at 1.25 GHz, Spare cells; review rows P1 to P8). Each level holds 28
+clusters of 13 cells (two scan flops, NAND2, NOR2 and inverter pairs,
+AO21, OA21, XOR2, a BUFx6f and a tie cell), inputs tied low, outputs open,
+flops on the clock tree and out of the scan chains. The metal stage
+(``make metal-top-1250`` or ``metal-tile-1250`` with a patch file) reconnects
+named spares, routes only the touched nets and writes the GDS; its trial
+is in the record of the metal-only trial, and the hand-off set
+of the grade carries the list of every spare. The same release brings the
+grade's macro clock slew from 206 ps to at most 61 ps at SS, finds why the
+flow read the event outputs 26 ps worse than sign-off and corrects it, and
+signs the 1.06 GHz tile off and hands it off at port budgets re-derived
+from both 1.06 GHz tops, with its released layouts unchanged
+(record of the 1.06 GHz budgets).
+
+====================== ======= =========== ==========
+Size, cells as placed  Tile    Top's own   All levels
+====================== ======= =========== ==========
+without the spares     22,076  25,778      202,386
+with the spares        22,440  26,142      205,662
+====================== ======= =========== ==========
+
+The spares never count toward the design's size: the requirements' estimate
+of about 218,000 cells is compared with the figure without them.
+
+On commit b30e6dc, from a clean checkout beside the locked limits and an
+empty build folder, ``make signoff SIGNOFF_FLAGS=--record`` rebuilt every
+level. The 1.06 GHz tile, the 1.0 top, the ECO'd top and the grade's tile
+gave SIGNOFF PASS, and every own check passed. Of the 38 steps only the
+grade top's sign-off failed, on its planted faults alone, because the disk filled while
+the command copied the project for them, and the same step run again gave
+SIGNOFF PASS (31 checks, ``frozen`` and the goals passing). The 1.06 GHz
+layouts are byte for byte those of the earlier releases. ``make handoff``
+and ``make handoff-1250`` then built both hand-off sets, and ``--release``
+runs of both grade levels gave SIGNOFF PASS. The record is
+runs/release-1.4.rst. The grade's figures below
+come from its recorded whole runs, ``signoff-5`` (tile) and ``signoff-full-8``
+(top), and from its own checks on those layouts. The layouts of release
+1.3's grade are still built at b513f26, and those of 1.2 at 02fd711.
+
+Targets of the grade at release 1.4
+-----------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target of the specification
+     - Limit
+     - Measured
+     - Run
+   * - Core clock ``clk``
+     - 1.25 GHz (0.800 ns)
+     - setup slack +55.7 ps (tile), +54.1 ps (top), SS with 5% OCV
+     - ``signoff-5``, ``signoff-full-8``
+   * - Hold at SS and FF
+     - 8 ps uncertainty
+     - +7.7 ps (tile), +8.4 ps (top), both at FF
+     - ``signoff-5``, ``signoff-full-8``
+   * - Flat timing across the levels
+     - no negative slack
+     - setup +42.4 ps, hold +9.6 ps
+     - ``make flat-timing-1250``
+   * - Port budgets
+     - 420 ps in, 470 ps out, 4.5 ns register port
+     - met; stream valid +54.1 ps setup
+     - ``signoff-full-8``
+   * - Port registers near the mean
+     - 40 ps
+     - 34.0 ps; the row registers are clocked apart on purpose, 15.1 to 36.0 ps ahead at SS (project bound 5 to 45 ps)
+     - ``signoff-full-8``, ``make check-row-lead-1250``
+   * - Macro clock pins
+     - slew at most 100 ps at SS, ahead of the registers
+     - 43 to 61 ps at SS; 27.3 to 43.8 ps ahead of the mean at SS, 16.8 to 32.2 ps at FF
+     - ``make check-row-lead-1250``
+   * - Drop-in
+     - outline, pins and pin order of the 1.06 GHz levels
+     - ``frozen`` passes at both levels
+     - ``signoff-5``, ``signoff-full-8``
+   * - Throughput
+     - one row a cycle in every tile
+     - 1 row a cycle
+     - ``signoff-full-8``
+   * - Latency, syndrome in to event out
+     - at most 13 cycles
+     - 9 cycles
+     - ``signoff-full-8``
+   * - Tile utilization
+     - 62%
+     - 62% at the floorplan, 67.7% placed with the spares
+     - ``make check-floorplan-tile-1250``, ``signoff-5``
+   * - Top channels
+     - at most 10 um
+     - 9.90 um widest
+     - ``make check-channels-1250``
+   * - Outlines
+     - tile at most 5,900 um2, top at most 96,000 um2
+     - 5,870 um2 and 95,308 um2
+     - ``signoff-5``, ``signoff-full-8``
+   * - SLVT share
+     - at most 32% of cells
+     - 5.3% of all levels' cells (tile 4.4%, top 11.1%)
+     - ``make check-vt-1250``
+   * - Skew within the tile
+     - 80 ps
+     - 15.8 ps
+     - ``make check-skew-1250``
+   * - Skew across the hierarchy
+     - 100 ps
+     - 75.4 ps at SS over registers, 84.6 ps with the macros, early rows and spare flops counted
+     - ``make check-skew-1250``
+   * - Tile budgets against the top's part
+     - each part within its budget
+     - 10 of 10 groups, least margin +3.4 ps
+     - ``make check-budgets-1250``
+   * - Static IR drop at 1.25 times virus power, every instance
+     - 3% per rail
+     - 1.27% worst (band 7, VDD)
+     - ``make ir-instances-1250``
+   * - IR drop of each level at virus power
+     - 0.4% tile, 2.0% top
+     - 0.25% (tile), 1.45% (top)
+     - ``signoff-5``, ``signoff-full-8``
+   * - Power at ``workload`` and ``peak``
+     - none
+     - 13.47 and 14.94 mW a tile, 262.3 and 273.5 mW in all (estimates), of which the spares 0.64 mW
+     - ``signoff-5``, ``signoff-full-8``, ``make power-breakdown-1250``
+   * - Leakage
+     - none
+     - 0.026 mW a tile, 2.11 mW in all
+     - ``signoff-5``, ``signoff-full-8``
+   * - Spare cells
+     - 1% to 2% of each level's cells, every register within 20 um (tile) and 40 um (top) of a complete cluster
+     - 364 a level, 1.62% (tile) and 1.39% (top); worst 17.1 and 34.6 um; every input tied, every output open
+     - ``make check-spares-1250``
+   * - Size
+     - about 218,000 cells as placed
+     - 202,386 without the spares (22,076 a tile, 25,778 of the top's own)
+     - ``make check-vt-1250``, ``make check-spares-1250``
+   * - BIST on the final netlist
+     - passes
+     - ``bist_pass`` and ``bist_fault`` pass at both levels
+     - ``signoff-5``, ``signoff-full-8``
+   * - Scan
+     - every flop on a chain
+     - 8 chains a tile (775 or 776), 65 at the top (811 to 828, and 83); the 56 spare flops of each level out of the chains
+     - ``make scan-shift-tile-1250 scan-shift-1250``
+   * - Four-state reset check
+     - no control output unknown after reset
+     - 0 errors
+     - ``make xcheck-1250``
+   * - Coverage and mutants
+     - 90%; 85% and 70%
+     - 100% of lines and branches; 29 of 30 and 19 of 20 at the top, 29 of 30 at the tile
+     - ``signoff-full-8``, ``signoff-5``
+   * - Planted faults of the reviews
+     - each caught
+     - 12 of 12 at the top, 5 of 5 at the tile
+     - ``signoff-full-8``, ``signoff-5``
+   * - Equivalence
+     - proved
+     - the tile's placed netlist; ``equiv`` of each level passes with the spares
+     - ``make equivalence-tile-1250``, ``signoff-5``, ``signoff-full-8``
+   * - DRC and LVS
+     - no error class beyond a stock block's
+     - pass at both levels
+     - ``signoff-5``, ``signoff-full-8``
+
+Goals against release 1.3
+-------------------------
+
+Those on figures of the sign-off command are ``[[goal]]`` entries of the
+grade's configurations; the others are the project's own checks, each seen
+failing on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Limit
+     - Release 1.3
+     - Release 1.4
+     - Run
+   * - Hold cells on the row inputs
+     - at most 900
+     - 418
+     - 879 (416 added, 463 input buffers swapped for delay cells)
+     - ``make check-goals-1250``
+   * - Hold cells at the top
+     - at most 1,500
+     - 552
+     - 1,031
+     - ``make check-goals-1250``
+   * - Setup at SS, top
+     - at least +40 ps
+     - +49.0 ps
+     - +54.1 ps
+     - ``signoff-full-8`` (``goals``)
+   * - Setup at SS, tile
+     - at least +35 ps
+     - +40.5 ps
+     - +55.7 ps
+     - ``signoff-5`` (``goals``)
+   * - Hold at FF, both levels
+     - no less than +7.3 ps
+     - +8.0 ps, +9.0 ps
+     - +8.4 ps, +7.7 ps
+     - ``signoff-full-8``, ``signoff-5`` (``goals``)
+   * - Flat timing setup
+     - no less than +28.0 ps
+     - +37.3 ps
+     - +42.4 ps
+     - ``make flat-timing-1250``
+   * - Top's own cells as placed, without the spares
+     - at most 26,500
+     - 25,402
+     - 25,778
+     - ``make check-goals-1250``
+   * - Power at ``workload``, with the spares
+     - at most 264.1 mW
+     - 261.9 mW
+     - 262.3 mW
+     - ``signoff-full-8`` (``goals``)
+   * - Macro clock slew at SS
+     - at most 100 ps
+     - 205.7 ps
+     - 60.9 ps
+     - ``make check-row-lead-1250``
