@@ -35,6 +35,24 @@ predecoder_1250,setup_slack_ns,0.054123
 predecoder_1250,synth_cells,20608
 predecoder_1250,timed_endpoints,28868
 predecoder_1250,wire_length_um,626696
+predecoder_1250_m1,bench_cycles,737
+predecoder_1250_m1,bench_latency_cycles,9
+predecoder_1250_m1,bench_rows_per_cycle,1
+predecoder_1250_m1,bench_window_end_ns,509
+predecoder_1250_m1,bench_window_start_ns,236
+predecoder_1250_m1,cell_area_um2,2989.12
+predecoder_1250_m1,core_area_um2,45881.5
+predecoder_1250_m1,die_area_um2,95308.4
+predecoder_1250_m1,excepted_endpoints,328
+predecoder_1250_m1,exceptions,14
+predecoder_1250_m1,hold_slack_ns,0.008069
+predecoder_1250_m1,max_delays_ns,0.8
+predecoder_1250_m1,period_ns,0.8
+predecoder_1250_m1,power_mw,262.292
+predecoder_1250_m1,setup_slack_ns,0.053725
+predecoder_1250_m1,synth_cells,20593
+predecoder_1250_m1,timed_endpoints,28868
+predecoder_1250_m1,wire_length_um,627016
 predecoder_eco,bench_cycles,689
 predecoder_eco,bench_latency_cycles,9
 predecoder_eco,bench_rows_per_cycle,1
