@@ -622,11 +622,14 @@ top netlist                          new: three spares of cluster 27 connected
 top SPEF (SS, TT, FF)                new, extracted from the revised database
 top Liberty (SS, TT, FF)             new, written from the revised database; the
                                      arcs of the ports barely move
-top SDC (func, shift)                written again from the same constraints
+top SDC (func, shift)                new: the same budgets, counted from the register
+                                     nearest the mean clock arrival, now
+                                     ``overflow_count[66]`` in place of ``[67]``
 top LEF                              the same file (pins, outline and obstructions)
-tile GDS, LEF, Liberty, SPEF, SDC,   the same files as release 1.4's
-netlist, DEF
-drop maps of the tile instances      from the revision's own drop check
+tile GDS, LEF, Liberty, SPEF, SDC,   the same files as in ``make handoff-1250``
+netlist, DEF, constraint sources
+drop maps of the tile instances      from the revision's own drop check (worst
+                                     1.27%, band 7, VDD, as in release 1.4)
 spare lists                          both levels, with a column that marks the
                                      spares that the fix used
 ==================================== ================================================

@@ -119,3 +119,11 @@ predecoder_1250,signoff-full-7,sign-off,54.1,,8.4,0,0,2989.1,b30e6dc same run; l
 predecoder_1250,signoff-full-8,sign-off,54.1,,8.4,0,0,2989.1,b30e6dc the step run again with space freed; SIGNOFF PASS (31 checks); goals 6 of 6; faults 12 of 12; own checks of the grade 19 of 19 on the first run's folder
 predecoder_tile_1250,release-1.4,sign-off --release,55.7,,7.7,0,0,3725.5,b30e6dc after make handoff and make handoff-1250; SIGNOFF PASS (30 checks); record 19 of 19 equal
 predecoder_1250,release-1.4,sign-off --release,54.1,,8.4,0,0,2989.1,b30e6dc after make handoff and make handoff-1250; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 6 of 6; faults 12 of 12
+predecoder_1250_m1,m1-cand-1,sign-off,54.1,,8.4,0,0,2989.1,29f1783 working build; spares of cluster 9; every check passed but record (no recorded figures yet); 16 nets rerouted; faults 14 of 14; review row F2 then found 15 counts beyond 40 um of a complete cluster
+predecoder_1250_m1,m1-cand-2,sign-off (frozen equiv slack),53.7,,8.1,0,0,2989.1,8216439 working build; spares of cluster 27 with the revision's gate on the count and top branch; frozen 0 cells changed and 18 nets rerouted; final DEF equal to release 1.5's
+predecoder_tile,signoff-12,sign-off,56.7,,9.1,0,0,3659.0,8216439 make signoff from an empty build folder; layout equal to release 1.4; SIGNOFF PASS (28 checks); report afb9a0521bb6
+predecoder,signoff-full-12,sign-off,72.0,,6.8,0,0,2766.9,8216439 same run; first attempt ERROR on a stray run's files in its folder; run again in the same clone: SIGNOFF PASS (30 checks); report bf0fb5d69d8d
+predecoder_eco,signoff-eco-7,sign-off,70.1,,7.4,0,0,2896.7,8216439 same run; ECO layout equal; SIGNOFF PASS (31 checks); report 451331773a12
+predecoder_tile_1250,signoff-6,sign-off,55.7,,7.7,0,0,3725.5,8216439 same run; layout equal to release 1.4; SIGNOFF PASS (29 checks); report ed6b2ea8c252
+predecoder_1250,signoff-full-9,sign-off,54.1,,8.4,0,0,2989.1,8216439 same run; layout equal to release 1.4; SIGNOFF PASS (31 checks); goals 6 of 6; report 44029a2be2d0
+predecoder_1250_m1,m1-signoff-1,sign-off,53.7,,8.1,0,0,2989.1,8216439 same run; metal revision 1 on release 1.4's top; SIGNOFF PASS (31 checks); frozen 0 cells changed; 18 nets rerouted; goals 11 of 11; faults 14 of 14; report 39a68d388582
