@@ -635,6 +635,9 @@ spare lists                          both levels, with a column that marks the
 ==================================== ================================================
 
 A later metal fix of this block starts from the revised database and its
-spare list. Cluster 27 is drawn on, so its remaining cells are for a fix
+spare list. Every free spare gate of either level may be used. A fix that
+needs a plain ``clk`` register may not take the spare flops of tile
+clusters 0, 1, 5, 12 and 19, which sit behind tail-store clock gates, nor
+those of top clusters 11 and 19, which are on ``reg_clk``. Cluster 27 is drawn on, so its remaining cells are for a fix
 nearby, and reach to complete clusters is 38.7 um at worst (Specification,
 Spare cells, for the flops that a fix may take at each level).
