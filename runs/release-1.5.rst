@@ -42,7 +42,8 @@ Verdicts
     make handoff:                    60 files in the manifest, commit 8216439 (the tree differs in runs/signoff.csv alone, which --record wrote)
     make handoff-1250:               60 files in the manifest with the two spare lists, the same tree
     make handoff-1250-m1:            60 files in the manifest with the two spare lists (the top's marks 3 spares used), the same tree
-    --release, metal revision 1:     @RELEASE@
+    --release, metal revision 1:     SIGNOFF PASS predecoder_1250_m1: 32 passed; not applicable: antenna, rebuilt
+                                     (record 20 of 20 equal, goals 11 of 11, faults 14 of 14)
 
 ``--record`` left the figures of every earlier level unchanged in
 runs/signoff.csv and wrote those of the new level. Planted faults were
