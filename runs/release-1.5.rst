@@ -8,7 +8,8 @@ commit beside the locked limits, with an empty build folder, in three
 steps: ``make signoff SIGNOFF_FLAGS=--record``, then ``make handoff``,
 ``make handoff-1250`` and ``make handoff-1250-m1``, and ``signoff run
 --release`` on the new level in its own folder, which started once the new
-level's recorded run had ended and ran beside the last own checks.
+level's recorded run had ended and ran beside the last own checks and the
+hand-off sets.
 
 A first clone of the same tree was started 24 minutes earlier and stopped
 to take the review's fixes (rows F1 and F2). Its ``make`` was not stopped

@@ -127,4 +127,4 @@ predecoder_eco,signoff-eco-7,sign-off,70.1,,7.4,0,0,2896.7,8216439 same run; ECO
 predecoder_tile_1250,signoff-6,sign-off,55.7,,7.7,0,0,3725.5,8216439 same run; layout equal to release 1.4; SIGNOFF PASS (29 checks); report ed6b2ea8c252
 predecoder_1250,signoff-full-9,sign-off,54.1,,8.4,0,0,2989.1,8216439 same run; layout equal to release 1.4; SIGNOFF PASS (31 checks); goals 6 of 6; report 44029a2be2d0
 predecoder_1250_m1,m1-signoff-1,sign-off,53.7,,8.1,0,0,2989.1,8216439 same run; metal revision 1 on release 1.4's top; SIGNOFF PASS (31 checks); frozen 0 cells changed; 18 nets rerouted; goals 11 of 11; faults 14 of 14; report 39a68d388582
-predecoder_1250_m1,release-1.5,sign-off --release,53.7,,8.1,0,0,2989.1,8216439 beside the last own checks and before the hand-off sets; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 11 of 11; faults 14 of 14
+predecoder_1250_m1,release-1.5,sign-off --release,53.7,,8.1,0,0,2989.1,8216439 beside the last own checks and the hand-off sets; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 11 of 11; faults 14 of 14
