@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Spare-cell clusters of a routed level: share, mix, reach to the registers and ties; writes the list of spares."""
+"""Spare-cell clusters of a routed level: share, mix, reach to the registers, ties and the spare flops' clock roots; writes the list of spares."""
 
 import argparse
 import collections
@@ -38,6 +38,28 @@ class Master:
     @property
     def is_tie(self):
         return self.kind in TIE_CLASSES
+
+    @property
+    def is_clock_gate(self):
+        return self.sequential == "clock gate" or self.name.startswith("ICG")
+
+    @property
+    def is_buffer_or_inverter(self):
+        # The trace reads no combinational Liberty, so a row cell without
+        # state that has one input and one output is taken as a repeater
+        return (self.sequential is None and (self.kind or "").startswith("CORE") and not self.is_tie
+                and len(self.signal_pins("INPUT")) == 1 and len(self.signal_pins("OUTPUT")) == 1)
+
+    @property
+    def clock_pin(self):
+        pins = [pin for pin in self.signal_pins("INPUT") if self.uses.get(pin) == "CLOCK"]
+        return pins[0] if len(pins) == 1 else None
+
+
+# Where a clock pin's clock comes from: the root port, the clock gate
+# nearest the pin, and, when no root is found, the driver where the trace
+# stopped and why
+ClockPath = collections.namedtuple("ClockPath", "root gate stop reason")
 
 
 class Instance:
@@ -284,9 +306,60 @@ class Level:
                 return None, f"clock input {inputs[0]} of {plain(owner)} is on no net"
         return None, f"the clock of {plain(net)} runs in a loop"
 
+    def trace_clock(self, net, clock_ports):
+        """Clock path of a net up through buffers, inverters and clock gates to a clock port."""
+        gate = None
+        seen = set()
+        while net not in seen:
+            seen.add(net)
+            driver = self.driver(net)
+            if driver is None:
+                return ClockPath(None, gate, None, f"{plain(net)} has {len(self.drivers.get(net, []))} drivers")
+            owner, pin = driver
+            if owner == "PIN":
+                if pin in clock_ports:
+                    return ClockPath(pin, gate, None, None)
+                return ClockPath(None, gate, pin, f"{plain(net)} comes from port {pin}, which is no clock port")
+            master = self.instances[owner].master
+            if master.is_clock_gate:
+                gate = gate or owner
+                clock_input = master.clock_pin
+            elif master.is_buffer_or_inverter:
+                clock_input = master.signal_pins("INPUT")[0]
+            else:
+                return ClockPath(None, gate, owner, f"{plain(net)} is driven by {plain(owner)} ({master.name}), "
+                                 "which is no clock buffer, inverter or gate")
+            net = self.pin_net.get((owner, clock_input)) if clock_input else None
+            if net is None:
+                return ClockPath(None, gate, owner, f"the clock input of {plain(owner)} is on no net")
+        return ClockPath(None, gate, None, f"the clock of {plain(net)} runs in a loop")
+
+    def pin_clock(self, name, clock_ports):
+        """Clock path at the clock pin of a register."""
+        pin = self.instances[name].master.clock_pin
+        net = self.pin_net.get((name, pin)) if pin else None
+        if net is None:
+            return ClockPath(None, None, None, f"{plain(name)} has no clock pin on a net")
+        return self.trace_clock(net, clock_ports)
+
 
 def centre(box):
     return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def nearest(registers, names, centres, units, reach):
+    """Farthest of the named registers from its nearest cluster centre, and those beyond reach."""
+    worst = None
+    beyond = []
+    for name in names:
+        x, y = centre(registers[name].box(units))
+        number, distance = min(((number, abs(x - cx) + abs(y - cy)) for number, (cx, cy) in centres.items()),
+                               key=lambda item: item[1])
+        if worst is None or distance > worst[2]:
+            worst = (name, number, distance, (x, y))
+        if distance > reach:
+            beyond.append(name)
+    return worst, beyond
 
 
 def verdict(good, text):
@@ -370,21 +443,18 @@ def judge(level, arguments, mix, used):
         raise InputError("the layout has no register")
     kinds = collections.Counter(instance.master.sequential for instance in registers.values())
     centres = {number: centre(box) for number, box in complete.items()}
-    worst = None
-    beyond = []
-    for name, instance in registers.items() if centres else ():
-        x, y = centre(instance.box(units))
-        number, distance = min(((number, abs(x - cx) + abs(y - cy)) for number, (cx, cy) in centres.items()),
-                               key=lambda item: item[1])
-        if worst is None or distance > worst[2]:
-            worst = (name, number, distance, (x, y))
-        if distance > arguments.reach:
-            beyond.append(name)
     register_kinds = ", ".join(f"{kinds[kind]} {kind if kinds[kind] == 1 else plural}"
                                for kind, plural in SEQUENTIAL_KINDS if kinds[kind])
-    if worst is None:
+    flop_clocks = {}
+    worst_by_root = {}
+    worst = None
+    if arguments.clock_root:
+        flop_clocks, worst_by_root = judge_clock_roots(level, arguments, spares, clusters, complete, registers,
+                                                       register_kinds, used, results)
+    elif not centres:
         results.append(verdict(False, f"reach: no complete cluster for {len(registers)} registers ({register_kinds})"))
     else:
+        worst, beyond = nearest(registers, registers, centres, units, arguments.reach)
         results.append(verdict(not beyond, f"reach: worst {worst[2]:.1f} um from a register to the centre of a complete "
                                f"cluster (limit {arguments.reach:g} um), {len(beyond)} of {len(registers)} registers "
                                f"({register_kinds}) beyond" + (f": {listed(plain(name) for name in beyond)}" if beyond else "")))
@@ -448,10 +518,110 @@ def judge(level, arguments, mix, used):
         cx, cy = centres[number]
         print(f"  {'worst reach':16s} {distance:.1f} um, {plain(name)} at ({x:.2f}, {y:.2f}) "
               f"to spare_{number} centred at ({cx:.2f}, {cy:.2f})")
-    return results, spares, clusters, tie_nets, clock_nets
+    if arguments.clock_root:
+        roots = collections.Counter(clock_text(path) for path in flop_clocks.values())
+        print(f"  {'flop clocks':16s} " + ", ".join(f"{root} {number}" for root, number in sorted(roots.items())))
+    for root, (name, number, distance, (x, y)) in worst_by_root.items():
+        cx, cy = centres[number]
+        print(f"  {'reach of ' + root:16s} {distance:.1f} um, {plain(name)} at ({x:.2f}, {y:.2f}) "
+              f"to spare_{number} centred at ({cx:.2f}, {cy:.2f})")
+    return results, spares, clusters, tie_nets, clock_nets, flop_clocks
 
 
-def write_list(path, level, spares, tie_nets, clock_nets, mix, used):
+def clock_text(path):
+    """Clock root of a spare flop as the list gives it."""
+    if path.gate is not None:
+        return f"gated:{plain(path.gate)}"
+    if path.root is not None:
+        return path.root
+    return f"driver:{plain(path.stop)}" if path.stop else "none"
+
+
+def judge_clock_roots(level, arguments, spares, clusters, complete, registers, register_kinds, used, results):
+    """Free-running spare flops, and reach from every register to clusters of its own clock root."""
+    units = level.units
+    clock_ports = set(arguments.clock_port)
+    flop_clocks = {name: level.pin_clock(name, clock_ports) for name, instance in spares.items()
+                   if instance.master.sequential is not None}
+
+    # Spare flops on a free-running leaf of their tree
+    running = collections.Counter()
+    stopped = collections.defaultdict(list)
+    excepted = [name for name in flop_clocks if name in used]
+    for name, path in flop_clocks.items():
+        if name in used:
+            continue
+        if path.gate is not None:
+            gate = level.instances[path.gate]
+            stopped[f"behind clock gate {plain(path.gate)} ({gate.master.name})"].append(name)
+        elif path.root is None:
+            stopped[f"on no clock root, as {path.reason}"].append(name)
+        else:
+            running[path.root] += 1
+    judged = len(flop_clocks) - len(excepted)
+    count = judged - sum(running.values())
+    if len(running) == 1:
+        spread = f"all on {next(iter(running))}"
+    else:
+        spread = " and ".join(f"{running[root]} on {root}" for root in arguments.clock_port if running[root])
+    taken = f"; {len(excepted)} used by a fix and excepted: {listed(excepted)}" if excepted else ""
+    if stopped:
+        faults = [f"{listed(names)} {reason}" for reason, names in sorted(stopped.items())]
+        others = f"; the other {sum(running.values())} run freely, {spread}" if running else ""
+        results.append(verdict(False, f"clocks: {count} of {judged} spare flops {'does' if count == 1 else 'do'} not run freely: "
+                               + "; ".join(faults) + others + taken))
+    else:
+        results.append(verdict(True, f"clocks: {judged} spare flops run freely on a leaf of their own tree"
+                               + (f", {spread}" if running else "") + taken))
+
+    # A cluster serves a root when all its flops run freely on that one root
+    serves = {}
+    for number in complete:
+        paths = [flop_clocks[instance.name] for instance in clusters[number].values() if instance.name in flop_clocks]
+        roots = {path.root if path.gate is None else None for path in paths}
+        if not paths:
+            serves[number] = clock_ports
+        elif len(roots) == 1 and None not in roots:
+            serves[number] = roots
+        else:
+            serves[number] = set()
+
+    # Registers by clock root, the gated ones by the root ahead of the gate
+    members = collections.defaultdict(list)
+    rootless = []
+    for name in registers:
+        path = level.pin_clock(name, clock_ports)
+        if path.root is None:
+            rootless.append(f"{plain(name)} ({path.reason})")
+        else:
+            members[path.root].append(name)
+
+    # Nearest serving cluster of every register
+    figures = []
+    worst_by_root = {}
+    good = not rootless
+    for root in arguments.clock_port:
+        if not members[root]:
+            continue
+        centres = {number: centre(box) for number, box in complete.items() if root in serves[number]}
+        if not centres:
+            figures.append(f"{root} has no such cluster for its {len(members[root])} registers")
+            good = False
+            continue
+        worst, beyond = nearest(registers, members[root], centres, units, arguments.reach)
+        worst_by_root[root] = worst
+        good = good and not beyond
+        figures.append(f"{root} worst {worst[2]:.1f} um, {len(beyond)} of {len(members[root])} beyond"
+                       + (f": {listed(plain(name) for name in beyond)}" if beyond else ""))
+    if rootless:
+        figures.append(f"{len(rootless)} on no clock root: {listed(rootless)}")
+    results.append(verdict(good, f"reach: {len(registers)} registers ({register_kinds}) to the centre of the nearest "
+                           f"complete cluster whose flops run freely on their own clock root (limit {arguments.reach:g} um); "
+                           + "; ".join(figures)))
+    return flop_clocks, worst_by_root
+
+
+def write_list(path, level, spares, tie_nets, clock_nets, mix, used, flop_clocks=None):
     order = {kind: index for index, kind in enumerate(mix)}
 
     def place(name):
@@ -459,15 +629,19 @@ def write_list(path, level, spares, tie_nets, clock_nets, mix, used):
         return (int(match.group(1)), order.get(match.group(2), len(order)), name) if match else (-1, 0, name)
 
     with open(path, "w") as file:
-        file.write("instance\tcell\tx_um\ty_um\torientation\tcluster\ttie_net\tclock_net\tused\n")
+        roots = "\tclock_root" if flop_clocks is not None else ""
+        file.write(f"instance\tcell\tx_um\ty_um\torientation\tcluster\ttie_net\tclock_net{roots}\tused\n")
         for name in sorted(spares, key=place):
             instance = spares[name]
             match = SPARE_NAME.match(name)
-            file.write("\t".join((
-                name, instance.master.name, f"{instance.x / level.units:.3f}", f"{instance.y / level.units:.3f}",
-                instance.orientation, f"spare_{match.group(1)}" if match else "-",
-                ",".join(plain(net) for net in tie_nets.get(name, [])) or "-",
-                plain(clock_nets[name]) if name in clock_nets else "-", "yes" if name in used else "no")) + "\n")
+            fields = [name, instance.master.name, f"{instance.x / level.units:.3f}", f"{instance.y / level.units:.3f}",
+                      instance.orientation, f"spare_{match.group(1)}" if match else "-",
+                      ",".join(plain(net) for net in tie_nets.get(name, [])) or "-",
+                      plain(clock_nets[name]) if name in clock_nets else "-"]
+            if flop_clocks is not None:
+                fields.append(clock_text(flop_clocks[name]) if name in flop_clocks else "")
+            fields.append("yes" if name in used else "no")
+            file.write("\t".join(fields) + "\n")
 
 
 def main():
@@ -480,6 +654,9 @@ def main():
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), metavar=("LOW", "HIGH"),
                         help="spares as a percentage of the standard cells as placed")
     parser.add_argument("--clock-port", action="append", default=[], help="input port at the root of a clock tree")
+    parser.add_argument("--clock-root", action="store_true",
+                        help="fail a spare flop that does not run freely on a leaf of its tree, and measure reach by "
+                        "clock root to clusters whose flops all run freely on the register's own root")
     parser.add_argument("--used", help="file of spares used by a metal-only fix, one name a line")
     parser.add_argument("--list", help="TSV of every spare to write: place in um, lower left as in the DEF")
     arguments = parser.parse_args()
@@ -507,13 +684,14 @@ def main():
         layout = read_def(arguments.layout, masters)
         level = Level(layout)
         print(f"read {arguments.layout}: {layout['design']}, {len(level.instances)} components, {len(layout['nets'])} nets")
-        results, spares, clusters, tie_nets, clock_nets = judge(level, arguments, mix, used)
+        results, spares, clusters, tie_nets, clock_nets, flop_clocks = judge(level, arguments, mix, used)
         if arguments.list:
-            write_list(arguments.list, level, spares, tie_nets, clock_nets, mix, used)
+            write_list(arguments.list, level, spares, tie_nets, clock_nets, mix, used,
+                       flop_clocks if arguments.clock_root else None)
             print(f"wrote {arguments.list}: {len(spares)} spares in {len(clusters)} clusters")
     except (OSError, ValueError, IndexError, InputError) as error:
         print(f"FAIL input: {error}")
-        print("0 passed, 4 failed")
+        print(f"0 passed, {5 if arguments.clock_root else 4} failed")
         sys.exit(1)
 
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Generates the DEF files beside it: a small level with three spare clusters, and two bad copies of it."""
+"""Generates the DEF files beside it: a small level with three spare clusters and two bad copies of it, and the same level on two clocks with two bad copies of that."""
 
 import argparse
 from pathlib import Path
@@ -58,6 +58,16 @@ REGISTERS = [
 LOGIC_CELLS = 2100
 LOGIC_PER_ROW = 550
 
+# The level on two clocks adds a register port on reg_clk at the west end
+# with a cluster of its own (x in um, row), and a free-running leaf for
+# cluster 1 ahead of the clock gate. More logic keeps four clusters at 1.8%.
+DOMAIN_LOGIC_CELLS = 2800
+PORT_CLUSTER = (3, 2, 44)
+PORT_REGISTERS = [
+    ("u_port.request\\[0\\]$_DFF_P_", 14, 40),
+    ("u_port.request\\[1\\]$_DFF_P_", 20, 47),
+]
+
 
 def site(x_um):
     return round(x_um * UNITS / SITE) * SITE
@@ -72,6 +82,7 @@ class Layout:
         self.components = []
         self.nets = {}
         self.uses = {}
+        self.ports = []
 
     def place(self, name, cell, x, row, source=""):
         self.components.append((name, cell, x, row * ROW, orientation(row), source))
@@ -80,12 +91,34 @@ class Layout:
         self.nets.setdefault(net, []).append((owner, pin))
         self.uses[net] = use
 
+    def move(self, owner, pin, net, use="CLOCK"):
+        for pins in self.nets.values():
+            if (owner, pin) in pins:
+                pins.remove((owner, pin))
+        self.connect(net, owner, pin, use)
 
-def build():
+
+def place_cluster(layout, cluster, x_um, row, clock):
+    """Spare cluster with its inputs on its own tie net and its flops on a clock leaf."""
+    x = site(x_um)
+    tie = f"spare_{cluster}_tie_lo"
+    for kind, cell in MIX:
+        name = f"spare_{cluster}_{kind}"
+        layout.place(name, cell, x, row)
+        x += CELLS[cell][0] * SITE
+        if kind == "tie":
+            layout.connect(tie, name, "L")
+        for pin in CELLS[cell][1]:
+            layout.connect(clock if pin == "CLK" else tie, name, pin, "CLOCK" if pin == "CLK" else "SIGNAL")
+
+
+def build(logic_cells=LOGIC_CELLS):
     layout = Layout()
+    layout.ports = [("clk", "INPUT", "CLOCK", 10), ("d_in", "INPUT", "SIGNAL", 16), ("scan_en", "INPUT", "SIGNAL", 22),
+                    ("scan_in", "INPUT", "SIGNAL", 28), ("q_out", "OUTPUT", "SIGNAL", 34)]
 
     # Logic rows
-    for index in range(LOGIC_CELLS):
+    for index in range(logic_cells):
         row, slot = divmod(index, LOGIC_PER_ROW)
         layout.place(f"_{index:04d}_", "INVx1_ASAP7_75t_R", slot * CELLS["INVx1_ASAP7_75t_R"][0] * SITE, row)
 
@@ -122,25 +155,49 @@ def build():
     layout.connect("u_core.enable", "u_core.enable$_DLATCH_P_", "Q")
     layout.connect("u_core.enable", "u_core.gate.gate", "ENA")
 
-    # Spare clusters, inputs on the cluster's tie net, flop clocks on its leaf
+    # Spare clusters, flop clocks on the cluster's leaf
     for cluster, x_um in enumerate(CLUSTER_X):
-        x = site(x_um)
-        tie = f"spare_{cluster}_tie_lo"
-        for kind, cell in MIX:
-            name = f"spare_{cluster}_{kind}"
-            layout.place(name, cell, x, CLUSTER_ROW)
-            x += CELLS[cell][0] * SITE
-            if kind == "tie":
-                layout.connect(tie, name, "L")
-            for pin in CELLS[cell][1]:
-                layout.connect(f"clknet_leaf_{cluster}_clk" if pin == "CLK" else tie, name, pin,
-                               "CLOCK" if pin == "CLK" else "SIGNAL")
+        place_cluster(layout, cluster, x_um, CLUSTER_ROW, f"clknet_leaf_{cluster}_clk")
 
     # Taps at the east end of every row, and some fill
     for row in range(ROWS):
         layout.place(f"TAP_{row}", "TAPCELL_ASAP7_75t_R", (ROW_SITES - 2) * SITE, row, "DIST")
     for index in range(20):
         layout.place(f"FILLER_4_{index}", "FILLER_ASAP7_75t_R", index * 2 * SITE, 4, "DIST")
+    return layout
+
+
+def build_domains():
+    layout = build(DOMAIN_LOGIC_CELLS)
+    layout.ports += [("reg_clk", "INPUT", "CLOCK", 40), ("reg_req", "INPUT", "SIGNAL", 46), ("reg_ack", "OUTPUT", "SIGNAL", 4)]
+
+    # Free-running leaf for cluster 1
+    layout.place("clkbuf_leaf_3_clk", "BUFx4_ASAP7_75t_R", site(52), 27)
+    layout.connect("clknet_0_clk", "clkbuf_leaf_3_clk", "A", "CLOCK")
+    layout.connect("clknet_leaf_3_clk", "clkbuf_leaf_3_clk", "Y", "CLOCK")
+    for flop in ("flop_0", "flop_1"):
+        layout.move(f"spare_1_{flop}", "CLK", "clknet_leaf_3_clk")
+
+    # Register port on reg_clk, root buffer and one leaf
+    layout.connect("reg_clk", "PIN", "reg_clk", "CLOCK")
+    layout.place("clkbuf_0_reg_clk", "BUFx4_ASAP7_75t_R", site(2), 38)
+    layout.connect("reg_clk", "clkbuf_0_reg_clk", "A", "CLOCK")
+    layout.connect("clknet_0_reg_clk", "clkbuf_0_reg_clk", "Y", "CLOCK")
+    layout.place("clkbuf_leaf_0_reg_clk", "BUFx4_ASAP7_75t_R", site(8), 42)
+    layout.connect("clknet_0_reg_clk", "clkbuf_leaf_0_reg_clk", "A", "CLOCK")
+    layout.connect("clknet_leaf_0_reg_clk", "clkbuf_leaf_0_reg_clk", "Y", "CLOCK")
+    layout.connect("reg_req", "PIN", "reg_req")
+    for index, (name, x, row) in enumerate(PORT_REGISTERS):
+        data = "reg_req" if index == 0 else f"u_port.request_q\\[{index - 1}\\]"
+        layout.place(name, "SDFHx1_ASAP7_75t_R", site(x), row)
+        layout.connect("clknet_leaf_0_reg_clk", name, "CLK", "CLOCK")
+        layout.connect(data, name, "D")
+        layout.connect(data, name, "SI")
+        layout.connect("scan_en", name, "SE")
+        layout.connect(f"u_port.request_q\\[{index}\\]", name, "QN")
+    layout.connect(f"u_port.request_q\\[{len(PORT_REGISTERS) - 1}\\]", "PIN", "reg_ack")
+    cluster, x_um, row = PORT_CLUSTER
+    place_cluster(layout, cluster, x_um, row, "clknet_leaf_0_reg_clk")
     return layout
 
 
@@ -154,8 +211,6 @@ def write(path, layout, note, drop_cluster=None, float_pin=None):
         pins = [pin for pin in pins if kept(pin[0]) and pin != float_pin]
         if pins:
             nets[net] = pins
-    ports = [("clk", "INPUT"), ("d_in", "INPUT"), ("scan_en", "INPUT"), ("scan_in", "INPUT"), ("q_out", "OUTPUT")]
-
     lines = [f"# Generated by tests/cases/spares_bad/make_cases.py: {note}",
              "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN spares_case ;",
              f"UNITS DISTANCE MICRONS {UNITS} ;", f"DIEAREA ( 0 0 ) ( {DIE[0]} {DIE[1]} ) ;"]
@@ -166,11 +221,10 @@ def write(path, layout, note, drop_cluster=None, float_pin=None):
         origin = f" + SOURCE {source}" if source else ""
         lines.append(f"    - {name} {cell}{origin} + PLACED ( {x} {y} ) {facing} ;")
     lines.append("END COMPONENTS")
-    lines.append(f"PINS {len(ports)} ;")
-    for index, (name, direction) in enumerate(ports):
-        use = "CLOCK" if name == "clk" else "SIGNAL"
+    lines.append(f"PINS {len(layout.ports)} ;")
+    for name, direction, use, row in layout.ports:
         lines.append(f"    - {name} + NET {name} + DIRECTION {direction} + USE {use}")
-        lines.append(f"      + PORT + LAYER M4 ( -24 -24 ) ( 24 24 ) + PLACED ( 24 {(10 + 6 * index) * ROW} ) E ;")
+        lines.append(f"      + PORT + LAYER M4 ( -24 -24 ) ( 24 24 ) + PLACED ( 24 {row * ROW} ) E ;")
     lines.append("END PINS")
     lines.append(f"NETS {len(nets)} ;")
     for net, pins in nets.items():
@@ -192,6 +246,15 @@ def main():
     write(arguments.out / "cluster_removed.def", layout, "cluster 2 removed", drop_cluster=2)
     write(arguments.out / "floating_input.def", layout, "input B of spare_1_nand2_0 on no net",
           float_pin=("spare_1_nand2_0", "B"))
+
+    write(arguments.out / "clock_roots.def", build_domains(), "on clk and reg_clk, every spare flop on a free-running leaf")
+    layout = build_domains()
+    layout.move("spare_1_flop_1", "CLK", "clknet_leaf_1_clk")
+    write(arguments.out / "gated_flop.def", layout, "on clk and reg_clk, spare_1_flop_1 behind the clock gate")
+    layout = build_domains()
+    for flop in ("flop_0", "flop_1"):
+        layout.move(f"spare_0_{flop}", "CLK", "clknet_leaf_0_reg_clk")
+    write(arguments.out / "reg_clk_cluster.def", layout, "on clk and reg_clk, cluster 0 with reg_clk flops")
 
 
 if __name__ == "__main__":
