@@ -248,7 +248,9 @@ def main():
     parser.add_argument("--row-hold-limit", type=int, required=True)
     parser.add_argument("--hold-limit", type=int, required=True)
     parser.add_argument("--placed-limit", type=int, required=True)
+    parser.add_argument("--scan-hold-limit", type=int, help="hold buffers on scan paths, where a release sets a goal")
     arguments = parser.parse_args()
+    checks = 3 if arguments.scan_hold_limit is None else 4
 
     try:
         masters = {}
@@ -271,7 +273,7 @@ def main():
         counts, resized = group_hold_buffers(module, masters, arguments.tile_master, arguments.netlist)
     except (OSError, ValueError, InputError, netlist.NetlistError) as error:
         print(f"FAIL input: {error}")
-        print("0 passed, 3 failed")
+        print(f"0 passed, {checks} failed")
         sys.exit(1)
 
     blocks = ", ".join(f"{number} {name}" for name, number in sorted(left_out.items()))
@@ -288,6 +290,8 @@ def main():
         verdict("hold buffers at the top", total, arguments.hold_limit),
         verdict("top's own cells as placed", placed, arguments.placed_limit),
     ]
+    if arguments.scan_hold_limit is not None:
+        results.append(verdict("hold buffers on scan paths", counts["scan"], arguments.scan_hold_limit))
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     sys.exit(0 if all(results) else 1)
 

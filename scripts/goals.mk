@@ -14,6 +14,9 @@ GOAL_ROW_HOLD_BUFFERS := 900
 GOAL_HOLD_BUFFERS := 1500
 GOAL_OWN_CELLS := 26500
 GOAL_FLAT_SETUP_PS := 28.0
+# Revision B orders each chain by clock group, so that scan shift needs few
+# hold cells (72 in release 1.4). Only its check sets the goal.
+GOAL_SCAN_HOLD_BUFFERS ?=
 
 # Hold buffers and own cells
 
@@ -21,15 +24,15 @@ GOAL_FLAT_SETUP_PS := 28.0
 GOALS_LAYOUT ?= $(GRADE_TOP_FINAL)
 GOALS_LEFS = $(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF)
 goals_run = python3 scripts/check_goals.py --def $(1)/$(TOP).def --netlist $(1)/$(TOP).v $(addprefix --lef ,$(2)) \
-	--row-hold-limit $(3) --hold-limit $(4) --placed-limit $(5)
+	--row-hold-limit $(3) --hold-limit $(4) --placed-limit $(5) $(if $(6),--scan-hold-limit $(6))
 
 check-goals-1250:
 	@mkdir -p $(GOALS_OUT)
-	@set -o pipefail; $(call goals_run,$(GOALS_LAYOUT),$(GOALS_LEFS),$(GOAL_ROW_HOLD_BUFFERS),$(GOAL_HOLD_BUFFERS),$(GOAL_OWN_CELLS)) \
+	@set -o pipefail; $(call goals_run,$(GOALS_LAYOUT),$(GOALS_LEFS),$(GOAL_ROW_HOLD_BUFFERS),$(GOAL_HOLD_BUFFERS),$(GOAL_OWN_CELLS),$(GOAL_SCAN_HOLD_BUFFERS)) \
 	    | tee $(GOALS_OUT)/goals.log
 
 # A made-up top with 11 hold cells, 5 of them on the row inputs (one a port
-# buffer resized to a delay cell), and 17
+# buffer resized to a delay cell) and 1 on a scan path, and 17
 # own cells: it must fail on limits one below each figure and pass on the
 # figures themselves. A DEF cut short and a missing DEF must fail as
 # unread.
@@ -44,6 +47,12 @@ test-check-goals-bad:
 	@$(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/at.log 2>&1 || \
 	    { cat $(GOALS_OUT)/bad/at.log; echo "check_goals failed figures at their limits"; exit 1; }
 	@grep -q '^3 passed, 0 failed$$' $(GOALS_OUT)/bad/at.log
+	@if $(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),5,11,17,0) > $(GOALS_OUT)/bad/scan.log 2>&1; then \
+	    cat $(GOALS_OUT)/bad/scan.log; echo "check_goals passed a scan hold cell over its limit"; exit 1; fi
+	@grep -q '^FAIL hold buffers on scan paths: 1 (limit 0)$$' $(GOALS_OUT)/bad/scan.log
+	@$(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),5,11,17,1) > $(GOALS_OUT)/bad/scan_at.log 2>&1 || \
+	    { cat $(GOALS_OUT)/bad/scan_at.log; echo "check_goals failed a scan hold figure at its limit"; exit 1; }
+	@grep -q '^4 passed, 0 failed$$' $(GOALS_OUT)/bad/scan_at.log
 	@cp $(GOALS_CASE)/predecoder.v $(GOALS_OUT)/bad/predecoder.v
 	@cp $(GOALS_CASE)/predecoder_cut.def $(GOALS_OUT)/bad/predecoder.def
 	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/cut.log 2>&1; then \
@@ -53,7 +62,7 @@ test-check-goals-bad:
 	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/missing.log 2>&1; then \
 	    echo "check_goals passed without a DEF"; exit 1; fi
 	@grep -q '^FAIL input: .*No such file or directory' $(GOALS_OUT)/bad/missing.log
-	@grep -h '^FAIL' $(GOALS_OUT)/bad/over.log $(GOALS_OUT)/bad/cut.log $(GOALS_OUT)/bad/missing.log
+	@grep -h '^FAIL' $(GOALS_OUT)/bad/over.log $(GOALS_OUT)/bad/scan.log $(GOALS_OUT)/bad/cut.log $(GOALS_OUT)/bad/missing.log
 	@echo "check_goals failed on figures over their limits and on a cut and a missing DEF, as it must"
 
 # Flat timing setup
