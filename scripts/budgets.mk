@@ -37,15 +37,15 @@ BUDGETS_EXEMPT := --no-budget clk --untimed scan_en
 # a layout that has had no sign-off run yet.
 BUDGETS_1250_DEF ?= $(GRADE_TOP_FINAL)/$(TOP).def
 BUDGETS_1250_RUN ?= $(GRADE_TOP_RUN)
-BUDGETS_1250_TILE_RUN ?= build/signoff/$(TILE_1250)
+BUDGETS_1250_TILE_RUN ?= $(GRADE_TILE_RUN)
 BUDGETS_TOP_RUN ?= build/signoff/$(TOP)
 BUDGETS_ECO_RUN ?= build/signoff/$(ECO)
 BUDGETS_TILE_RUN ?= build/signoff/$(TILE)
 
 # Tile views, the tile's interface constraints, its sign-off run (whose mean
 # clock arrival at SS in func is the tile's insertion delay) and its DEF
-BUDGETS_1250_TILE = $(TILE_1250_VIEWS) constraints/$(TILE_1250)/interface.sdc $(BUDGETS_1250_TILE_RUN) \
-	$(TILE_1250_BUILD)/final/$(TILE).def
+BUDGETS_1250_TILE = $(GRADE_TILE_VIEWS) constraints/$(TILE_1250)/interface.sdc $(BUDGETS_1250_TILE_RUN) \
+	$(GRADE_TILE_BUILD)/final/$(TILE).def
 
 # The 1.06 GHz tile is signed off and handed off with the budgets in its
 # signoff folder. Its layout was built with the planned ones.

@@ -8,11 +8,11 @@ POWER_SCRIPT := python3 scripts/power_breakdown.py
 # Runs and layouts of the release under work, as the grade's sign-off and
 # peak runs leave them
 POWER_LABEL ?= Release 1.4
-POWER_TILE_WORKLOAD ?= build/signoff/$(TILE_1250)
+POWER_TILE_WORKLOAD ?= $(GRADE_TILE_RUN)
 POWER_TILE_PEAK ?= $(GRADE_PEAK_TILE)
 POWER_TOP_WORKLOAD ?= $(GRADE_TOP_RUN)
 POWER_TOP_PEAK ?= $(GRADE_PEAK_TOP)
-POWER_TILE_LAYOUT ?= $(TILE_1250_BUILD)/final/$(TILE).def
+POWER_TILE_LAYOUT ?= $(GRADE_TILE_BUILD)/final/$(TILE).def
 POWER_TOP_LAYOUT ?= $(GRADE_TOP_FINAL)/$(TOP).def
 POWER_CONFIG ?= signoff/$(GRADE_TOP_LEVEL).toml
 

@@ -40,7 +40,7 @@ ROW_LEAD_RAM_MIN_FF := 10
 # The routed top under check, which no rule here builds
 ROW_LEAD_LAYOUT ?= $(GRADE_TOP_FINAL)
 ROW_LEAD_INPUTS = ROW_LEAD_DEF=$(ROW_LEAD_LAYOUT)/$(TOP).def ROW_LEAD_SPEF=$(ROW_LEAD_LAYOUT)/$(TOP).spef \
-	ROW_LEAD_SDC=constraints/$(TOP_1250)/func.sdc ROW_LEAD_TILE_LEF=$(TILE_1250_VIEWS)/$(TILE).lef \
+	ROW_LEAD_SDC=constraints/$(TOP_1250)/func.sdc ROW_LEAD_TILE_LEF=$(GRADE_TILE_VIEWS)/$(TILE).lef \
 	ROW_LEAD_RAM_LEF=$(RAM_LEF) ROW_LEAD_RAM_LIB=$(RAM_LIB) ROW_LEAD_ROWS='g_band*.u_band.row_syndrome*'
 
 # One session: $(1) name of its log and table, $(2) corner, $(3) and $(4)
@@ -50,7 +50,7 @@ define row_lead_session
 	log=$(ROW_LEAD_OUT)/$(1).log; echo "$(1): log in $$log, leads in $(ROW_LEAD_OUT)/$(1).tsv"; \
 	env $(ROW_LEAD_INPUTS) ROW_LEAD_RAM_SLEW_PS=$(ROW_LEAD_RAM_SLEW) ROW_LEAD_RAM_MIN_PS=$(6) $(5) \
 	    ROW_LEAD_CORNER=$(2) ROW_LEAD_MIN_PS=$(3) ROW_LEAD_MAX_PS=$(4) \
-	    ROW_LEAD_TILE_LIB=$(TILE_1250_VIEWS)/$(TILE)_$(2).lib ROW_LEAD_TABLE=$(ROW_LEAD_OUT)/$(1).tsv \
+	    ROW_LEAD_TILE_LIB=$(GRADE_TILE_VIEWS)/$(TILE)_$(2).lib ROW_LEAD_TABLE=$(ROW_LEAD_OUT)/$(1).tsv \
 	    $(LAYOUT) scripts/check_row_lead.tcl > $$log 2>&1; status=$$?; \
 	grep -E '^(registers on|mean arrival|row lead|macro|port registers|PASS|FAIL)' $$log; \
 	if [ $$status -eq 0 ] && grep -q '^PASS row lead $(2):' $$log; then :; \
