@@ -15,7 +15,7 @@ xcheck-1250: eco-src
 # The grade's final netlists, with the grade's tile in every band and the
 # benches of release 1.1 from the sources under check. Both trace their
 # chain lengths from the netlists.
-GRADE_SCAN_SETTINGS = SCAN_BUILD=$(GRADE_CHECKS)/scan SCAN_TILE_NETLIST=$(TILE_1250_BUILD)/final/$(TILE).v \
+GRADE_SCAN_SETTINGS = SCAN_BUILD=$(GRADE_CHECKS)/scan SCAN_TILE_NETLIST=$(GRADE_TILE_BUILD)/final/$(TILE).v \
 	SCAN_TOP_NETLIST=$(GRADE_TOP_FINAL)/$(TOP).v SCAN_TESTS=$(GRADE_TOP_SRC)/tests/scan \
 	SCAN_RAM_MODEL="$(GRADE_TOP_SRC)/tb/tb_fault_pkg.sv $(GRADE_TOP_SRC)/tb/fakeram7_64x256.sv" SCAN_OUTSIDE='spare_*' \
 	SCAN_USED_TILE=$(SPARE_USED_TILE) SCAN_USED_TOP=$(SPARE_USED_TOP)
@@ -34,10 +34,10 @@ test-scan-shift-1250-bad: eco-src
 # The grade tile's placed netlist against the RTL of the grade's design, as
 # equivalence-tile does for 1.06 GHz, guided by the grade's synthesis
 GRADE_EQUIVALENCE := $(GRADE_CHECKS)/equivalence_tile
-GRADE_TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(TILE_1250).json)
-GRADE_TILE_PLACED := $(TILE_1250_BUILD)/place/place.v
+GRADE_TILE_RTL := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(GRADE_TILE_LEVEL).json)
+GRADE_TILE_PLACED := $(GRADE_TILE_BUILD)/place/place.v
 
-$(GRADE_EQUIVALENCE)/in/reference.v: designs/$(TILE_1250).json $(GRADE_TILE_RTL)
+$(GRADE_EQUIVALENCE)/in/reference.v: designs/$(GRADE_TILE_LEVEL).json $(GRADE_TILE_RTL)
 	@mkdir -p $(@D)
 	@echo "reference of $(TILE) from the grade's RTL, log in $(@D)/reference.log"
 	@$(EQUIVALENCE_REFERENCE) --top $(TILE) $(addprefix --lib ,$(FLOW_LIBS_SS)) \
@@ -51,9 +51,9 @@ $(GRADE_EQUIVALENCE)/in/netlist.v: FORCE
 	@python3 scripts/netlist_copy.py $(GRADE_TILE_PLACED) $@ --top $(TILE) \
 	$(addprefix --remove-port ,$(TILE_SCAN_OUTPUTS)) --drop-pinless
 
-equivalence-tile-1250: export EQUIVALENCE_JOB_TEXT = $(call equivalence_tile_job,in/netlist.v,$(TILE_1250_BUILD)/synth)
+equivalence-tile-1250: export EQUIVALENCE_JOB_TEXT = $(call equivalence_tile_job,in/netlist.v,$(GRADE_TILE_BUILD)/synth)
 equivalence-tile-1250: $(GRADE_EQUIVALENCE)/in/reference.v $(GRADE_EQUIVALENCE)/in/netlist.v
-	@test -d $(TILE_1250_BUILD)/synth/stages || { echo "no stages of synthesis in $(TILE_1250_BUILD)/synth"; exit 1; }
+	@test -d $(GRADE_TILE_BUILD)/synth/stages || { echo "no stages of synthesis in $(GRADE_TILE_BUILD)/synth"; exit 1; }
 	@printf '%s\n' "$$EQUIVALENCE_JOB_TEXT" > $(GRADE_EQUIVALENCE)/job.yaml
 	@echo "equivalence of $(GRADE_TILE_PLACED) with the RTL, log in $(GRADE_EQUIVALENCE)/eqcheck.out"
 	@$(call equivalence_run,$(GRADE_EQUIVALENCE))
