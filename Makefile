@@ -27,6 +27,9 @@ include scripts/spares.mk
 include flow/predecoder_1250/metal.mk
 include flow/predecoder_1250_m1/flow.mk
 include flow/predecoder_1250_m1/checks.mk
+include flow/predecoder_tile_1250_b/flow.mk
+include flow/predecoder_1250_b/flow.mk
+include flow/predecoder_1250_b/checks.mk
 
 CHECK_OUT := build/checks
 

@@ -193,8 +193,9 @@ Address       Name            Access Fields
                                      3 ``bist_drop`` (sticky); writing 1 to a
                                      sticky bit clears it, unless it is set
                                      again on the same edge
-``0x005``     ``REVISION``    R      bits 7:0: metal revision, 1 (1.25 GHz grade
-                                     from release 1.5); writes are ignored
+``0x005``     ``REVISION``    R      bits 15:8: base-layer revision, bits 7:0:
+                                     metal revision (1.25 GHz grade from
+                                     release 1.5); writes are ignored
 ``0x008+b``   ``OVERFLOW_``   R/WC   bits 15:0: overflowed event words of band
               ``COUNT_b``            ``b``, saturating at 65,535; a write clears
                                      it (added in release 1.1; from release 1.5
@@ -205,6 +206,19 @@ Address       Name            Access Fields
 Every address that the table does not list is unmapped, ``0x006``,
 ``0x007`` and ``0x010`` to ``0x0FF`` among them. Before release 1.5,
 and in every release of the 1.06 GHz grade, ``0x005`` is unmapped as well.
+``REVISION`` names the mask set, so software tells the releases apart by
+it:
+
+============================================ ============== ==================
+Release                                      Mask set       ``REVISION``
+============================================ ============== ==================
+1.0, 1.1 (1.06 GHz), 1.2 to 1.4 (1.25 GHz)   revision A     unmapped, reads 0
+1.5, metal revision 1 of the grade top       A, metal 1     ``0x00000001``
+1.6, revision B of the grade                 B, metal 0     ``0x00000100``
+============================================ ============== ==================
+
+Bits 31:16 read 0. A later metal fix of revision B raises bits 7:0
+(``0x00000101`` for the first).
 
 Overflow counts
 ~~~~~~~~~~~~~~~
@@ -291,6 +305,15 @@ read still returns 1. ``0x006`` and ``0x007`` stay unmapped, and the counts
 keep their decode on address bits 11:3 (``0x008`` to ``0x00F``), so an
 access to ``0x005`` never reaches a count and an access to a count never
 reads ``REVISION``.
+
+Revision B of the 1.25 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.6 makes new base layers for both levels of the grade. Its
+registers behave exactly as those of metal revision 1 above, counts and
+their clear included, except that ``REVISION`` reads ``0x00000100``
+(base-layer revision 1 in bits 15:8, metal revision 0 in bits 7:0). The
+ports, pins and timing at the ports are those of release 1.4.
 
 Band registers, at ``0x100 + 16b + offset``:
 

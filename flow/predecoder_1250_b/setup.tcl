@@ -1,0 +1,42 @@
+# Top of revision B of the 1.25 GHz grade: the grade top's settings, with
+# revision B's folder, tiles and spare plan
+
+source flow/predecoder_1250/setup.tcl
+
+set build build/predecoder_1250_b
+
+# Spare plan of revision B (Specification, Revision B of the 1.25 GHz grade).
+# Each spare flop runs on the free-running tree of its own domain, and the
+# sites cover the clk and reg_clk registers apart. Every gate of a cluster
+# has drive 2 or more.
+set spare_clock_root 1
+set spare_mix {
+    flop_0 SDFHx1_ASAP7_75t_R
+    flop_1 SDFHx1_ASAP7_75t_R
+    nand2_0 NAND2x2_ASAP7_75t_R
+    nand2_1 NAND2x2_ASAP7_75t_R
+    nor2_0 NOR2x2_ASAP7_75t_R
+    nor2_1 NOR2x2_ASAP7_75t_R
+    inv_0 INVx2_ASAP7_75t_R
+    inv_1 INVx2_ASAP7_75t_R
+    ao21 AO21x2_ASAP7_75t_R
+    oa21 OA21x2_ASAP7_75t_R
+    xor2 XOR2x2_ASAP7_75t_R
+    buf BUFx6f_ASAP7_75t_R
+    tie TIELOx1_ASAP7_75t_R
+}
+
+# A fix is likeliest in the register block and at the overflow counts, so
+# a cluster stands at the centre of the block's access registers, one among
+# the read data registers, which the placer puts beside the counts and the
+# tiles' read data, and one beside each band's count. The placer puts the
+# counts of several bands within a few microns of each other, and a cluster
+# within 10 um of a count's centre serves it. With a cluster for each of
+# the eight, the top's spares came to 2.08% of its cells.
+set spare_anchor_merge 10
+set spare_anchors [list register_block {^u_regs\.(decoded|performed|latched|write)\$} read_data {^u_reg_port\.read_data}]
+for {set band 0} {$band < 8} {incr band} {
+    set bits {}
+    for {set bit [expr {16 * $band}]} {$bit < 16 * ($band + 1)} {incr bit} { lappend bits $bit }
+    lappend spare_anchors count_$band "^u_regs\\.overflow_count\\\\?\\\[([join $bits |])\\\\?\\\]"
+}

@@ -1,0 +1,4 @@
+# Tile views of revision B: the grade tile's steps on revision B's settings
+
+source [file join [file dirname [info script]] setup.tcl]
+run_stage flow/predecoder_tile_1250/views.tcl
