@@ -45,6 +45,23 @@ dict for {band members} $row_pins {
     }
 }
 
+# With row_groups_by_bit set, a group is a run of row bits instead, the
+# same run that the scan stitching gives one chain, so that no chain hops
+# between the taps of two groups. The placer keeps the bits in order along
+# the row, so a group is still a run of neighbours.
+if {[info exists row_groups_by_bit] && $row_groups_by_bit} {
+    set row_groups {}
+    dict for {band members} $row_pins {
+        foreach member $members {
+            set pin [lindex $member 1]
+            if {![regexp {row_syndrome\\?\[(\d+)\\?\]} [[$pin getInst] getName] -> bit]} {
+                error "row register [[$pin getInst] getName] has no bit index"
+            }
+            dict lappend row_groups ${band}_[expr {$bit / $row_group_size}] $pin
+        }
+    }
+}
+
 # The tiles' clock pins carry their own insertion delay in their timing
 # views, and the builder balances them against the top's registers with it.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_skew_limit
@@ -264,6 +281,111 @@ set ::clock_tree_built 1
 read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# With scan_order_by_leaf set, each chain's main-tree flops are stitched
+# again now that the tree stands (Specification, Scan order by clock group):
+# the flops of one leaf net in a run, and the leaves from the latest-clocked
+# to the earliest, so that the chain steps from a later clock to an earlier
+# one wherever it changes leaf. Two flops on different leaves a micron
+# apart can differ by 10 to 19 ps at FF once the derate of their unshared
+# clock path counts, which no order by place can see. The row group stays
+# last, and a buffer that repair put on an old scan net and that now drives
+# nothing goes.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc scan_input_driver {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} { return [$other getInst] }
+    }
+    return ""
+}
+
+if {[info exists scan_order_by_leaf] && $scan_order_by_leaf} {
+    set file [open $build/place/chains.tsv]
+    set chains [split [string trim [read $file]] \n]
+    close $file
+    set loose {}
+    set leaf_count 0
+    foreach line $chains {
+        set fields [split $line \t]
+        set net [$block findNet [lindex $fields 0]]
+        if {$net eq "NULL"} { error "scan order: no net [lindex $fields 0]" }
+        set leaves {}
+        set rows {}
+        foreach unit [lrange $fields 2 end] {
+            set insts [lmap name [split $unit ,] { $block findInst $name }]
+            if {"NULL" in $insts} { error "scan order: a flop of $unit is gone" }
+            if {[string match $early_row_pattern [[lindex $insts 0] getName]]} {
+                lappend rows $insts
+                continue
+            }
+            dict lappend leaves [[[lindex $insts 0] findITerm CLK] getNet] $insts
+        }
+        if {![llength $rows]} { error "scan order: chain [lindex $fields 1] has no row group" }
+
+        # Leaves, latest first, and within a leaf the nearest flop next
+        set ordered [lsort -real -decreasing -index 0 [lmap leaf [dict keys $leaves] {
+            list [arrival [[lindex [dict get $leaves $leaf] 0 0] findITerm CLK]] $leaf
+        }]]
+        incr leaf_count [llength $ordered]
+        lassign [centre [lindex [dict get $leaves [lindex $ordered 0 1]] 0 0]] x y
+        set order {}
+        foreach entry $ordered {
+            set left [dict get $leaves [lindex $entry 1]]
+            while {[llength $left]} {
+                set best 0
+                set best_distance {}
+                for {set index 0} {$index < [llength $left]} {incr index} {
+                    lassign [centre [lindex $left $index 0]] unit_x unit_y
+                    set distance [expr {abs($unit_x - $x) + abs($unit_y - $y)}]
+                    if {$best_distance eq "" || $distance < $best_distance} {
+                        set best $index
+                        set best_distance $distance
+                    }
+                }
+                lappend order [lindex $left $best]
+                lassign [centre [lindex $left $best end]] x y
+                set left [lreplace $left $best $best]
+            }
+        }
+
+        foreach unit [concat $order [lrange $rows 0 0]] {
+            foreach inst $unit {
+                set scan_in [$inst findITerm SI]
+                set driver [scan_input_driver $scan_in]
+                if {$driver ne ""} { lappend loose $driver }
+                $scan_in disconnect
+                $scan_in connect $net
+                set net [scan_output_net $inst QN]
+            }
+        }
+    }
+
+    # Buffers left without loads, from the scan input back
+    set removed 0
+    while {[llength $loose]} {
+        set buffer [lindex $loose 0]
+        set loose [lrange $loose 1 end]
+        set output [[$buffer findITerm Y] getNet]
+        if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} continue
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        if {$output ne "NULL"} { odb::dbNet_destroy $output }
+        incr removed
+        if {$input ne "NULL"} {
+            foreach other [$input getITerms] {
+                if {[$other isOutputSignal] && [regexp {^BUF} [[[$other getInst] getMaster] getName]]} { lappend loose [$other getInst] }
+            }
+        }
+    }
+    puts "Scan order: [llength $chains] chains stitched again over $leaf_count leaves, $removed loose buffers removed"
+    estimate_parasitics -placement
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

@@ -85,13 +85,47 @@ proc stitch {units net} {
     return $net
 }
 
-foreach unit [dict get $units clk] { dict lappend band_units [nearest_band [lindex $unit 0]] $unit }
+# With row_groups_by_bit set, chain 8b+k takes the row registers of row
+# group k of band b, the bits that the clock stage hangs on one tap, after
+# the band's other flops, so that the chain passes from the main tree to an
+# early tap once and never between two taps.
+set row_groups_by_bit [expr {[info exists row_groups_by_bit] && $row_groups_by_bit}]
+proc row_group {inst} {
+    if {![regexp {g_band\\?\[(\d+)\\?\].*row_syndrome\\?\[(\d+)\\?\]} [$inst getName] -> band bit]} {
+        error "row register [$inst getName] has no band and bit index"
+    }
+    list $band [expr {$bit / $::row_group_size}]
+}
+
+# With scan_order_by_leaf set, the clock stage orders each chain's main-tree
+# flops again by the leaves of the tree, from the chains written here
+set scan_order_by_leaf [expr {[info exists scan_order_by_leaf] && $scan_order_by_leaf}]
+if {$scan_order_by_leaf} {
+    file mkdir $build/place
+    set chain_file [open $build/place/chains.tsv w]
+}
+
+set row_chain_units {}
+foreach unit [dict get $units clk] {
+    set inst [lindex $unit 0]
+    if {$row_groups_by_bit && [early_row $inst]} {
+        lassign [row_group $inst] band group
+        dict lappend row_chain_units ${band}_$group [list [lindex [centre $inst] 0] $unit]
+        continue
+    }
+    dict lappend band_units [nearest_band $inst] $unit
+}
 dict for {band members} $band_units {
     set members [lsort -integer -index 0 [lmap unit $members { list [lindex [centre [lindex $unit 0]] 0] $unit }]]
     set count [llength $members]
     set tile [dict get $tiles $band]
     for {set chain 0} {$chain < $tile_chains} {incr chain} {
         set group [lrange $members [expr {$chain * $count / $tile_chains}] [expr {($chain + 1) * $count / $tile_chains - 1}]]
+        if {$row_groups_by_bit} {
+            if {![dict exists $row_chain_units ${band}_$chain]} { error "band $band has no row group $chain for its chain" }
+            lappend group {*}[lsort -integer -index 0 [dict get $row_chain_units ${band}_$chain]]
+            dict unset row_chain_units ${band}_$chain
+        }
         if {![llength $group]} continue
         lassign [centre $tile] tile_x tile_y
         set order [lsort -integer -index 1 [lsort -integer -index 0 [lmap member $group {
@@ -109,8 +143,15 @@ dict for {band members} $band_units {
         $port disconnect
         $port connect $net
         odb::dbNet_destroy $port_net
+        if {$scan_order_by_leaf} {
+            puts $chain_file [join [list tile_scan_out_${band}_$chain [$port getName] \
+                {*}[lmap member $order { join [lmap inst [lindex $member 1] { $inst getName }] , }]] \t]
+        }
     }
 }
+if {$scan_order_by_leaf} { close $chain_file }
+
+if {[dict size $row_chain_units]} { error "row groups on no chain: [dict keys $row_chain_units]" }
 
 set register_units [lsort -integer -index 0 [lmap unit [dict get $units reg_clk] {
     list [lindex [centre [lindex $unit 0]] 1] $unit

@@ -40,3 +40,15 @@ for {set band 0} {$band < 8} {incr band} {
     for {set bit [expr {16 * $band}]} {$bit < 16 * ($band + 1)} {incr bit} { lappend bits $bit }
     lappend spare_anchors count_$band "^u_regs\\.overflow_count\\\\?\\\[([join $bits |])\\\\?\\\]"
 }
+
+# Scan order by clock group: chain 8b+k takes row group k of band b, whose
+# bits the clock stage hangs on one early tap. In release 1.4 a chain's row
+# registers came from two groups and hopped between their taps, which took
+# 33 of the top's 49 scan hold cells on the first layout of revision B.
+set row_groups_by_bit 1
+
+# The clock stage then stitches each chain's main-tree flops again by the
+# leaves of the tree, latest first (Specification, Scan order by clock
+# group). With the row groups alone, 30 hold cells stayed on scan paths,
+# all between flops of the main tree.
+set scan_order_by_leaf 1
