@@ -41,13 +41,16 @@ help:
 	@echo "make ci        what CI runs: lock, design and bench, tile flow to global placement,"
 	@echo "               equivalence, early sign-off of every level, floorplan checks"
 	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top"
-	@echo "               and the 1.25 GHz grade, then the sign-off command and the own checks"
+	@echo "               and the 1.25 GHz grade with its metal revision 1 and revision B, then the"
+	@echo "               sign-off command and the own checks"
 	@echo "make handoff   after make signoff: views, constraints and drop maps of the tile and the"
 	@echo "               ECO'd top in build/handoff"
 	@echo "make handoff-1250"
 	@echo "               after make signoff: the same of both levels of the 1.25 GHz grade in build/handoff_1250"
 	@echo "make handoff-1250-m1"
 	@echo "               after make signoff: the grade's set with the top of metal revision 1 in build/handoff_1250_m1"
+	@echo "make handoff-1250-b"
+	@echo "               after make signoff: both levels of revision B of the grade in build/handoff_1250_b"
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
@@ -92,10 +95,26 @@ CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-ba
 
 CI_STEPS += lock-design-tile-1250 lock-design-1250 early-tile-1250 check-floorplan-tile-1250 synth-top-1250 early-top-1250
 CI_STEPS += test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass test-power-breakdown-bad
-CI_STEPS += test-check-spares-bad lock-bench-m1
+CI_STEPS += test-check-spares-bad lock-bench-m1 check-floorplan-tile-b early-tile-b
+
+# Revision B's bench and its top's early run need only revision B's
+# patched sources, so they run beside the other steps once those exist.
+# They take the sources' stamps as they are, which the other steps may
+# write at the same time.
+CI_SIDE_STEPS := lock-bench-b lock-design-tile-b synth-top-b early-top-b
+CI_SIDE_FLAGS := -o $(ECO_SRC)/inputs.sha -o $(REVB_SRC)/inputs.sha
 
 ci:
-	@scripts/run_steps.sh $(CI_STEPS)
+	@mkdir -p $(CHECK_OUT)
+	@$(MAKE) --no-print-directory b-src
+	@STEP_MAKE_FLAGS="$(CI_SIDE_FLAGS)" scripts/run_steps.sh $(CI_SIDE_STEPS) > $(CHECK_OUT)/ci_side.log 2>&1 & side=$$!; \
+	scripts/run_steps.sh $(CI_STEPS) | tee $(CHECK_OUT)/ci_main.log; main=$${PIPESTATUS[0]}; \
+	wait $$side; side_status=$$?; \
+	echo "=== steps run beside the others, log in $(CHECK_OUT)/ci_side.log"; cat $(CHECK_OUT)/ci_side.log; \
+	tail -qn1 $(CHECK_OUT)/ci_main.log $(CHECK_OUT)/ci_side.log | \
+	    awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; read++ } \
+	    END { if (read != 2) { print "a tally of the CI steps is missing"; exit 1 } print passed " passed, " failed " failed in all" }' || main=1; \
+	[ $$main -eq 0 ] && [ $$side_status -eq 0 ]
 
 # Bump feed points for the sign-off IR check, written by the top's floorplan
 signoff/predecoder_power.toml: $(TOP_BUILD)/floorplan/floorplan.odb
@@ -146,7 +165,8 @@ OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile po
 
 signoff:
 	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS) \
-	    signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS)
+	    signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS) \
+	    signoff-tile-b signoff-top-b $(OWN_CHECK_B_STEPS)
 
 # Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
 # constraints of both levels, the drop map of every tile instance, and a

@@ -1177,6 +1177,177 @@ specification's 4.72 mW, about 3.5 + 4.72 mW, so about 132 mW for the 16
 1.06 GHz, to about 1.8% against 3%. The grid, bumps and feed points are
 those of the 1.06 GHz top, since the outline is the same.
 
+Revision B of the 1.25 GHz grade
+--------------------------------
+
+Revision B is a new set of base layers for both levels of the 1.25 GHz
+grade, ``predecoder_tile_1250_b`` and ``predecoder_1250_b``. It carries
+the function of metal revision 1 in its RTL, and its spare cells are
+placed so that the next metal fix finds a flop on the right clock and a
+short detour. Releases 1.4 and 1.5 stay as they are and are rebuilt as
+before. Revision B drops into their place: both levels keep the outline,
+pins and pin order of release 1.4's grade layouts, which the sign-off
+configurations hold with a frozen table, and the clock plan of release
+1.3 (early row registers, hold at FF on extracted wires), the macro clock
+branch of release 1.4, the budgets and the limits stay.
+
+Sources. The RTL is that of release 1.1 (``rtl/`` with the patches in
+``eco/``) with the patches in ``eco/revision_b/``, applied to a copy. The
+RTL patch makes the count clear on write data bit 0 and adds ``REVISION``
+(Interface, Metal revision 1 and Revision B). The model and bench patches
+give the model the new word and make the bench read ``REVISION`` after
+every reset in every run. The tile's RTL is unchanged, so its netlist is
+the grade tile's, and only the top's register block differs from metal
+revision 1 (``REVISION`` reads ``0x00000100`` there).
+
+Mask-set word
+~~~~~~~~~~~~~
+
+``REVISION`` (``0x005``) names the mask set. Bits 15:8 give the base-layer
+revision and bits 7:0 the metal revision; bits 31:16 read 0.
+
+============================================= ============ ==================
+Release                                       Mask set     ``REVISION``
+============================================= ============ ==================
+1.0 and 1.1 (1.06 GHz), 1.2 to 1.4 (1.25 GHz) revision A   unmapped, reads 0
+1.5, metal revision 1 of the grade top        A, metal 1   ``0x00000001``
+1.6, revision B                               B, metal 0   ``0x00000100``
+============================================= ============ ==================
+
+A later metal fix of revision B raises bits 7:0 (``0x00000101`` for the
+first). The word is a constant of the layers, so it reads the same from
+the first access after either reset, in every mode.
+
+Spare plan
+~~~~~~~~~~
+
+Clusters. A cluster of revision B holds 13 cells as before, and every gate
+has drive 2 or more, so that one spare stage with its detour costs at most
+45 ps of setup at SS:
+
+=========================== ======= ==============================================
+Cell                        Count   Use in a fix
+=========================== ======= ==============================================
+``SDFHx1_ASAP7_75t_R``      2       a register
+``NAND2x2_ASAP7_75t_R``     2       any gate, with the inverters
+``NOR2x2_ASAP7_75t_R``      2
+``INVx2_ASAP7_75t_R``       2
+``AO21x2_ASAP7_75t_R``      1       an enable or a set term
+``OA21x2_ASAP7_75t_R``      1       a clear term
+``XOR2x2_ASAP7_75t_R``      1       a compare or a parity bit
+``BUFx6f_ASAP7_75t_R``      1       a long net, or a delay on a hold path
+``TIELOx1_ASAP7_75t_R``     1       ties every input of the cluster low
+=========================== ======= ==============================================
+
+A cluster is 7.3 um of row (2.0 um2, against 6.4 um and 1.7 um2 in release
+1.4).
+
+Clock of a spare flop. Each spare flop's clock pin goes on the net ahead of
+every clock gate of the register that seeded its cluster, which is the
+clock port's net of its domain: ``clk`` in the tile, where the tail
+store's gated slots are passed over, and ``clk`` or ``reg_clk`` at the
+top, which has no clock gates. The tree builder then hangs the flop on a
+leaf of its domain's free-running tree and balances it like any register.
+A spare flop is never on a gate's output, and never on a gate's test
+enable or on ``scan_en``, which are data pins. The tree builder puts it on
+the main tree, not on a row group's tap or the macro branch, whose sinks
+the clock stage takes off before the tree is built. The cost is the
+clock power of 56 flops a level, as in release 1.4.
+
+Sites. The top first places clusters where a fix is likeliest: one at the
+centre of the register block's access registers (``u_regs`` decode and
+perform), one at the centre of the read data registers
+(``u_reg_port.read_data``, which the placer puts beside the counts and the
+tiles' read data), and one at the centre of each band's 16 count
+registers. Each takes the clock of the registers that it stands among.
+Then the registers of each clock are covered apart: a site is the
+register that reaches the most registers of its own clock not yet within
+reach of a site on that clock, until every register is. The aimed reach is
+14 um in the tile and 30 um at the top, as before. More clusters then go
+to the register farthest from a site on its clock until the least count
+is met (280 cells in the tile, 300 at the top).
+
+Reach. Reach is counted by clock root: from each register to the nearest
+complete, unused cluster whose flops run freely on the register's own
+root (the root ahead of any gate, for a gated register). The targets are
+20 um in the tile and 40 um at the top. No spare flop may sit behind a
+clock gate. The spare check measures both on the routed layouts, and its
+list gives each spare flop's clock root.
+
+Share. Spares stay between 1% and 2% of each level's cells as placed, out
+of the scan chains, with tied inputs and open outputs, and are counted
+apart from the design's size.
+
+Detour. With a cluster inside the register block, one among the read data
+registers and one at each count, the register block's read data and a
+count's clear and increment have spares a few microns away. A metal trial
+on a scratch copy of the routed top puts one spare stage into each of
+these three paths and reports setup at SS before and after. It is not
+released.
+
+Scan order by clock group
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each band's scan chains run as in release 1.4: chain 8b+k goes from its
+port through tile b's chain k, then through ``clk`` flops near tile b, from
+the k-th eighth of the band west to east, and the row registers last. In
+revision B a chain takes its flops one clock group after another, so that
+it steps from a later clock to an earlier one at each change of group and
+scan shift needs few hold cells.
+
+Row registers. Chain 8b+k takes exactly row group k of band b, the 16
+bits ``row_syndrome[16k+15:16k]`` of that band's row register, and the
+clock stage hangs the same 16 bits on one early tap. The placer keeps the
+bits in order along the row (in the first layout of revision B the groups
+by bit and by place differed in two bits of band 0), so a group by bit is
+still a run of neighbours. The chain passes from the main tree to the
+early tap once, which costs hold nothing, and never from one tap to
+another.
+
+Main tree. Once the tree stands, the clock stage stitches the main-tree
+part of every chain again: the flops of one leaf net in a run, each next
+to the one before, and the leaves from the latest-clocked to the earliest.
+Two flops a micron apart can sit on branches that part near the root, and
+at FF the 5% derate of their unshared clock path gives them 10 to 19 ps
+of skew that no order by place can see. A buffer that placement repair put
+on an old scan connection and that drives nothing afterwards is removed.
+The register-clock chain (chain 64) keeps its order by place.
+
+============================================= ==================================
+Layout                                        Hold cells on scan paths
+============================================= ==================================
+release 1.4                                   72
+revision B, rows by place as in release 1.4   49, 33 of them between two row taps
+revision B, row groups by bit                 30, all in the main tree
+revision B, row groups by bit, leaves         8, 7 in the main tree and 1 at the
+                                              register-clock chain's input
+============================================= ==================================
+
+Targets of revision B
+~~~~~~~~~~~~~~~~~~~~~
+
+Every target of the grade stands at both levels, with these goals beside
+them. Sign-off measures the first three and holds them as goals of the
+configurations. The project's own checks measure the rest.
+
+============================================= ======================================
+Figure                                        Goal
+============================================= ======================================
+setup at SS, top and tile                     at least +40 and +35 ps
+hold at FF, each level                        at least +7.3 ps
+power at ``workload``, spares included        at most 264.1 mW
+flat setup across both levels                 at least +28.0 ps
+hold cells on the row inputs and at the top   at most 900 and 1,500
+hold cells on scan paths at the top           at most 20
+top's own cells, spares left out              at most 26,500
+macro clock slew at SS                        at most 100 ps
+spares                                        1% to 2% of each level's cells
+reach by clock root, tile and top             at most 20 and 40 um
+spare flops behind a clock gate               none
+one spare stage at the register block and     at most 45 ps of setup at SS
+the counts (metal trial)
+============================================= ======================================
+
 Targets
 -------
 

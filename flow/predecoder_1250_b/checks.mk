@@ -106,3 +106,71 @@ check-budgets-b:
 power-breakdown-b:
 	@$(call grade_need_run,$(TOP_B_RUN),signoff-top-b)
 	@$(MAKE) --no-print-directory power-breakdown-1250 $(REVB_GRADE)
+
+# Metal trial on a scratch copy of revision B's routed top, which is not
+# released: one spare stage in the register block's read data, in a count's
+# clear and in a count's increment, with setup through each before and
+# after. The top and its tile views are copied once, so that later runs of
+# the flow leave the trial's start as it was.
+REVB_TRIAL := build/metal_b
+
+.PHONY: metal-trial-b signoff-metal-trial-b
+
+$(REVB_TRIAL)/top/$(TOP).odb:
+	@mkdir -p $(@D) $(REVB_TRIAL)/tile_views
+	cp $(TOP_B_BUILD)/final/$(TOP).odb $(TOP_B_BUILD)/final/$(TOP).def $(TOP_B_BUILD)/final/$(TOP).spef $(@D)/
+	cp $(TILE_B_VIEWS)/$(TILE).lef $(TILE_B_VIEWS)/$(TILE).gds $(TILE_B_VIEWS)/$(TILE)_*.lib $(REVB_TRIAL)/tile_views/
+
+metal-trial-b: $(REVB_TRIAL)/top/$(TOP).odb
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) metal-top-1250 METAL_PATCH=flow/$(TOP_B)/metal_trial.patch METAL_TOP_START=$< \
+	    METAL_TOP_OUT=$(REVB_TRIAL)/trial METAL_TILE_VIEWS=$(REVB_TRIAL)/tile_views
+
+signoff-metal-trial-b: metal-trial-b b-src
+	@test -s $(TILE_B_RUN)/report.json || { echo "no finished run of revision B's tile in $(TILE_B_RUN)"; exit 1; }
+	signoff run signoff/$(TOP_B)_trial.toml -j 4 --only frozen,slack --out $(REVB_TRIAL)/signoff
+
+# Hand-off set of revision B: GDS, DEF, LEF, Liberty, netlist, SPEF and mode
+# constraints of both levels, the drop maps of every instance, the spare
+# lists with each spare flop's clock root, and a manifest that names the
+# runs. The constraints are the grade's.
+HANDOFF_1250_B := build/handoff_1250_b
+TILE_B_MODE_SDC := $(foreach mode,func shift,$(TILE_B_VIEWS)/$(TILE)_$(mode).sdc)
+TOP_B_MODE_SDC := $(foreach mode,func shift,$(TOP_B_VIEWS)/$(TOP)_$(mode).sdc)
+
+$(TILE_B_VIEWS)/modes.sha: $(TILE_B_VIEWS)/$(TILE)_SS.lib FORCE
+	$(call content_stamp,$(TILE_B_BUILD)/final/inputs.sha $(TILE_B_VIEWS)/$(TILE)_SS.spef $(TILE_1250_SDC) \
+	$(TILE_B_SCRIPTS) flow/$(TILE_B)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TILE_B_MODE_SDC): $(TILE_B_VIEWS)/$(TILE)_%.sdc: $(TILE_B_VIEWS)/modes.sha
+	VIEW_MODE=$* $(LAYOUT) flow/$(TILE_B)/modes.tcl > $(TILE_B_BUILD)/logs/modes_$*.log 2>&1
+
+$(TOP_B_VIEWS)/modes.sha: $(TOP_B_VIEWS)/$(TOP)_SS.lib FORCE
+	$(call top_stamp,$(TOP_B_VIEWS)/inputs.sha $(TOP_B_VIEWS)/$(TOP)_SS.spef $(wildcard constraints/$(TOP_1250)/*.sdc) \
+	$(TOP_B_SCRIPTS) flow/$(TOP_B)/modes.tcl,$(LAYOUT_VERSION))
+
+$(TOP_B_MODE_SDC): $(TOP_B_VIEWS)/$(TOP)_%.sdc: $(TOP_B_VIEWS)/modes.sha
+	VIEW_MODE=$* $(LAYOUT) flow/$(TOP_B)/modes.tcl > $(TOP_B_BUILD)/logs/modes_$*.log 2>&1
+
+HANDOFF_B_TILE := $(TILE_B_BUILD)/final/$(TILE).def $(TILE_B_VIEWS)/$(TILE).gds $(TILE_B_VIEWS)/$(TILE).lef \
+	$(TILE_B_VIEWS)/$(TILE).v $(TILE_B_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(TILE_B_VIEWS)/$(TILE)_$(corner).lib $(TILE_B_VIEWS)/$(TILE)_$(corner).spef)
+HANDOFF_B_TOP := $(TOP_B_BUILD)/final/$(TOP).gds $(TOP_B_BUILD)/final/$(TOP).def $(TOP_B_VIEWS)/$(TOP).lef \
+	$(TOP_B_VIEWS)/$(TOP).v $(TOP_B_MODE_SDC) \
+	$(foreach corner,SS TT FF,$(TOP_B_VIEWS)/$(TOP)_$(corner).lib $(TOP_B_VIEWS)/$(TOP)_$(corner).spef)
+REVB_IR := $(REVB_CHECKS)/ir
+REVB_IR_MORE = $(filter-out $(REVB_IR)/summary.tsv $(REVB_IR)/instance_%.png,$(wildcard $(REVB_IR)/*.png $(REVB_IR)/*.csv $(REVB_IR)/*.tsv))
+
+handoff-1250-b: $(HANDOFF_B_TILE) $(HANDOFF_B_TOP)
+	@test -s $(REVB_IR)/summary.tsv || { echo "no drop maps in $(REVB_IR) (make ir-instances-b)"; exit 1; }
+	rm -rf $(HANDOFF_1250_B)
+	mkdir -p $(HANDOFF_1250_B)/$(TILE) $(HANDOFF_1250_B)/$(TOP)/ir
+	cp $(HANDOFF_B_TILE) $(HANDOFF_1250_B)/$(TILE)/
+	cp $(HANDOFF_B_TOP) $(HANDOFF_1250_B)/$(TOP)/
+	cp -r constraints/$(TILE_1250) $(HANDOFF_1250_B)/$(TILE)/constraints
+	cp -r constraints/$(TOP_1250) $(HANDOFF_1250_B)/$(TOP)/constraints
+	cp $(REVB_IR)/summary.tsv $(REVB_IR)/instance_*.png $(REVB_IR_MORE) $(HANDOFF_1250_B)/$(TOP)/ir/
+	$(MAKE) --no-print-directory check-spares-b SPARE_LISTS=$(HANDOFF_1250_B)
+	python3 scripts/handoff_manifest.py $(HANDOFF_1250_B) --target handoff-1250-b \
+	    --run $(TILE)=$(TILE_B_RUN) --run $(TOP)=$(TOP_B_RUN) \
+	    --layout $(TILE)=$(TILE_B_BUILD)/final --layout $(TOP)=$(TOP_B_BUILD)/final
+	@echo "hand-off set of revision B in $(HANDOFF_1250_B)"
