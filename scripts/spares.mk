@@ -18,7 +18,7 @@ SPARE_CLOCK_PORTS := clk reg_clk
 SPARE_LIBERTY := $(foreach lib,$(FLOW_LIBS_SS),$(if $(findstring _SEQ_,$(lib)),$(lib)))
 
 spares_run = python3 scripts/check_spares.py --def $(1) $(addprefix --lef ,$(2)) $(addprefix --liberty ,$(SPARE_LIBERTY)) \
-	$(addprefix --mix ,$(SPARE_MIX)) --share $(SPARE_SHARE_PCT) $(addprefix --clock-port ,$(SPARE_CLOCK_PORTS)) --reach $(3) $(4)
+	$(addprefix --mix ,$(or $(5),$(SPARE_MIX))) --share $(SPARE_SHARE_PCT) $(addprefix --clock-port ,$(SPARE_CLOCK_PORTS)) --reach $(3) $(4)
 
 # Both routed levels, which no rule here builds, the top from the final
 # folder under check. A fix's used spares come in as SPARE_USED_TILE or
@@ -31,10 +31,12 @@ SPARE_USED_TOP ?=
 # Revision B measures reach by clock root and fails a spare flop that does
 # not run freely (SPARE_CHECK_OPTIONS=--clock-root)
 SPARE_CHECK_OPTIONS ?=
+# A level whose top clusters differ from the tile's names them here
+SPARE_MIX_TOP ?=
 
 define spares_level
 	log=$(SPARES_OUT)/$(2).log; echo "$(2), log in $$log"; mkdir -p $(SPARE_LISTS)/$(2); \
-	$(call spares_run,$(1),$(3),$(4),--list $(SPARE_LISTS)/$(2)/$(2)_spares.tsv $(if $(5),--used $(5)) $(SPARE_CHECK_OPTIONS)) > $$log 2>&1; \
+	$(call spares_run,$(1),$(3),$(4),--list $(SPARE_LISTS)/$(2)/$(2)_spares.tsv $(if $(5),--used $(5)) $(SPARE_CHECK_OPTIONS),$(6)) > $$log 2>&1; \
 	status=$$?; grep -v '^read ' $$log; [ $$status -eq 0 ] || failed=$$((failed + 1));
 endef
 
@@ -42,7 +44,7 @@ check-spares-1250:
 	@mkdir -p $(SPARES_OUT)
 	@failed=0; \
 	$(call spares_level,$(GRADE_TILE_BUILD)/final/$(TILE).def,$(TILE),$(ASAP7_CELL_LEFS),$(SPARE_REACH_TILE_UM),$(SPARE_USED_TILE)) \
-	$(call spares_level,$(GRADE_TOP_FINAL)/$(TOP).def,$(TOP),$(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF),$(SPARE_REACH_TOP_UM),$(SPARE_USED_TOP)) \
+	$(call spares_level,$(GRADE_TOP_FINAL)/$(TOP).def,$(TOP),$(ASAP7_CELL_LEFS) $(RAM_LEF) $(GRADE_TILE_LEF),$(SPARE_REACH_TOP_UM),$(SPARE_USED_TOP),$(SPARE_MIX_TOP)) \
 	[ $$failed -eq 0 ] && echo "spares of both levels passed" || { echo "spares failed at $$failed levels"; exit 1; }
 
 # Made-up level of 2,151 cells with three clusters (1.8% spares) and eight

@@ -29,11 +29,15 @@ signoff-top-b: final-top-b views-top-b b-src
 
 # The grade's own checks on revision B: both levels, their whole runs and
 # revision B's patched sources stand in for release 1.4's, and every output
-# goes to a folder of its own. The spare check takes revision B's mix and
+# goes to a folder of its own. The spare check takes revision B's mixes and
 # measures reach by clock root, and the goals add the scan paths' hold cells.
 REVB_SPARE_MIX := flop_0=SDFHx1_ASAP7_75t_R flop_1=SDFHx1_ASAP7_75t_R nand2_0=NAND2x2_ASAP7_75t_R nand2_1=NAND2x2_ASAP7_75t_R \
 	nor2_0=NOR2x2_ASAP7_75t_R nor2_1=NOR2x2_ASAP7_75t_R inv_0=INVx2_ASAP7_75t_R inv_1=INVx2_ASAP7_75t_R \
 	ao21=AO21x2_ASAP7_75t_R oa21=OA21x2_ASAP7_75t_R xor2=XOR2x2_ASAP7_75t_R buf=BUFx6f_ASAP7_75t_R tie=TIELOx1_ASAP7_75t_R
+REVB_SPARE_MIX_TOP := flop_0=SDFHx1_ASAP7_75t_R flop_1=SDFHx1_ASAP7_75t_R nand2_0=NAND2x2_ASAP7_75t_SL \
+	nand2_1=NAND2x2_ASAP7_75t_SL nor2_0=NOR2x2_ASAP7_75t_SL nor2_1=NOR2x2_ASAP7_75t_SL inv_0=INVx2_ASAP7_75t_SL \
+	inv_1=INVx2_ASAP7_75t_SL ao21=AO21x2_ASAP7_75t_SL oa21=OA21x2_ASAP7_75t_SL xor2=XOR2x2_ASAP7_75t_SL \
+	buf=BUFx6f_ASAP7_75t_SL tie=TIELOx1_ASAP7_75t_R
 REVB_SCAN_HOLD_BUFFERS := 20
 
 REVB_GRADE = GRADE_TILE_LEVEL=$(TILE_B) GRADE_TILE_BUILD=$(TILE_B_BUILD) GRADE_TILE_VIEWS=$(TILE_B_VIEWS) \
@@ -41,7 +45,7 @@ REVB_GRADE = GRADE_TILE_LEVEL=$(TILE_B) GRADE_TILE_BUILD=$(TILE_B_BUILD) GRADE_T
 	GRADE_TOP_BUILD=$(TOP_B_BUILD) GRADE_TOP_FINAL=$(TOP_B_BUILD)/final GRADE_TOP_RUN=$(TOP_B_RUN) GRADE_TOP_SRC=$(REVB_SRC) \
 	GRADE_CHECKS=$(REVB_CHECKS) SPARES_OUT=$(REVB_CHECKS)/spares ROW_LEAD_OUT=$(REVB_CHECKS)/row_lead \
 	GOALS_OUT=$(REVB_CHECKS)/goals BUDGETS_OUT=$(REVB_CHECKS)/budgets POWER_OUT=$(REVB_CHECKS)/power \
-	POWER_LABEL="Revision B" SPARE_MIX="$(REVB_SPARE_MIX)" SPARE_CHECK_OPTIONS=--clock-root \
+	POWER_LABEL="Revision B" SPARE_MIX="$(REVB_SPARE_MIX)" SPARE_MIX_TOP="$(REVB_SPARE_MIX_TOP)" SPARE_CHECK_OPTIONS=--clock-root \
 	GOAL_SCAN_HOLD_BUFFERS=$(REVB_SCAN_HOLD_BUFFERS)
 
 OWN_CHECK_B_STEPS := check-floorplan-tile-b check-channels-b xcheck-b scan-shift-tile-b scan-shift-b check-vt-b check-skew-b \

@@ -7,22 +7,24 @@ set build build/predecoder_1250_b
 
 # Spare plan of revision B (Specification, Revision B of the 1.25 GHz grade).
 # Each spare flop runs on the free-running tree of its own domain, and the
-# sites cover the clk and reg_clk registers apart. Every gate of a cluster
-# has drive 2 or more.
+# sites cover the clk and reg_clk registers apart. The top's spare gates
+# are SLVT with drive 2 or more: on the first layout's metal trial one RVT
+# AO21x2 or OA21x2 stage with its detour cost 48 to 62 ps of setup at SS on
+# the read data and the counts, over the 45 ps that the plan allows.
 set spare_clock_root 1
 set spare_mix {
     flop_0 SDFHx1_ASAP7_75t_R
     flop_1 SDFHx1_ASAP7_75t_R
-    nand2_0 NAND2x2_ASAP7_75t_R
-    nand2_1 NAND2x2_ASAP7_75t_R
-    nor2_0 NOR2x2_ASAP7_75t_R
-    nor2_1 NOR2x2_ASAP7_75t_R
-    inv_0 INVx2_ASAP7_75t_R
-    inv_1 INVx2_ASAP7_75t_R
-    ao21 AO21x2_ASAP7_75t_R
-    oa21 OA21x2_ASAP7_75t_R
-    xor2 XOR2x2_ASAP7_75t_R
-    buf BUFx6f_ASAP7_75t_R
+    nand2_0 NAND2x2_ASAP7_75t_SL
+    nand2_1 NAND2x2_ASAP7_75t_SL
+    nor2_0 NOR2x2_ASAP7_75t_SL
+    nor2_1 NOR2x2_ASAP7_75t_SL
+    inv_0 INVx2_ASAP7_75t_SL
+    inv_1 INVx2_ASAP7_75t_SL
+    ao21 AO21x2_ASAP7_75t_SL
+    oa21 OA21x2_ASAP7_75t_SL
+    xor2 XOR2x2_ASAP7_75t_SL
+    buf BUFx6f_ASAP7_75t_SL
     tie TIELOx1_ASAP7_75t_R
 }
 
