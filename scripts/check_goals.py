@@ -18,7 +18,7 @@ ROW_PORT = re.compile(r"^syndrome_")
 GROUPS = (
     ("row", "row inputs, syndrome_* to a register"),
     ("row_logic", "syndrome_* into logic"),
-    ("scan", "scan paths, to a scan input"),
+    ("scan", "scan paths, to a scan input or output"),
     ("tile", "tile inputs"),
     ("macro", "macro inputs"),
     ("port", "other input ports"),
@@ -216,7 +216,10 @@ def group_hold_buffers(module, masters, tile_master, path):
             group = "row"
         elif from_row:
             group = "row_logic"
-        elif register_pin("SI"):
+        elif register_pin("SI") or any(
+                (load is None and load_pin.startswith("scan_out"))
+                or (load is not None and instances[load].master == tile_master and load_pin.startswith("scan_in"))
+                for load, load_pin in ends):
             group = "scan"
         elif block_pin(lambda master: master == tile_master):
             group = "tile"

@@ -34,8 +34,9 @@ check-goals-1250:
 # A made-up top with 11 hold cells, 5 of them on the row inputs (one a port
 # buffer resized to a delay cell) and 1 on a scan path, and 17
 # own cells: it must fail on limits one below each figure and pass on the
-# figures themselves. A DEF cut short and a missing DEF must fail as
-# unread.
+# figures themselves. Its copy with a hold cell more, on the way into the
+# tile's scan input, must count 2 on scan paths. A DEF cut short and a
+# missing DEF must fail as unread.
 GOALS_CASE := tests/cases/goals_bad
 GOALS_CASE_LEFS = $(ASAP7_CELL_LEFS) $(RAM_LEF) $(GOALS_CASE)/tile.lef
 
@@ -53,6 +54,9 @@ test-check-goals-bad:
 	@$(call goals_run,$(GOALS_CASE),$(GOALS_CASE_LEFS),5,11,17,1) > $(GOALS_OUT)/bad/scan_at.log 2>&1 || \
 	    { cat $(GOALS_OUT)/bad/scan_at.log; echo "check_goals failed a scan hold figure at its limit"; exit 1; }
 	@grep -q '^4 passed, 0 failed$$' $(GOALS_OUT)/bad/scan_at.log
+	@if $(call goals_run,$(GOALS_CASE)/tile_scan_in,$(GOALS_CASE_LEFS),5,12,18,1) > $(GOALS_OUT)/bad/tile_scan_in.log 2>&1; then \
+	    cat $(GOALS_OUT)/bad/tile_scan_in.log; echo "check_goals took a hold cell into a tile's scan input off the scan paths"; exit 1; fi
+	@grep -q '^FAIL hold buffers on scan paths: 2 (limit 1)$$' $(GOALS_OUT)/bad/tile_scan_in.log
 	@cp $(GOALS_CASE)/predecoder.v $(GOALS_OUT)/bad/predecoder.v
 	@cp $(GOALS_CASE)/predecoder_cut.def $(GOALS_OUT)/bad/predecoder.def
 	@if $(call goals_run,$(GOALS_OUT)/bad,$(GOALS_CASE_LEFS),5,11,17) > $(GOALS_OUT)/bad/cut.log 2>&1; then \

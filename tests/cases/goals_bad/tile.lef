@@ -18,6 +18,10 @@ MACRO predecoder_tile
     DIRECTION INPUT ;
     USE SIGNAL ;
   END row_parity
+  PIN scan_in[0]
+    DIRECTION INPUT ;
+    USE SIGNAL ;
+  END scan_in[0]
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
