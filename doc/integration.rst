@@ -641,3 +641,63 @@ clusters 0, 1, 5, 12 and 19, which sit behind tail-store clock gates, nor
 those of top clusters 11 and 19, which are on ``reg_clk``. Cluster 27 is drawn on, so its remaining cells are for a fix
 nearby, and reach to complete clusters is 38.7 um at worst (Specification,
 Spare cells, for the flops that a fix may take at each level).
+
+Revision B of the 1.25 GHz grade (release 1.6)
+-----------------------------------------------
+
+Release 1.6 is a new set of base layers for both levels of the grade,
+``predecoder_tile_1250_b`` and ``predecoder_1250_b`` (Specification,
+Revision B of the 1.25 GHz grade). It has the function of metal revision
+1, now in the RTL, and drops into the place of release 1.4 or 1.5: ports,
+pins, pin order, outlines, budgets, clocks and modes are the same, and
+both LEF abstracts are byte for byte those of release 1.5.
+
+Software sees the registers of metal revision 1 (a count is cleared only
+by a write with bit 0 = 1), except that ``REVISION`` at ``0x005`` reads
+``0x00000100``: base-layer revision 1 in bits 15:8 and metal revision 0 in
+bits 7:0. Release 1.5 reads ``0x00000001`` there and release 1.4 reads 0,
+so a driver can tell the three apart with one read after either reset
+(Interface, Registers).
+
+``make handoff-1250-b`` collects the set in ``build/handoff_1250_b``, with
+a manifest that names each view's sign-off run by its report's checksum:
+
+==================================== ================================================
+View                                 Against release 1.5
+==================================== ================================================
+tile and top GDS, DEF                new base layers: every cell is placed afresh,
+                                     with revision B's spare clusters
+tile and top netlists                new; the top's register block gives the new
+                                     ``REVISION`` word, and the top's scan chains
+                                     take a new order (Scan order by clock group)
+SPEF, Liberty (SS, TT, FF)           new, extracted from and written for the new
+                                     layouts
+SDC (func, shift)                    new, from the same constraint sources
+tile and top LEF                     the same files as in release 1.5
+constraint sources                   the same files (the grade's)
+drop maps of the tile instances      from revision B's own drop check
+spare lists                          both levels, with each spare flop's clock
+                                     root (``clk`` or ``reg_clk``)
+==================================== ================================================
+
+Spares that a later metal fix may take. Every spare of either level is
+free, and every spare flop runs on a free-running leaf of its domain's
+tree, so a flop may be taken as a plain register of its clock:
+
+========= ============================================== =========================================
+Level     Clusters                                       Flops
+========= ============================================== =========================================
+tile      28, all cells RVT, gates of drive 2 or more    56 on ``clk``, none behind a clock gate
+top       37, gates and buffer SLVT of drive 2 or more;  68 on ``clk``; 6 on ``reg_clk`` in
+          cluster 0 among the register block's access    clusters 34, 35 and 36 at the register
+          registers, 1 among the read data registers,    port's host side
+          2 beside band 0's count, 3 beside those of
+          bands 1, 3 and 4, 4 beside those of bands 2,
+          6 and 7, and 5 beside band 5's
+========= ============================================== =========================================
+
+One spare stage with its detour cost 43.7 ps of setup at SS on the worst
+read-data bit, 28.0 ps on the worst clear and 15.3 ps on the worst
+increment of the counts in the metal trial (layout tool, on a scratch copy
+of the routed top). A spare flop used on a row input must still have its
+clock pin moved onto its row group's buffer net, as in release 1.4.

@@ -206,19 +206,21 @@ Address       Name            Access Fields
 Every address that the table does not list is unmapped, ``0x006``,
 ``0x007`` and ``0x010`` to ``0x0FF`` among them. Before release 1.5,
 and in every release of the 1.06 GHz grade, ``0x005`` is unmapped as well.
-``REVISION`` names the mask set, so software tells the releases apart by
-it:
+In the 1.25 GHz grade ``REVISION`` names the mask set, so software tells
+the grade's releases apart by it:
 
 ============================================ ============== ==================
 Release                                      Mask set       ``REVISION``
 ============================================ ============== ==================
-1.0, 1.1 (1.06 GHz), 1.2 to 1.4 (1.25 GHz)   revision A     unmapped, reads 0
+1.2 to 1.4                                   revision A     unmapped, reads 0
 1.5, metal revision 1 of the grade top       A, metal 1     ``0x00000001``
 1.6, revision B of the grade                 B, metal 0     ``0x00000100``
 ============================================ ============== ==================
 
 Bits 31:16 read 0. A later metal fix of revision B raises bits 7:0
-(``0x00000101`` for the first).
+(``0x00000101`` for the first). The 1.06 GHz grade (releases 1.0 and 1.1)
+reads 0 as well, so software that serves both grades must tell them apart
+by other means.
 
 Overflow counts
 ~~~~~~~~~~~~~~~

@@ -1209,14 +1209,26 @@ revision and bits 7:0 the metal revision; bits 31:16 read 0.
 ============================================= ============ ==================
 Release                                       Mask set     ``REVISION``
 ============================================= ============ ==================
-1.0 and 1.1 (1.06 GHz), 1.2 to 1.4 (1.25 GHz) revision A   unmapped, reads 0
+1.0 and 1.1, the 1.06 GHz grade               (no metal    unmapped, reads 0
+                                              revisions)
+1.2 to 1.4, the 1.25 GHz grade                revision A   unmapped, reads 0
 1.5, metal revision 1 of the grade top        A, metal 1   ``0x00000001``
 1.6, revision B                               B, metal 0   ``0x00000100``
 ============================================= ============ ==================
 
+The word names the mask sets of the 1.25 GHz grade only. A metal fix of
+the 1.06 GHz grade would need a bit of its own to be told from release
+1.5.
+
 A later metal fix of revision B raises bits 7:0 (``0x00000101`` for the
 first). The word is a constant of the layers, so it reads the same from
-the first access after either reset, in every mode.
+the first access after either reset, in every mode. Synthesis folds the
+constant into the read data's logic, so raising a bit in metal takes one
+spare stage on that read-data bit and the decode of ``0x005``, as metal
+revision 1 did. The metal trial's read-data stage measures that cost.
+Tie cells kept for each bit would make the change a move of one pin, but
+a cell instance in the RTL needs a model in the bench and a keep rule in
+synthesis, and the trial shows that the stage fits.
 
 Spare plan
 ~~~~~~~~~~
@@ -1240,7 +1252,14 @@ Cell                        Count   Use in a fix
 =========================== ======= ==============================================
 
 A cluster is 7.3 um of row (2.0 um2, against 6.4 um and 1.7 um2 in release
-1.4).
+1.4). The table gives the tile's cells, all RVT. At the top every gate and
+the buffer is the SLVT cell of the same size (``AO21x2_ASAP7_75t_SL`` and
+so on), while the flops and the tie cell stay RVT. With RVT gates one
+AO21x2 or OA21x2 stage and its detour cost 48 to 62 ps of setup at SS in
+the first metal trial on the top's read data and counts. The 11 SLVT gates
+of each of the top's 37 clusters (407 cells) are about 0.2% of the cells
+of all levels, far inside the 32% limit on SLVT, and their leakage counts
+in the top's power at sign-off.
 
 Clock of a spare flop. Each spare flop's clock pin goes on the net ahead of
 every clock gate of the register that seeded its cluster, which is the
@@ -1252,15 +1271,18 @@ A spare flop is never on a gate's output, and never on a gate's test
 enable or on ``scan_en``, which are data pins. The tree builder puts it on
 the main tree, not on a row group's tap or the macro branch, whose sinks
 the clock stage takes off before the tree is built. The cost is the
-clock power of 56 flops a level, as in release 1.4.
+clock power of the spare flops, 56 in the tile and 74 at the top.
 
 Sites. The top first places clusters where a fix is likeliest: one at the
 centre of the register block's access registers (``u_regs`` decode and
 perform), one at the centre of the read data registers
-(``u_reg_port.read_data``, which the placer puts beside the counts and the
-tiles' read data), and one at the centre of each band's 16 count
+(``u_reg_port.read_data``), and one at the centre of each band's 16 count
 registers. Each takes the clock of the registers that it stands among.
-Then the registers of each clock are covered apart: a site is the
+Anchors whose centres lie within 10 um of each other on one clock share
+one site, because the placer puts the counts of several bands side by
+side. The eight counts then have four clusters: one beside band 0's,
+one beside bands 1, 3 and 4, one beside bands 2, 6 and 7, and one beside
+band 5's. Then the registers of each clock are covered apart: a site is the
 register that reaches the most registers of its own clock not yet within
 reach of a site on that clock, until every register is. The aimed reach is
 14 um in the tile and 30 um at the top, as before. More clusters then go
@@ -1279,11 +1301,23 @@ of the scan chains, with tied inputs and open outputs, and are counted
 apart from the design's size.
 
 Detour. With a cluster inside the register block, one among the read data
-registers and one at each count, the register block's read data and a
-count's clear and increment have spares a few microns away. A metal trial
+registers and one beside each band's count, the register block's read data
+and a count's clear and increment have spares close by. The read data
+registers spread over the register block (77 to 170 um east to west), so
+the cluster at their centre is not beside every bit, but on the built top
+every read-data bit lies within 19.5 um of a complete cluster's OA21x2
+(12.3 um for the median bit), and every count bit within 20.2 um. A fix
+that needs one gate of a kind for each band's count finds four such gates
+within 12 um of the counts' centres and the rest 12 to 25 um away, in the
+second cluster. A metal trial
 on a scratch copy of the routed top puts one spare stage into each of
-these three paths and reports setup at SS before and after. It is not
-released.
+these three paths, each at its worst endpoint, and reports setup at SS and
+hold at FF through each path before and after, from the layout tool's
+reports and from sign-off's timing of the whole trial. It is not released.
+A fix that makes a new crossing with a ``reg_clk`` spare flop, a
+synchronizer for a new status bit for example, extends
+``constraints/predecoder_1250/crossings.sdc`` and the configuration's
+crossing table with it.
 
 Scan order by clock group
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1298,9 +1332,9 @@ scan shift needs few hold cells.
 Row registers. Chain 8b+k takes exactly row group k of band b, the 16
 bits ``row_syndrome[16k+15:16k]`` of that band's row register, and the
 clock stage hangs the same 16 bits on one early tap. The placer keeps the
-bits in order along the row (in the first layout of revision B the groups
-by bit and by place differed in two bits of band 0), so a group by bit is
-still a run of neighbours. The chain passes from the main tree to the
+bits nearly in order along the row (in the first layout of revision B the
+groups by bit and by place differed in 16 bits over five bands, at most
+six in one), so a group by bit is still a run of neighbours. The chain passes from the main tree to the
 early tap once, which costs hold nothing, and never from one tap to
 another.
 
@@ -1313,14 +1347,21 @@ of skew that no order by place can see. A buffer that placement repair put
 on an old scan connection and that drives nothing afterwards is removed.
 The register-clock chain (chain 64) keeps its order by place.
 
+The goal counts every hold cell on the way to a flop's scan input, a
+tile's scan input or a scan output port.
+
 ============================================= ==================================
-Layout                                        Hold cells on scan paths
+Layout of the top                             Hold cells on scan paths
 ============================================= ==================================
-release 1.4                                   72
-revision B, rows by place as in release 1.4   49, 33 of them between two row taps
-revision B, row groups by bit                 30, all in the main tree
-revision B, row groups by bit, leaves         8, 7 in the main tree and 1 at the
-                                              register-clock chain's input
+release 1.4                                   76 (72 at flops' scan inputs)
+revision B, rows by place as in release 1.4   49 at flops' scan inputs: 33
+                                              between two row taps, 15 in the
+                                              main tree, 1 at chain 64's input
+revision B, row groups by bit                 30 at flops' scan inputs, all in
+                                              the main tree
+revision B, row groups by bit and leaves      7: 3 into tiles' scan inputs, 3
+                                              in the main tree, 1 at chain 64's
+                                              input
 ============================================= ==================================
 
 Targets of revision B

@@ -20,10 +20,11 @@ early-top-b: $(TOP_B_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP_B).toml -j 4 --early $< --out $(CHECK_OUT)/$(TOP_B).early
 
 # Whole runs, the tile first: the top's check of levels reads the tile's run
-signoff-tile-b: final-tile-b views-tile-b b-src
+# Each configuration's frozen table reads release 1.4's final DEF of its level
+signoff-tile-b: final-tile-b views-tile-b b-src $(TILE_1250_BUILD)/final/$(TILE).def
 	signoff run signoff/$(TILE_B).toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top-b: final-top-b views-top-b b-src
+signoff-top-b: final-top-b views-top-b b-src $(TOP_1250_BUILD)/final/$(TOP).def
 	@test -s $(TILE_B_RUN)/report.json || { echo "no finished run of revision B's tile in $(TILE_B_RUN)"; exit 1; }
 	signoff run signoff/$(TOP_B).toml -j 8 $(SIGNOFF_FLAGS)
 
@@ -114,13 +115,13 @@ power-breakdown-b:
 # Metal trial on a scratch copy of revision B's routed top, which is not
 # released: one spare stage in the register block's read data, in a count's
 # clear and in a count's increment, with setup through each before and
-# after. The top and its tile views are copied once, so that later runs of
-# the flow leave the trial's start as it was.
+# after. The top and its tile views are copied into a scratch folder, again
+# whenever the routed top changes.
 REVB_TRIAL := build/metal_b
 
 .PHONY: metal-trial-b signoff-metal-trial-b
 
-$(REVB_TRIAL)/top/$(TOP).odb:
+$(REVB_TRIAL)/top/$(TOP).odb: $(TOP_B_BUILD)/final/$(TOP).odb $(TILE_B_LIBS)
 	@mkdir -p $(@D) $(REVB_TRIAL)/tile_views
 	cp $(TOP_B_BUILD)/final/$(TOP).odb $(TOP_B_BUILD)/final/$(TOP).def $(TOP_B_BUILD)/final/$(TOP).spef $(@D)/
 	cp $(TILE_B_VIEWS)/$(TILE).lef $(TILE_B_VIEWS)/$(TILE).gds $(TILE_B_VIEWS)/$(TILE)_*.lib $(REVB_TRIAL)/tile_views/
@@ -129,7 +130,7 @@ metal-trial-b: $(REVB_TRIAL)/top/$(TOP).odb
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) metal-top-1250 METAL_PATCH=flow/$(TOP_B)/metal_trial.patch METAL_TOP_START=$< \
 	    METAL_TOP_OUT=$(REVB_TRIAL)/trial METAL_TILE_VIEWS=$(REVB_TRIAL)/tile_views
 
-signoff-metal-trial-b: metal-trial-b b-src
+signoff-metal-trial-b: metal-trial-b b-src $(TOP_1250_BUILD)/final/$(TOP).def
 	@test -s $(TILE_B_RUN)/report.json || { echo "no finished run of revision B's tile in $(TILE_B_RUN)"; exit 1; }
 	signoff run signoff/$(TOP_B)_trial.toml -j 4 --only frozen,slack --out $(REVB_TRIAL)/signoff
 
