@@ -707,3 +707,133 @@ plan's distances, in scan (no flop used, chains unchanged) or in the views
        was, and gives hold both ways.
      - ``touched_before.rpt`` and ``touched_after.rpt`` of the metal stage;
        ``check-budgets-m1``
+
+
+Revision B of the 1.25 GHz grade
+--------------------------------
+
+The plan of revision B (Specification, Revision B of the 1.25 GHz grade)
+had the same review, on the plan, the patched sources, the flows and the
+first layouts of both new levels. A reviewer with no part in it worked the
+``REVISION`` word of each release and a read of it after each reset, the
+spare flops' clocks against gates, test enables, the scan-enable tree and
+their leaves' skew, the ``reg_clk`` spares beside the port's
+synchronizers, reach by clock root, the metal trial's measure and paths,
+the scan order where a chain meets a tile, a band or the register block,
+the spares' share and the anchored clusters, and ``frozen`` against
+release 1.4's DEFs with the tile views that the top reads. Ten faults came
+back (G1 to G10).
+
+The reviewer found no fault in the word and the resets (the word is
+``0x00000100`` with a decode of ``0x005`` alone, the read path and the
+register block leave reset on the same edge, so a read in the first cycle
+after either reset returns the word), in the spare flops' clocks (all 56
+of the tile and 74 of the top on main-tree leaves of their own domain,
+none behind a gate, on a test enable, ``scan_en``, a row tap or the macro
+branch, and none at a latency extreme), in reach (15.6, 30.8 and 26.4 um
+recomputed on the reviewed layout), in the share (1.61% and 1.93%), in
+``frozen`` (die and all 2,296 and 879 pins as in release 1.4) or in the
+views (revision B's top reads revision B's tile everywhere).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 34 20
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - G1
+     - medium
+     - With the row groups alone the top kept 30 hold cells on scan paths,
+       all between main-tree flops, against the goal of 20. The goal's
+       count also left out three delay cells on the way into band 0's
+       tile chains, which it filed as tile inputs.
+     - The clock stage stitches each chain's main-tree flops again once
+       the tree stands, leaf by leaf from the latest-clocked. The goal
+       counts a cell into a tile's scan input or onto a scan output as a
+       scan path. The built top has 7 (3 into tiles' scan inputs).
+     - ``check-goals-b``; the tile scan-input case of
+       ``test-check-goals-bad``
+   * - G2
+     - medium
+     - The trial's measure was not stated. The layout tool and sign-off
+       differ by 5.6 to 14 ps on the same stage of metal revision 1, and a
+       run of ``frozen`` and ``slack`` shows only the worst path, not the
+       cost on each. Hold was not measured. A path near the top's +40 ps
+       goal could lose it to a 45 ps stage.
+     - The specification names the measure: setup at SS and hold at FF
+       through each path before and after in the layout tool's reports of
+       the metal stage, at each path's worst endpoint, with sign-off's
+       timing of the whole trial beside them. The trial's paths start
+       with +106 to +163 ps, so none comes near the goal after its stage.
+     - ``touched_before.rpt`` and ``touched_after.rpt`` of
+       ``make metal-trial-b``; ``make signoff-metal-trial-b``
+   * - G3
+     - medium
+     - The 32 read data registers span the register block (77 to 170 um
+       east to west), so the cluster at their centre is up to 100 um from
+       some bits, and the plan's "beside the counts" did not hold.
+     - The specification drops the claim and gives the distances on the
+       built top: every read-data bit within 19.5 um of a complete
+       cluster's OA21x2 (median 12.3 um). The sites were not split
+       further, since the top's spares stand at 1.93% of its cells
+       against the ceiling of 2%.
+     - ``check-spares-b`` (reach); the distances in the revision's record
+   * - G4
+     - medium
+     - The 10 um merge leaves four clusters for the eight counts. A fix
+       that needs one OA21 for each band's count finds only four close by.
+     - The specification states the shared clusters and the distances: the
+       other four gates lie 12 to 25 um from their counts' centres, in
+       the second cluster. One site a band would take the spares to
+       2.08%, over the ceiling.
+     - The specification; ``check-spares-b``
+   * - G5
+     - medium
+     - ``REVISION`` is a constant that synthesis folds into the read
+       data's logic, so a metal fix cannot raise bits 7:0 without a spare
+       stage on each changed read-data bit and a decode of ``0x005``.
+     - The specification states the cost, which the trial's read-data
+       stage measures (43.7 ps at SS). Kept tie cells a bit would make the
+       change one moved pin, but need a cell model in the bench and a
+       keep rule in synthesis, and were not made.
+     - ``make metal-trial-b`` (read data)
+   * - G6
+     - low
+     - The trial's copy of the routed top was made once, so a later
+       rebuild of the top left the trial on an older layout.
+     - The copy depends on the routed top and its tile views, and is made
+       again when they change.
+     - ``make -n metal-trial-b`` after a rebuild
+   * - G7
+     - low
+     - A ``reg_clk`` spare flop made into a synchronizer for a new status
+       bit would be timed as a synchronous ``clk`` to ``reg_clk`` path,
+       since the crossing constraints name each crossing's registers.
+     - The specification states that such a fix extends the crossing
+       constraints and the configuration's crossing table.
+     - The fix's own sign-off (``crossings``)
+   * - G8
+     - low
+     - The mask-set table put releases 1.0 and 1.1 of the 1.06 GHz grade
+       under revision A, and a metal fix of that grade would read
+       ``0x00000001`` like release 1.5.
+     - The word names the 1.25 GHz grade's mask sets only, and the
+       interface document says so.
+     - Bench check of the word in every run of revision B
+   * - G9
+     - low
+     - ``make signoff-top-b`` from an empty build folder did not build
+       release 1.4's top, whose final DEF the frozen table reads.
+     - Each sign-off target of revision B and the trial depend on release
+       1.4's DEF of their level.
+     - ``make -n signoff-top-b`` from an empty build folder
+   * - G10
+     - low
+     - The plan gave 56 spare flops a level (the top has 74), two bits
+       where groups by bit and by place differ (16 bits over five bands)
+       and the first layout's scan split as 33, 14 and 2 (33, 15 and 1).
+     - Corrected in the specification.
+     - The specification
