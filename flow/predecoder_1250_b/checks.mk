@@ -179,3 +179,20 @@ handoff-1250-b: $(HANDOFF_B_TILE) $(HANDOFF_B_TOP)
 	    --run $(TILE)=$(TILE_B_RUN) --run $(TOP)=$(TOP_B_RUN) \
 	    --layout $(TILE)=$(TILE_B_BUILD)/final --layout $(TOP)=$(TOP_B_BUILD)/final
 	@echo "hand-off set of revision B in $(HANDOFF_1250_B)"
+
+# Pictures of both levels with the spare clusters coloured by the clock
+# root of their flops, from the lists that check-spares-b writes
+REVB_SPARE_LISTS := $(REVB_CHECKS)/spares/lists
+
+doc/figures/$(TILE_B)_spares.png: $(TILE_B_BUILD)/final/$(TILE).def $(REVB_SPARE_LISTS)/$(TILE)/$(TILE)_spares.tsv scripts/spare_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< $(addprefix --lef ,$(ASAP7_CELL_LEFS)) \
+	    --spares $(word 2,$^) --title $(TILE_B) --width 600 --png $@
+
+doc/figures/$(TOP_B)_spares.png: $(TOP_B_BUILD)/final/$(TOP).def $(REVB_SPARE_LISTS)/$(TOP)/$(TOP)_spares.tsv scripts/spare_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/spare_picture.py --def $< $(addprefix --lef ,$(ASAP7_CELL_LEFS) $(RAM_LEF) $(TILE_B_VIEWS)/$(TILE).lef) \
+	    --spares $(word 2,$^) --sites $(TOP_B_BUILD)/spares/sites.tsv --title $(TOP_B) --width 900 --png $@
+
+.PHONY: pictures-b
+pictures-b: doc/figures/$(TILE_B)_spares.png doc/figures/$(TOP_B)_spares.png
