@@ -173,8 +173,9 @@ holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and
 ``reg_ack`` falls after it. A new request may start once ``reg_ack`` is 0.
 ``reg_rdata`` is the read data while ``reg_ack`` is 1 (0 for a write) and
 0 while ``reg_ack`` is 0. The access itself is done in the core clock
-domain. ``reg_ack`` rises on the fifth ``reg_clk`` edge after the edge
-that samples ``reg_req`` high, and the whole handshake takes ten edges.
+domain. ``reg_ack`` rises on the third ``reg_clk`` edge after the edge
+that samples ``reg_req`` high, and falls on the third edge after the edge
+that samples it low.
 A new ``GAP`` value is used by the bands from the second ``clk`` edge
 after the write.
 
