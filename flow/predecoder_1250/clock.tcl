@@ -282,6 +282,80 @@ read_sdc $sdc_flow
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# With port_skew_target set, a port register whose clock arrives more than
+# the target after the mean of the port registers gets a larger buffer on
+# its clock path: each pass takes the slowest buffer ahead of a late
+# register and gives it the next size of port_skew_sizes. Sign-off holds
+# every port register within 40 ps of that mean. The port registers are
+# those on a path from a stream input or to an event output, the row
+# registers left out, as sign-off counts them.
+proc port_register_clocks {} {
+    set pins {}
+    foreach paths [list [find_timing_paths -from [get_ports syndrome_*] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 1 -unique_paths_to_endpoint] \
+        [find_timing_paths -to [get_ports event_*] -path_delay max -group_path_count 100000 \
+            -endpoint_path_count 4 -unique_paths_to_endpoint]] {
+        foreach path $paths {
+            foreach end {startpoint endpoint} {
+                set cell [get_cells -quiet -of_objects [get_property $path $end]]
+                if {$cell eq "" || [string match $::early_row_pattern [get_full_name $cell]]} continue
+                set pin [get_pins -quiet [get_full_name $cell]/CLK]
+                if {$pin ne ""} { dict set pins [get_full_name $pin] 1 }
+            }
+        }
+    }
+    return [dict keys $pins]
+}
+
+proc clock_path_buffers {pin_name} {
+    set buffers {}
+    set pin [get_pins $pin_name]
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} break
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} break
+        set cell [get_cells -of_objects $driver]
+        if {![regexp {^BUF} [get_property $cell ref_name]]} break
+        lappend buffers [get_full_name $cell]
+        set pin [get_pins [get_full_name $cell]/A]
+    }
+    return $buffers
+}
+
+if {[info exists port_skew_target]} {
+    set port_clocks [port_register_clocks]
+    for {set pass 0} {$pass < $port_skew_passes} {incr pass} {
+        set times [lmap pin $port_clocks { get_property [get_pins $pin] arrival_max_rise }]
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set worst [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+        puts [format "Port skew, pass %d: %d port registers, latest %.1f ps after their mean" $pass [llength $port_clocks] $worst]
+        if {$worst <= $port_skew_target} break
+        set slowest ""
+        set slowest_delay 0
+        foreach pin $port_clocks time $times {
+            if {$time - $mean <= $port_skew_target} continue
+            foreach name [clock_path_buffers $pin] {
+                set buffer [$block findInst $name]
+                if {$buffer eq "NULL"} continue
+                set size [lsearch $port_skew_sizes [[$buffer getMaster] getName]]
+                if {$size < 0 || $size == [llength $port_skew_sizes] - 1} continue
+                set delay [expr {[get_property [get_pins $name/Y] arrival_max_rise] \
+                    - [get_property [get_pins $name/A] arrival_max_rise]}]
+                if {$delay > $slowest_delay} {
+                    set slowest $buffer
+                    set slowest_delay $delay
+                }
+            }
+        }
+        if {$slowest eq ""} break
+        set size [lindex $port_skew_sizes [expr {[lsearch $port_skew_sizes [[$slowest getMaster] getName]] + 1}]]
+        puts [format "Port skew: %s, %.1f ps, from %s to %s" [$slowest getName] $slowest_delay [[$slowest getMaster] getName] $size]
+        $slowest swapMaster [[ord::get_db] findMaster $size]
+        estimate_parasitics -placement
+    }
+}
+
 # With scan_order_by_leaf set, each chain's main-tree flops are stitched
 # again now that the tree stands (Specification, Scan order by clock group):
 # the flops of one leaf net in a run, and the leaves from the latest-clocked

@@ -54,3 +54,17 @@ set row_groups_by_bit 1
 # group). With the row groups alone, 30 hold cells stayed on scan paths,
 # all between flops of the main tree.
 set scan_order_by_leaf 1
+
+
+# Port registers that arrive late on the mean of the port registers get a
+# larger clock buffer ahead of them at the clock stage (ps at SS on
+# placement estimates). With the builder's bound alone, band 3's event
+# registers arrived 41.0 ps after that mean at sign-off on the layout with
+# SLVT spares, over the 40 ps that sign-off allows, behind a BUFx4 at the
+# fifth level that drives 17.7 fF. The clock stage's estimate of the same
+# layout read 27.9 ps, so the target is set 18 ps under sign-off's bound.
+# A builder's bound of 20 ps instead of 24 made the tree 42 ps longer, and
+# a row group then led the mean by 1 ps.
+set port_skew_target 22
+set port_skew_passes 6
+set port_skew_sizes {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
