@@ -105,3 +105,20 @@ predecoder_tile_1250,setup_slack_ns,0.055726
 predecoder_tile_1250,synth_cells,19393
 predecoder_tile_1250,timed_endpoints,25690
 predecoder_tile_1250,wire_length_um,144522
+predecoder_tile_1250_b,bench_cycles,737
+predecoder_tile_1250_b,bench_latency_cycles,9
+predecoder_tile_1250_b,bench_rows_per_cycle,1
+predecoder_tile_1250_b,bench_window_end_ns,509
+predecoder_tile_1250_b,bench_window_start_ns,236
+predecoder_tile_1250_b,cell_area_um2,3750.56
+predecoder_tile_1250_b,core_area_um2,5537.48
+predecoder_tile_1250_b,die_area_um2,5870.26
+predecoder_tile_1250_b,excepted_endpoints,0
+predecoder_tile_1250_b,exceptions,2
+predecoder_tile_1250_b,hold_slack_ns,0.009979
+predecoder_tile_1250_b,period_ns,0.8
+predecoder_tile_1250_b,power_mw,13.6607
+predecoder_tile_1250_b,setup_slack_ns,0.039934
+predecoder_tile_1250_b,synth_cells,19393
+predecoder_tile_1250_b,timed_endpoints,25690
+predecoder_tile_1250_b,wire_length_um,144245
