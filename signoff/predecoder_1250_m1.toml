@@ -34,8 +34,9 @@ load_ff = 10
 
 # Goals of the revision, beside the locked limits
 
-# Setup at SS: the grade's goal, which the detour through the spares
-# (about 25 ps a stage) must not take away
+# Setup at SS: the grade's goal. A path through the spares goes out to
+# cluster 27 and back, about 30 um each way through a drive-1 or drive-2
+# gate, and loses about 86 ps (read data of bit 0 from +132.4 to +45.4 ps)
 [[goal]]
 figure = "setup_slack_ns"
 min = 0.040

@@ -84,3 +84,10 @@ power-breakdown-m1:
 drc-windows-m1:
 	@$(call grade_need,$(M1_RUN)/report.json $(M1_FINAL)/$(TOP).def $(M1_FINAL)/rerouted.txt)
 	$(PYTHON_EXE) scripts/drc_windows.py $(M1_RUN) $(M1_FINAL)/$(TOP).def $(M1_FINAL)/rerouted.txt
+
+# Picture of the fix: the used spares, the rerouted nets and the cells that
+# they join, on the revised top with a close-up of the fix
+doc/figures/$(M1)_fix.png: $(M1_FINAL)/$(TOP).def $(M1_PATCH) scripts/metal_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/metal_picture.py --def $< $(addprefix --lef ,$(FLOW_LEFS) $(RAM_LEF) $(TILE_1250_VIEWS)/$(TILE).lef) \
+	    --patch $(M1_PATCH) --rerouted $(M1_FINAL)/rerouted.txt --png $@
