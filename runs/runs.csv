@@ -128,3 +128,17 @@ predecoder_tile_1250,signoff-6,sign-off,55.7,,7.7,0,0,3725.5,8216439 same run; l
 predecoder_1250,signoff-full-9,sign-off,54.1,,8.4,0,0,2989.1,8216439 same run; layout equal to release 1.4; SIGNOFF PASS (31 checks); goals 6 of 6; report 44029a2be2d0
 predecoder_1250_m1,m1-signoff-1,sign-off,53.7,,8.1,0,0,2989.1,8216439 same run; metal revision 1 on release 1.4's top; SIGNOFF PASS (31 checks); frozen 0 cells changed; 18 nets rerouted; goals 11 of 11; faults 14 of 14; report 39a68d388582
 predecoder_1250_m1,release-1.5,sign-off --release,53.7,,8.1,0,0,2989.1,8216439 beside the last own checks and the hand-off sets; SIGNOFF PASS (32 checks); record 20 of 20 equal; goals 11 of 11; faults 14 of 14
+predecoder_tile_1250_b,tile-b-1,detailed route,34.8,0.0,10.7,,,,66f73e4 working build; revision B's tile: free-running spare clocks and the drive-2 RVT mix; 28 clusters 1.61%; reach 15.6 um by clock root
+predecoder_tile_1250_b,signoff-b-1,sign-off,39.9,,10.0,0,0,3750.6,52beb52 working build on tile-b-1 with metal revision 1's bench; every check passed but record (no recorded row yet); faults 5 of 5
+predecoder_1250_b,top-b-1,detailed route,49.7,0.0,10.0,,,,66f73e4 working build; a site for each count: spares 2.08% (over 2%); 49 hold cells on scan paths (33 between row taps)
+predecoder_1250_b,top-b-2,detailed route,48.2,0.0,10.0,,,,e0cf607 working build; counts within 10 um share a site (1.93%); row groups by bit on one chain each; 30 scan hold cells
+predecoder_1250_b,top-b-3,detailed route,47.9,0.0,12.0,,,,e0cf607 working build; main-tree flops stitched again by leaf after the tree; 8 scan hold cells
+predecoder_1250_b,trial-b-1,metal trial,-14.4,,12.0,,,,8e8572b on top-b-3; RVT XOR2x2 stages; read data lost 71.4 ps; clear 51.5; increment 76.6 (layout tool SS)
+predecoder_1250_b,trial-b-2,metal trial,-4.7,,12.0,,,,8e8572b on top-b-3; RVT AO21x2/OA21x2 stages; read data lost 61.7 ps; clear 47.7; increment 60.4
+predecoder_1250_b,top-b-4,detailed route,59.9,0.0,10.3,,,,52beb52 working build; SLVT spare gates; 4 scan hold cells at flop inputs (7 with the tiles' scan inputs)
+predecoder_1250_b,trial-b-3,metal trial,59.9,,10.3,,,,52beb52 on top-b-4; SLVT AO21x2/OA21x2; read data lost 43.7 ps; clear 28.0; increment 15.3
+predecoder_1250_b,signoff-full-b-1,sign-off,61.1,,9.7,0,0,2931.3,efe88bf working build on top-b-4; FAIL clocks (port registers 40.9 ps after their mean; limit 40) and levels (the tile's first run failed record); faults 15 of 15; power 263.2 mW
+predecoder_1250_b,top-b-5,detailed route,41.6,0.0,10.1,,,,efe88bf working build; builder's skew bound 20 ps: tree 42 ps later; a row group led by 1.0 ps; 992 hold cells on row inputs; taken back
+predecoder_1250_b,top-b-6,detailed route,50.7,0.0,10.1,,,,434ae91 working build; larger clock buffer ahead of late port registers (one BUFx4 to BUFx5); sign-off clocks 16 of 16 (signoff-clocks-b)
+predecoder_1250_b,trial-b-4,metal trial,50.7,,10.1,,,,434ae91 on top-b-6; SLVT AO21x2/OA21x2; read data lost 37.0 ps; clear 33.1; increment 44.6
+predecoder_tile_1250_b,signoff-b-2,sign-off --record,39.9,,10.0,0,0,3750.6,f67bd1c working build on tile-b-1 with revision B's bench; SIGNOFF PASS (29 checks); goals 3 of 3; faults 5 of 5
