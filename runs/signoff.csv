@@ -35,6 +35,24 @@ predecoder_1250,setup_slack_ns,0.054123
 predecoder_1250,synth_cells,20608
 predecoder_1250,timed_endpoints,28868
 predecoder_1250,wire_length_um,626696
+predecoder_1250_b,bench_cycles,737
+predecoder_1250_b,bench_latency_cycles,9
+predecoder_1250_b,bench_rows_per_cycle,1
+predecoder_1250_b,bench_window_end_ns,509
+predecoder_1250_b,bench_window_start_ns,236
+predecoder_1250_b,cell_area_um2,2963.85
+predecoder_1250_b,core_area_um2,45881.5
+predecoder_1250_b,die_area_um2,95308.4
+predecoder_1250_b,excepted_endpoints,328
+predecoder_1250_b,exceptions,14
+predecoder_1250_b,hold_slack_ns,0.010036
+predecoder_1250_b,max_delays_ns,0.8
+predecoder_1250_b,period_ns,0.8
+predecoder_1250_b,power_mw,263.309
+predecoder_1250_b,setup_slack_ns,0.050723
+predecoder_1250_b,synth_cells,19477
+predecoder_1250_b,timed_endpoints,28868
+predecoder_1250_b,wire_length_um,623676
 predecoder_1250_m1,bench_cycles,737
 predecoder_1250_m1,bench_latency_cycles,9
 predecoder_1250_m1,bench_rows_per_cycle,1
