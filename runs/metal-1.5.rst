@@ -158,6 +158,95 @@ nets cross, the deck read 11: (7, 11), (10, 12), (11, 12), (15, 11) to
 21 were not read by the deck, and P6 stays open for them. The router's
 check and ``routing`` cover the whole die and passed.
 
+DRC windows after the release (row P6)
+--------------------------------------
+
+The deck's windows are the die split into 39 by 25 squares of 9.90 by
+9.87 um, and the command draws 195 of the 975 for each seed, favouring
+squares with more signal wires. The mapping above put each window file on
+a 10 um grid from the die's origin, which placed 10 of the release run's
+195 files on the wrong square: the square (17, 12) that it gave as read is
+window (18, 14), away from the fix. ``scripts/drc_windows.py`` now uses the
+deck's own grid and places each file by the centres of its cuts. On that
+grid the 18 rerouted nets cross 29 windows, and the release run read 11 of
+them, cluster 27's window (18, 12) not among them.
+
+Further windows were drawn with ``signoff run signoff/predecoder_1250_m1.toml
+--only drc --seed N``, each seed in a folder of its own, on release 1.5's
+build. A draw takes about 35 minutes at ``-j 4``, so 8 seeds ran in the
+time there was, not the 20 that would end the search, and every one passed
+``drc`` with no marker beyond the stock rules:
+
+============ =========== ============= ================= ====================
+Seed         Minutes     Stock markers Windows over the  Read by any run so
+                                       fix read          far (of 29)
+============ =========== ============= ================= ====================
+0            release run 303,117       11                11
+1            37.2        296,741       11                13
+2            34.8        292,005       11                14
+3            33.6        298,197       13                17
+4            34.8        300,075       10                17
+5            33.4        298,455       14                18
+6            32.3        293,137       9                 20
+7            32.0        298,511       14                23
+8            29.9        293,279       14                23
+============ =========== ============= ================= ====================
+
+Seed 0 is the release run. Together the runs read 23 of the 29 windows
+over the fix, cluster 27's window included. Windows (3, 11), (5, 11),
+(8, 12), (13, 12), (14, 12) and (17, 12), on the new ``wdata[0]`` route in
+the west channel and beside the register block, were read by no run, and
+P6 stays open for them. The draw weights a window by its signal wires, so
+these sparse windows come up rarely. The router's check and ``routing``
+cover the whole die and passed. Every marker in the windows that were read
+is of a stock rule: 46 lie on the rerouted nets' own wires and vias
+(``M4.S.5`` 8, ``M5.S.5`` 4, ``V5.M6.AUX.2`` 34), and none on the three used
+spares.
+
+The seven new stock-rule markers
+--------------------------------
+
+The release runs of release 1.4's top and of the revision read the same
+195 windows, since the draw follows the seed and each window's wire count,
+so their marker lists compare line by line. 14 markers are new and 7 are
+gone, every one on a via or a wire end of a rerouted net, in windows
+(7, 11), (15, 12), (15, 13) and (15, 15):
+
+================ =========== ================= ==========
+Rule             Release 1.4 Metal revision 1  Change
+================ =========== ================= ==========
+``V5.M6.AUX.2``  28,239      28,246            +12, -5
+``M4.S.5``       3,861       3,863             +2
+``M4.S.3``       92          91                -1
+``M4.S.4``       54          53                -1
+all stock rules  303,110     303,117           +14, -7
+================ =========== ================= ==========
+
+The new ``V5.M6.AUX.2`` markers are V5 cuts at the ends of short M6 pieces
+of the rerouted nets: ``_10287_`` at (71.10, 118.16) and (155.53, 122.00),
+``_16032_`` at (150.20, 121.10), ``net3863`` at (152.89, 128.98), (153.04,
+150.29) and (156.40, 119.95), ``net5556`` at (158.08, 118.61), and the
+moved neighbours ``_07210_``, ``_13912_`` and ``_13913_`` near (152.7,
+150.7). The two new ``M4.S.5`` edges are a short parallel run between the
+moved ``_13912_`` and the untouched ``_13918_`` at (152.36, 150.61). The
+markers that went were on the old wires of ``net3863`` (the ``M4.S.3`` and
+``M4.S.4`` pair at (153.32, 119.01)), ``net5556`` and ``_13913_``.
+
+Picture of the fix
+------------------
+
+.. image:: ../doc/figures/predecoder_1250_m1_fix.png
+
+The 18 rerouted nets (red, the patch's own; blue, the neighbours that the
+router moved), the three used spares (purple), the cells whose pins the
+patch moved (green) and the other cells on those nets (orange), with a
+close-up of cluster 27 and the register block's decode, and the whole die
+beside them. ``make doc/figures/predecoder_1250_m1_fix.png`` draws it from
+the revision's final DEF, the patch and the metal stage's list of rerouted
+nets. The ``wdata[0]`` net runs about 125 um from its driver in the west
+channel to cluster 27, and holds most of the rerouted length and most of
+the windows that no DRC run read.
+
 Before and after
 ----------------
 
