@@ -131,3 +131,91 @@ increment passes ``_40458_`` (spare_4). Hold at FF through the same paths
 rose on all three (read data +79.5 to +101.1 ps, clear +105.7 to +109.3,
 increment +101.9 to +121.0), and the top's worst setup and hold stayed at
 +50.7 and +10.1 ps, off the trial's paths.
+
+Sign-off
+--------
+
+Both levels on the last layouts (``tile-b-1`` and ``top-b-6``), with
+revision B's bench, each recorded with ``--record`` (``signoff-b-2`` and
+``signoff-full-b-2``)::
+
+    predecoder_tile_1250_b: figures: ... power_mw=13.661 setup_slack_ns=0.039934 hold_slack_ns=0.009979
+    SIGNOFF PASS predecoder_tile_1250_b: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+    PASS  frozen       4 of 4 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 13 (all) ... g_band[4].u_tile.claim_loop.rst_n stuck at 1 ...
+            note: survivor 92 (control) ... 'take && first_row' inverted in 'armed <= 1'b1;' ...
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 195 of the die's 975 windows; --seed draws others
+    PASS  goals        6 of 6 items passed
+    PASS  faults       15 of 15 items passed
+    predecoder_1250_b: figures: ... power_mw=263.31 setup_slack_ns=0.050723 hold_slack_ns=0.010036
+    SIGNOFF PASS predecoder_1250_b: 31 passed; not applicable: antenna, rebuilt, record
+
+The two surviving mutants are the ones that the RTL freeze record argues
+no legal stimulus shows. The bench's 16 runs read ``REVISION`` after every
+reset.
+
+Own checks
+----------
+
+``make own-checks-b`` on the same layouts and runs: 16 of 17 steps passed.
+``check-budgets-b`` failed, and stands in ``signoff/pending``::
+
+    from_spine  input   435.7 ps  g_band[7].u_tile/scan_in[2]  far end scan_in[58]   budget 400  -35.7  FAIL
+    write_back  output  399.0 ps  g_band[3].u_tile/state_write_parity  far end g_band[3].u_band.u_ram_a.u_sram/addr_in[0]  budget 380  -19.0  FAIL
+
+The top's parts of these two tile port groups are over the grade tile's
+budgets, which revision B's tile was signed off with. Flat timing across
+both levels passes on the same paths (worst setup +33.2 ps, hold +10.2 ps
+at FF), so the block closes, but the tile's own constraints no longer bound
+what the top takes. The scan input's part grew with a hold cell on the way
+into band 7's tile. The fix is to re-derive revision B's tile budgets from
+the top's parts, as review row S1 did for the grade, and sign the tile off
+again; it was not done.
+
+Other lines of the own checks::
+
+    flat-timing-b:    PASS func SS setup goal: worst 33.2 ps, at least +28.0 ps; func FF hold worst 10.2 ps
+    check-goals-b:    hold buffers 586 on the row inputs (limit 900), 688 at the top (limit 1500), 5 on scan paths (limit 20); 24563 own cells (limit 26500)
+    check-skew-b:     tile 12.6 ps SS; top 84.2 ps over registers at SS, 85.7 ps with the macros (limit 100)
+    check-row-lead-b: row lead SS 18.7 to 44.7 ps; macro clock slew SS 42.7 to 60.6 ps (limit 100)
+    ir-instances-b:   32 passed, 0 failed (worst 1.307%, band 7, VDD)
+    check-vt-b:       SLVT 5.3% of all levels' cells (limit 32%)
+    scan-shift-b:     flops 2772 of 2772 on chains, 74 spares kept out; tile 6202 of 6202, 56 kept out
+    xcheck-b:         tb_reset_x: 276 rows sent, 2080 event words and 44 register accesses seen, 0 errors
+    power-breakdown-b: spares at the top 0.104 mW dynamic, 0.006 mW leakage at the workload
+
+Before and after
+----------------
+
+Release 1.5 is release 1.4's tile with metal revision 1's top
+(``signoff-6``, ``m1-signoff-1`` and their own checks).
+
+====================================== ================ ================
+Figure                                 Release 1.5      Revision B
+====================================== ================ ================
+setup at SS, top / tile                +53.7 / +55.7 ps +50.7 / +39.9 ps
+hold at FF, top / tile                 +8.1 / +7.7 ps   +10.0 / +10.0 ps
+flat setup                             +42.5 ps         +33.2 ps
+hold cells on the row inputs / top     879 / 1,031      586 / 688
+hold cells on scan paths at the top    72 (76 counted   5
+                                       as now)
+top's own cells without spares         25,781           24,563
+power at ``workload``                  262.3 mW         263.3 mW
+macro clock slew at SS                 at most 60.9 ps  at most 60.6 ps
+spares, tile / top                     1.62% / 1.38%    1.61% / 1.92%
+reach by clock root, tile / top        26.7 / 59.3 um   15.6 / 33.6 um
+spare flops behind a clock gate        10 in the tile   none
+one spare stage at the register block  about 86 ps      at most 44.6 ps
+and the counts, setup lost at SS
+skew across the levels, SS             75.4, 84.7 ps    84.2, 85.7 ps
+worst-instance drop                    1.27%            1.31%
+``REVISION``                           ``0x00000001``   ``0x00000100``
+====================================== ================ ================
+
+The tile's setup fell from +55.7 to +39.9 ps with the larger clusters
+among its logic, above the goal of +35 ps, and flat setup from +42.5 to
++33.2 ps, above +28.0 ps. Every goal of revision B is met; the one own check that fails is that of the tile's
+budgets above.
