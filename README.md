@@ -34,12 +34,47 @@ built, with its figures and goals.
 | 1.1 | 0392273 | 1.06 GHz | `predecoder_tile`, `predecoder_eco` | overflow counts, as an ECO | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | 9820e33 | 1.06 GHz | `predecoder_tile`, `predecoder` | the first sign-off | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
+Revision B of the 1.25 GHz grade, new base layers of both levels
+(`predecoder_tile_1250_b`, `predecoder_1250_b`) with metal revision 1's
+function in the RTL and `REVISION` = `0x00000100`, is built and signed off
+in the working build of commit 721c6c1 (record
+[runs/revision-b.rst](runs/revision-b.rst)). It becomes release 1.6 once
+a release build from a clean clone has been made in one pass; that build
+has not been run yet.
+
 Every level of release 1.5 gave SIGNOFF PASS in one `make signoff` run from
 a clean clone with an empty build folder, and every own check passed
 (52 of 54 steps at once, and the 1.0 top's sign-off and its budget check, which a stray earlier run had disturbed, again in the same clone). The figures below come from that run, whose rows in
 [runs/runs.csv](runs/runs.csv) are named in the tables.
 
 ## Targets and results
+
+### Revision B of the 1.25 GHz grade (working build, 721c6c1)
+
+Both levels gave SIGNOFF PASS (`signoff-b-2`, 29 checks, and
+`signoff-full-b-2`, 31 checks, goals 6 of 6, faults 15 of 15), and 16 of
+the 17 own checks passed (`own-checks-b-1`). The check of the tile's
+budgets failed and stands in `signoff/pending`. Every other target of the
+grade is met as in the table of release 1.5 below.
+
+| Target | Goal | Release 1.5 | Revision B | Run |
+|---|---|---|---|---|
+| Setup at SS, top / tile | at least +40 / +35 ps | +53.7 / +55.7 ps | +50.7 / +39.9 ps | `signoff-full-b-2`, `signoff-b-2` |
+| Hold at FF, each level | no less than +7.3 ps | +8.1 / +7.7 ps | +10.0 / +10.0 ps | `signoff-full-b-2`, `signoff-b-2` |
+| Flat setup | no less than +28.0 ps | +42.5 ps | +33.2 ps | `make flat-timing-b` |
+| Hold cells on the row inputs / at the top | at most 900 / 1,500 | 879 / 1,031 | 586 / 688 | `make check-goals-b` |
+| Hold cells on scan paths at the top | at most 20 | 72 | 5 | `make check-goals-b` |
+| Top's own cells without spares | at most 26,500 | 25,781 | 24,563 | `make check-goals-b` |
+| Power at `workload`, spares included | at most 264.1 mW | 262.3 mW | 263.3 mW (estimate) | `signoff-full-b-2` |
+| Macro clock slew at SS | at most 100 ps | at most 60.9 ps | at most 60.6 ps | `make check-row-lead-b` |
+| Spares | 1% to 2% of each level's cells | 1.62% / 1.38% | 1.61% / 1.92% | `make check-spares-b` |
+| Reach to a complete, unused cluster on the register's own free-running clock, tile / top | at most 20 / 40 um | 26.7 / 59.3 um | 15.6 / 33.6 um | `make check-spares-b` |
+| Spare flops behind a clock gate | none | 10 in the tile | none | `make check-spares-b` |
+| One spare stage at the register block and the counts, setup lost at SS | at most 45 ps | about 86 ps | 37.0, 33.1 and 44.6 ps | `make metal-trial-b` (`trial-b-4`) |
+| Tile budgets against the top's parts | top part within each budget | met | from_spine 35.7 ps and write_back 19.0 ps over (pending) | `make check-budgets-b` |
+| Drop at the worst instance | 3% per rail | 1.27% | 1.31% | `make ir-instances-b` |
+
+![Revision B's top with its spare clusters by clock root](doc/figures/predecoder_1250_b_spares.png)
 
 ### 1.25 GHz grade (release 1.5)
 
@@ -94,26 +129,38 @@ fix.
 
 ## What stays open
 
+- Release 1.6 is not made: revision B is signed off in the working build,
+  and the release build from a clean clone, its hand-off set and
+  `--release` runs are still to run.
+- Revision B's tile budgets: the top takes 435.7 ps of the 400 ps budget
+  of the tile's scan and configuration inputs, behind a hold cell into
+  band 7's tile, and 399.0 ps of the 380 ps of its write-back outputs.
+  Flat timing passes (+33.2 ps), but the tile's sign-off constraints do not
+  bound these parts until its budgets are re-derived (`signoff/pending`).
 - Power and IR drop are estimates: the macros have a typical-only timing
   view and a stub layout, and each counts at its Liberty power plus the
-  specification's 4 mW (4.72 mW in the grade).
+  specification's 4 mW (4.72 mW in the grade). Revision B's power is
+  263.3 mW against the goal of 264.1 mW.
 - The design has fewer cells as placed than the requirements' estimate of
-  about 218,000 (197,726 at 1.06 GHz, 202,389 in the grade). No logic was
-  added to reach a size.
-- Spare flops: five tile clusters hang behind tail-store clock gates and
-  the top's two west clusters on `reg_clk` (review rows P1, P2). The base
-  layers fix this, so it waits for a later spin (Specification, Spare
-  cells).
-- DRC reads a sample of windows (P6, F3). On release 1.5 it read 11 of the 32 windows that the rerouted nets cross (`make drc-windows-m1`); the router's own check covers the whole die.
-- A spare stage with its detour costs about 86 ps at the top's register
-  block (F4), so the event count's cone can take none.
+  about 218,000 (197,726 at 1.06 GHz, 202,403 in revision B without its
+  spares). No
+  logic was added to reach a size.
+- DRC reads a sample of windows (P6, F3). Over metal revision 1's fix, the
+  release run and eight more seeds read 23 of the 29 windows that the
+  rerouted nets cross; six on the new `wdata[0]` route were read by none.
+  The router's own check covers the whole die.
+- In releases 1.4 and 1.5 ten tile spare flops hang behind clock gates,
+  the top's `reg_clk` clusters leave 27 `clk` registers beyond 40 um, and a
+  spare stage costs about 86 ps (P1, P2, F4); revision B closes these in
+  its base layers. Raising `REVISION` in a later metal fix takes a spare
+  stage on the read data (G5).
 - Mutants that survive: 1 of 30 and 1 of 20 at each top, 1 of 30 at each
   tile; the RTL freeze record argues that no legal stimulus at the ports
   shows them.
-- Two row groups lead the mean by only about 9 ps at FF (K2), and 72 hold
-  cells sit on scan paths (K5). The flow reads the event outputs 3 to 5 ps
-  worse than sign-off (K8).
-- Hold at FF has the least margin: +8.1 ps at the grade's top, +7.7 ps in
+- Two row groups of release 1.4's top lead the mean by only about 9 ps at
+  FF (K2). The flow reads the event outputs 3 to 5 ps worse than sign-off
+  (K8).
+- Hold at FF has the least margin: +8.1 ps at release 1.5's top, +7.7 ps in
   its tile, +7.4 ps at the 1.06 GHz top.
 - The kit has no antenna rules, so antennas are not checked.
 
@@ -130,20 +177,23 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the benches of release 1.1 and of metal revision 1 on their patched
-sources, the tile's flow through global placement with its floorplan
+checks, the benches of release 1.1, of metal revision 1 and of revision B
+on their patched sources (revision B's beside the other steps), the tile's flow through global placement with its floorplan
 checks and equivalence proof, early sign-off of every level, and the
 project's checks on bad inputs, and ends with `N passed, M failed`.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS (the 1.1 ECO, both grade levels and metal revision 1 included), the sign-off command on each, and the project's own checks |
-| `make handoff`, `make handoff-1250`, `make handoff-1250-m1` | after `make signoff`: the hand-off sets of release 1.1, release 1.4 and release 1.5, each with a manifest |
+| `make signoff` | every level from a clean checkout to GDS (the 1.1 ECO, both grade levels, metal revision 1 and both levels of revision B included), the sign-off command on each, and the project's own checks |
+| `make handoff`, `make handoff-1250`, `make handoff-1250-m1`, `make handoff-1250-b` | after `make signoff`: the hand-off sets of release 1.1, release 1.4, release 1.5 and revision B, each with a manifest |
+| `make metal-trial-b` | the metal trial on a scratch copy of revision B's routed top (not released) |
+| `make pictures-b` | the pictures of revision B's levels with their spare clusters |
 | `make metal-top-1250 METAL_PATCH=FILE` | a metal-only fix of the grade's top from its spare cells (`metal-tile-1250` for the tile) |
 
 `build/` is a scratch folder and may be a link to a cache. The folders:
 `rtl/` and `tb/` (RTL, testbench, reference model), `eco/` (patches of
-release 1.1 and, in `eco/m1/`, of metal revision 1), `tests/`,
+release 1.1 and, in `eco/m1/` and `eco/revision_b/`, of metal revision 1
+and revision B), `tests/`,
 `constraints/` (SDC by level, mode, clock and interface), `flow/` (the
 layout flow by level, the ECO and the metal fix), `designs/` and
 `signoff/` (design files and sign-off configurations with the locked
