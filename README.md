@@ -143,8 +143,7 @@ fix.
   263.3 mW against the goal of 264.1 mW.
 - The design has fewer cells as placed than the requirements' estimate of
   about 218,000 (197,726 at 1.06 GHz, 202,403 in revision B without its
-  spares). No
-  logic was added to reach a size.
+  spares). No logic was added to reach a size.
 - DRC reads a sample of windows (P6, F3). Over metal revision 1's fix, the
   release run and eight more seeds read 23 of the 29 windows that the
   rerouted nets cross; six on the new `wdata[0]` route were read by none.
