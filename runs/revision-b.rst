@@ -132,6 +132,23 @@ rose on all three (read data +79.5 to +101.1 ps, clear +105.7 to +109.3,
 increment +101.9 to +121.0), and the top's worst setup and hold stayed at
 +50.7 and +10.1 ps, off the trial's paths.
 
+Sign-off's timing of the whole trial (``make signoff-metal-trial-b``,
+``frozen`` and ``slack`` only) passed both, with the top's worst setup and
+hold as before (+50.7 and +10.0 ps). Its per-endpoint slacks agree with the
+layout tool within a few picoseconds where an endpoint's worst path is the
+trial's path:
+
+=============================== ======================== ========================
+Endpoint, sign-off              Setup at SS              Hold at FF
+=============================== ======================== ========================
+``read_data[31]``               +111.9 to +77.2 (34.7)   +80.4 to +100.5
+``overflow_count[78]`` (clear)  +115.4 to +83.4 (32.0)   +78.5 to +78.5
+=============================== ======================== ========================
+
+The increment's path is not its endpoint's worst, so sign-off's
+per-endpoint table does not show its cost; the layout tool's 44.6 ps
+stands for it.
+
 Sign-off
 --------
 

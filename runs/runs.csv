@@ -145,3 +145,4 @@ predecoder_tile_1250_b,signoff-b-2,sign-off --record,39.9,,10.0,0,0,3750.6,f67bd
 predecoder_1250_b,signoff-clocks-b,sign-off (clocks slack),50.7,,10.0,,,,434ae91 working build on top-b-6; clocks 16 of 16 (port registers within 40 ps of their mean); slack 36 of 36
 predecoder_1250_b,signoff-full-b-2,sign-off --record,50.7,,10.0,0,0,2963.9,434ae91 working build on top-b-6 with revision B's bench; SIGNOFF PASS (31 checks); goals 6 of 6; faults 15 of 15; power 263.3 mW; report of the tile's signoff-b-2
 predecoder_1250_b,own-checks-b-1,own checks,33.2,,10.2,,,,89ff8d0 make own-checks-b on tile-b-1 and top-b-6: 16 of 17 steps passed; check-budgets-b failed (from_spine -35.7 ps and write_back -19.0 ps against the grade tile's budgets); flat setup +33.2 ps; drop 1.31% worst instance
+predecoder_1250_b,trial-b-4-signoff,sign-off (frozen slack),50.7,,10.0,,,,3a4eda1 on trial-b-4; frozen and slack pass; read_data[31] setup +111.9 to +77.2 ps and overflow_count[78] +115.4 to +83.4 ps at sign-off's SS
