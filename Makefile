@@ -163,10 +163,35 @@ own-checks:
 # grade, its tile before its top, and the grade's own checks.
 OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile check-budgets-top
 
+#
+# Every grade level starts from the 1.06 GHz tile's die and from release
+# 1.1's patched sources, so those come first. Three chains then run side by
+# side, each step in turn, each with its log in $(SIGNOFF_STEPS): the 1.06
+# GHz top and its ECO; the grade and metal revision 1; and revision B, whose
+# tile starts once the grade tile's run has ended and whose top's run starts
+# once the grade top's has (its frozen tables read both levels' DEFs). No
+# two runs of one level, or of a top and its tile, overlap.
+SIGNOFF_STEPS := build/checks/signoff_steps
+SIGNOFF_FIRST := signoff-tile eco-src m1-src b-src
+SIGNOFF_106 := signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS)
+SIGNOFF_1250 := signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS)
+SIGNOFF_B := after:signoff-tile-1250 signoff-tile-b final-top-b views-top-b after:signoff-top-1250 \
+	signoff-top-b $(OWN_CHECK_B_STEPS)
+
 signoff:
-	@scripts/run_steps.sh signoff-tile signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS) \
-	    signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS) \
-	    signoff-tile-b signoff-top-b $(OWN_CHECK_B_STEPS)
+	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
+	@export STEP_DONE_DIR=$(SIGNOFF_STEPS)/done && mkdir -p $$STEP_DONE_DIR && \
+	scripts/run_steps.sh $(SIGNOFF_FIRST) 2>&1 | tee $(SIGNOFF_STEPS)/first.log; \
+	for chain in 106 1250 b; do \
+	    case $$chain in 106) steps="$(SIGNOFF_106)";; 1250) steps="$(SIGNOFF_1250)";; b) steps="$(SIGNOFF_B)";; esac; \
+	    scripts/run_steps.sh $$steps > $(SIGNOFF_STEPS)/chain_$$chain.log 2>&1 & \
+	done; \
+	echo "=== three chains side by side, logs in $(SIGNOFF_STEPS)/chain_{106,1250,b}.log"; wait; \
+	for log in chain_106 chain_1250 chain_b; do echo "=== $$log"; grep '^===\|^failed steps\|passed, .* failed$$\|^SIGNOFF ' $(SIGNOFF_STEPS)/$$log.log; done; \
+	tail -qn1 $(SIGNOFF_STEPS)/first.log $(SIGNOFF_STEPS)/chain_*.log | \
+	    awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; read++ } \
+	    END { if (read != 4) { print "a tally of the sign-off steps is missing"; exit 1 } \
+	          print passed " passed, " failed " failed in all"; exit failed > 0 }'
 
 # Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
 # constraints of both levels, the drop map of every tile instance, and a

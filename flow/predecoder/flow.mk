@@ -42,8 +42,8 @@ TOP_THREADS ?= 8
 
 define top_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(TOP_BUILD)/synth/inputs.sha: $(TOP_DESIGN) FORCE

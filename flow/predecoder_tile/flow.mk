@@ -31,8 +31,8 @@ final-tile: $(TILE_BUILD)/final/$(TILE).gds $(TILE_BUILD)/final.png
 # is rewritten only then, and the stamp of a stage takes in the one before.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { echo '$(2)'; sha256sum $(1); } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 $(TILE_BUILD)/synth/inputs.sha: $(TILE_DESIGN) FORCE
