@@ -796,9 +796,9 @@ views (revision B's top reads revision B's tile everywhere).
        data's logic, so a metal fix cannot raise bits 7:0 without a spare
        stage on each changed read-data bit and a decode of ``0x005``.
      - The specification states the cost, which the trial's read-data
-       stage measures (43.7 ps at SS). Kept tie cells a bit would make the
-       change one moved pin, but need a cell model in the bench and a
-       keep rule in synthesis, and were not made.
+       stage measures (37.0 ps at SS in ``trial-b-4``). Kept tie cells a
+       bit would make the change one moved pin, but need a cell model in
+       the bench and a keep rule in synthesis, and were not made.
      - ``make metal-trial-b`` (read data)
    * - G6
      - low

@@ -696,8 +696,11 @@ top       37, gates and buffer SLVT of drive 2 or more;  68 on ``clk``; 6 on ``r
           6 and 7, and 5 beside band 5's
 ========= ============================================== =========================================
 
-One spare stage with its detour cost 43.7 ps of setup at SS on the worst
-read-data bit, 28.0 ps on the worst clear and 15.3 ps on the worst
-increment of the counts in the metal trial (layout tool, on a scratch copy
-of the routed top). A spare flop used on a row input must still have its
+One spare stage with its detour cost 37.0 ps of setup at SS on the worst
+read-data bit (``read_data[31]``, spare_16), 33.1 ps on the worst clear
+and 44.6 ps on the worst increment of the counts (band 4's
+``overflow_count[78]``, spares 3 and 4) in the metal trial ``trial-b-4``
+(layout tool, on a scratch copy of the routed top; record of revision B,
+Metal trial). Sign-off's timing of the same trial read 34.7 and 32.0 ps
+on the first two. A spare flop used on a row input must still have its
 clock pin moved onto its row group's buffer net, as in release 1.4.
