@@ -649,8 +649,11 @@ Release 1.6 is a new set of base layers for both levels of the grade,
 ``predecoder_tile_1250_b`` and ``predecoder_1250_b`` (Specification,
 Revision B of the 1.25 GHz grade). It has the function of metal revision
 1, now in the RTL, and drops into the place of release 1.4 or 1.5: ports,
-pins, pin order, outlines, budgets, clocks and modes are the same, and
-both LEF abstracts are byte for byte those of release 1.5.
+pins, pin order, outlines, the top's port budgets, clocks and modes are
+the same, and both LEF abstracts are byte for byte those of release 1.5.
+The tile's budgets for the scan inputs and the write-back outputs are
+raised to what revision B's top takes (460 and 410 ps); the tile had the
+slack, and its layout was made with the grade tile's budgets.
 
 Software sees the registers of metal revision 1 (a count is cleared only
 by a write with bit 0 = 1), except that ``REVISION`` at ``0x005`` reads
@@ -672,9 +675,14 @@ tile and top netlists                new; the top's register block gives the new
                                      take a new order (Scan order by clock group)
 SPEF, Liberty (SS, TT, FF)           new, extracted from and written for the new
                                      layouts
-SDC (func, shift)                    new, from the same constraint sources
+SDC (func, shift)                    new; the tile's from revision B's sign-off
+                                     constraints, whose scan-input budget is 460 ps
+                                     and write-back budget 410 ps (Specification,
+                                     Tile budgets of revision B)
 tile and top LEF                     the same files as in release 1.5
-constraint sources                   the same files (the grade's)
+constraint sources                   the grade's files, with revision B's tile
+                                     sign-off constraints in the tile's
+                                     ``constraints/signoff``
 drop maps of the tile instances      from revision B's own drop check
 spare lists                          both levels, with each spare flop's clock
                                      root (``clk`` or ``reg_clk``)

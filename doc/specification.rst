@@ -1364,6 +1364,35 @@ revision B, row groups by bit and leaves      7: 3 into tiles' scan inputs, 3
                                               input
 ============================================= ==================================
 
+Tile budgets of revision B
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's port budgets are the specification's and stay. The tile's
+budgets split each tile path between the levels (Speed grade at 1.25
+GHz, Budgets across the tile boundary). Revision B's tile is laid out, and its timing views written,
+with the grade tile's budgets. On revision B's routed top two parts came
+out over them, at SS from the mean clock arrival at the tile's registers:
+
+========================================= =========== ============ ============ ==========================
+Tile ports                                Top part    Grade tile's Revision B's Tile's slack at the
+                                                      budget       budget       grade tile's budget
+========================================= =========== ============ ============ ==========================
+``scan_in`` (scan port at the west end    435.7 ps,   400 ps       460 ps       +210 ps
+to band 7, behind a hold cell)            449.5 ps
+``state_write*``, ``state_out``           399.0 ps,   380 ps       410 ps       +154 ps
+(band 3's parity to the ring buffer's     401.4 ps
+address)
+========================================= =========== ============ ============ ==========================
+
+The first part is read on sign-off's parasitics, the second on the layout
+flow's. Revision B's tile is signed off and handed off with those two
+budgets raised to the larger part, rounded up to the next 10 ps that
+leaves more than 5 ps, and the scan inputs in a group of their own
+(``constraints/predecoder_tile_1250_b/signoff``), as the 1.06 GHz tile was
+after release 1.0. Every other budget is the grade tile's. The tile's
+slack on both groups covers the rise, so its layout is unchanged, and flat
+timing across both levels times these paths from end to end.
+
 Targets of revision B
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -42,9 +42,11 @@ BUDGETS_TOP_RUN ?= build/signoff/$(TOP)
 BUDGETS_ECO_RUN ?= build/signoff/$(ECO)
 BUDGETS_TILE_RUN ?= build/signoff/$(TILE)
 
+# The budgets that the grade's tile is signed off with
+GRADE_TILE_BUDGETS ?= constraints/$(TILE_1250)/interface.sdc
 # Tile views, the tile's interface constraints, its sign-off run (whose mean
 # clock arrival at SS in func is the tile's insertion delay) and its DEF
-BUDGETS_1250_TILE = $(GRADE_TILE_VIEWS) constraints/$(TILE_1250)/interface.sdc $(BUDGETS_1250_TILE_RUN) \
+BUDGETS_1250_TILE = $(GRADE_TILE_VIEWS) $(GRADE_TILE_BUDGETS) $(BUDGETS_1250_TILE_RUN) \
 	$(GRADE_TILE_BUILD)/final/$(TILE).def
 
 # The 1.06 GHz tile is signed off and handed off with the budgets in its

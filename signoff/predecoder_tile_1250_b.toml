@@ -47,16 +47,20 @@ workload = "$power_run"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
+# The layout and views were built with the grade tile's constraints.
+# Sign-off and hand-off read revision B's copies in its signoff folder,
+# whose scan and write-back budgets are revision B's top's parts.
 [[mode]]
 name = "func"
-sdc = ["constraints/predecoder_tile_1250/func.sdc"]
+sdc = ["constraints/predecoder_tile_1250_b/signoff/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/predecoder_tile_1250/shift.sdc"]
+sdc = ["constraints/predecoder_tile_1250_b/signoff/shift.sdc"]
 
-# Port budgets of the tile, from the grade top's part of each path; the SDC
-# gives their derivation
+# Port budgets of the tile, from the grade top's part of each path and, for
+# the scan inputs and the write-back, from revision B's top's; the SDC gives
+# their derivation
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
@@ -79,8 +83,12 @@ name = "row_parity"
 input_ns = [0.0, 0.36]
 
 [[timing.port]]
-name = ["rst_n", "config_valid", "config_write", "config_address*", "scan_en", "scan_in*"]
+name = ["rst_n", "config_valid", "config_write", "config_address*", "scan_en"]
 input_ns = [0.0, 0.40]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.46]
 
 [[timing.port]]
 name = "config_wdata*"
@@ -88,7 +96,7 @@ input_ns = [0.0, 0.48]
 
 [[timing.port]]
 name = ["state_write*", "state_out*"]
-output_ns = [0.0, 0.38]
+output_ns = [0.0, 0.41]
 
 [[timing.port]]
 name = "event_*"

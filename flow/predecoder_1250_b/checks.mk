@@ -3,6 +3,9 @@
 .PHONY: signoff-tile-b signoff-top-b lock-bench-b lock-design-tile-b early-tile-b early-top-b own-checks-b handoff-1250-b
 
 REVB_CHECKS := build/checks/revision_b
+# Revision B's tile signs off and hands off with these constraints; its
+# layout and views keep the grade tile's
+TILE_B_SIGNOFF_SDC_DIR := constraints/$(TILE_B)/signoff
 TILE_B_RUN := build/signoff/$(TILE_B)
 TOP_B_RUN := build/signoff/$(TOP_B)
 
@@ -42,7 +45,7 @@ REVB_SPARE_MIX_TOP := flop_0=SDFHx1_ASAP7_75t_R flop_1=SDFHx1_ASAP7_75t_R nand2_
 REVB_SCAN_HOLD_BUFFERS := 20
 
 REVB_GRADE = GRADE_TILE_LEVEL=$(TILE_B) GRADE_TILE_BUILD=$(TILE_B_BUILD) GRADE_TILE_VIEWS=$(TILE_B_VIEWS) \
-	GRADE_TILE_RUN=$(TILE_B_RUN) GRADE_TILE_SIGNOFF=signoff-tile-b GRADE_TOP_LEVEL=$(TOP_B) GRADE_TOP_SIGNOFF=signoff-top-b \
+	GRADE_TILE_RUN=$(TILE_B_RUN) GRADE_TILE_BUDGETS=$(TILE_B_SIGNOFF_SDC_DIR)/interface.sdc GRADE_TILE_SIGNOFF=signoff-tile-b GRADE_TOP_LEVEL=$(TOP_B) GRADE_TOP_SIGNOFF=signoff-top-b \
 	GRADE_TOP_BUILD=$(TOP_B_BUILD) GRADE_TOP_FINAL=$(TOP_B_BUILD)/final GRADE_TOP_RUN=$(TOP_B_RUN) GRADE_TOP_SRC=$(REVB_SRC) \
 	GRADE_CHECKS=$(REVB_CHECKS) SPARES_OUT=$(REVB_CHECKS)/spares ROW_LEAD_OUT=$(REVB_CHECKS)/row_lead \
 	GOALS_OUT=$(REVB_CHECKS)/goals BUDGETS_OUT=$(REVB_CHECKS)/budgets POWER_OUT=$(REVB_CHECKS)/power \
@@ -137,13 +140,15 @@ signoff-metal-trial-b: metal-trial-b b-src $(TOP_1250_BUILD)/final/$(TOP).def
 # Hand-off set of revision B: GDS, DEF, LEF, Liberty, netlist, SPEF and mode
 # constraints of both levels, the drop maps of every instance, the spare
 # lists with each spare flop's clock root, and a manifest that names the
-# runs. The constraints are the grade's.
+# runs. The constraints are the grade's, with revision B's tile sign-off
+# constraints in the tile's constraints/signoff.
 HANDOFF_1250_B := build/handoff_1250_b
 TILE_B_MODE_SDC := $(foreach mode,func shift,$(TILE_B_VIEWS)/$(TILE)_$(mode).sdc)
 TOP_B_MODE_SDC := $(foreach mode,func shift,$(TOP_B_VIEWS)/$(TOP)_$(mode).sdc)
 
 $(TILE_B_VIEWS)/modes.sha: $(TILE_B_VIEWS)/$(TILE)_SS.lib FORCE
 	$(call content_stamp,$(TILE_B_BUILD)/final/inputs.sha $(TILE_B_VIEWS)/$(TILE)_SS.spef $(TILE_1250_SDC) \
+	$(wildcard $(TILE_B_SIGNOFF_SDC_DIR)/*.sdc) \
 	$(TILE_B_SCRIPTS) flow/$(TILE_B)/modes.tcl,$(LAYOUT_VERSION))
 
 $(TILE_B_MODE_SDC): $(TILE_B_VIEWS)/$(TILE)_%.sdc: $(TILE_B_VIEWS)/modes.sha
@@ -172,6 +177,7 @@ handoff-1250-b: $(HANDOFF_B_TILE) $(HANDOFF_B_TOP)
 	cp $(HANDOFF_B_TILE) $(HANDOFF_1250_B)/$(TILE)/
 	cp $(HANDOFF_B_TOP) $(HANDOFF_1250_B)/$(TOP)/
 	cp -r constraints/$(TILE_1250) $(HANDOFF_1250_B)/$(TILE)/constraints
+	cp -r $(TILE_B_SIGNOFF_SDC_DIR) $(HANDOFF_1250_B)/$(TILE)/constraints/signoff
 	cp -r constraints/$(TOP_1250) $(HANDOFF_1250_B)/$(TOP)/constraints
 	cp $(REVB_IR)/summary.tsv $(REVB_IR)/instance_*.png $(REVB_IR_MORE) $(HANDOFF_1250_B)/$(TOP)/ir/
 	$(MAKE) --no-print-directory check-spares-b SPARE_LISTS=$(HANDOFF_1250_B)
