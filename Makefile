@@ -131,26 +131,27 @@ signoff-tile: final-tile views-tile
 	signoff run signoff/predecoder_tile.toml -j 8 $(SIGNOFF_FLAGS)
 
 signoff-top: final-top
-	signoff run signoff/predecoder.toml -j 8 $(SIGNOFF_FLAGS)
+	$(HEAVY) signoff run signoff/predecoder.toml -j 8 $(SIGNOFF_FLAGS)
 
 # Release 1.1: the ECO on the routed 1.0 top, which make rebuilds first
 signoff-eco: eco-top views-eco signoff/$(ECO)_frozen.toml
-	signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_FLAGS)
+	$(HEAVY) signoff run signoff/$(ECO).toml -j 8 $(SIGNOFF_FLAGS)
 
 # The 1.25 GHz grade, tile first. The top's run reads the tile's run folder,
 # which a tile run empties first, so the two never run side by side.
 signoff-tile-1250: final-tile-1250 views-tile-1250
 	signoff run signoff/$(TILE_1250).toml -j 8 $(SIGNOFF_FLAGS)
 
-signoff-top-1250: final-top-1250 views-top-1250
+# Its frozen table reads the routed top of release 1.1.
+signoff-top-1250: final-top-1250 views-top-1250 $(ECO_BUILD)/final/$(TOP).def
 	@test -s $(GRADE_TILE_RUN)/report.json || { echo "no finished run of the grade's tile in $(GRADE_TILE_RUN)"; exit 1; }
-	signoff run signoff/$(TOP_1250).toml -j 8 $(SIGNOFF_FLAGS)
+	$(HEAVY) signoff run signoff/$(TOP_1250).toml -j 8 $(SIGNOFF_FLAGS)
 
 # Metal revision 1 of the grade's top, on release 1.4's routed top and the
 # grade tile's run, which its check of levels reads
 signoff-m1: final-m1 views-tile-1250 m1-src $(M1_BUILD)/synth/$(TOP).v
 	@test -s $(GRADE_TILE_RUN)/report.json || { echo "no finished run of the grade's tile in $(GRADE_TILE_RUN)"; exit 1; }
-	signoff run signoff/$(M1).toml -j 8 $(SIGNOFF_FLAGS)
+	$(HEAVY) signoff run signoff/$(M1).toml -j 8 $(SIGNOFF_FLAGS)
 
 OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-tile scan-shift-top \
 	check-vt check-skew equivalence-tile power-peak-tile power-peak-top ir-instances flat-timing
@@ -169,18 +170,23 @@ OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile po
 # side, each step in turn, each with its log in $(SIGNOFF_STEPS): the 1.06
 # GHz top and its ECO; the grade and metal revision 1; and revision B, whose
 # tile starts once the grade tile's run has ended and whose top's run starts
-# once the grade top's has (its frozen tables read both levels' DEFs). No
-# two runs of one level, or of a top and its tile, overlap.
+# once the grade top's has (its frozen tables read both levels' DEFs); the
+# grade top's run starts once the ECO'd top's has, whose DEF its frozen
+# table reads. No two runs of one level, or of a top and its tile, overlap.
+# The tops' whole runs and the flat timing sessions take much memory: at
+# most two of them run at a time (scripts/slot.sh; three at once ran a
+# 47 GB machine out of memory).
+HEAVY := scripts/slot.sh
 SIGNOFF_STEPS := build/checks/signoff_steps
 SIGNOFF_FIRST := signoff-tile eco-src m1-src b-src
 SIGNOFF_106 := signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS)
-SIGNOFF_1250 := signoff-tile-1250 signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS)
+SIGNOFF_1250 := signoff-tile-1250 after:signoff-eco signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS)
 SIGNOFF_B := after:signoff-tile-1250 signoff-tile-b final-top-b views-top-b after:signoff-top-1250 \
 	signoff-top-b $(OWN_CHECK_B_STEPS)
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
-	@export STEP_DONE_DIR=$(SIGNOFF_STEPS)/done && mkdir -p $$STEP_DONE_DIR && \
+	@export STEP_DONE_DIR=$(SIGNOFF_STEPS)/done SLOT_DIR=$(SIGNOFF_STEPS)/slots && mkdir -p $$STEP_DONE_DIR && \
 	scripts/run_steps.sh $(SIGNOFF_FIRST) 2>&1 | tee $(SIGNOFF_STEPS)/first.log; \
 	for chain in 106 1250 b; do \
 	    case $$chain in 106) steps="$(SIGNOFF_106)";; 1250) steps="$(SIGNOFF_1250)";; b) steps="$(SIGNOFF_B)";; esac; \

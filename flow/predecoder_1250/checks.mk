@@ -140,5 +140,5 @@ ir-instances-1250: $(GRADE_PEAK_TOP)/report.json
 flat-timing-1250:
 	@$(call grade_need_run,$(GRADE_TILE_RUN),$(GRADE_TILE_SIGNOFF))
 	@$(call grade_need_run,$(GRADE_TOP_RUN),$(GRADE_TOP_SIGNOFF))
-	@$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(GRADE_CHECKS) FLAT_TOP_RUN=$(GRADE_TOP_RUN) \
+	@$(HEAVY) $(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(GRADE_CHECKS) FLAT_TOP_RUN=$(GRADE_TOP_RUN) \
 	    FLAT_TILE_RUN=$(GRADE_TILE_RUN) FLAT_CONSTRAINTS=constraints/$(TOP_1250)

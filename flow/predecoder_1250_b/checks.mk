@@ -29,7 +29,7 @@ signoff-tile-b: final-tile-b views-tile-b b-src $(TILE_1250_BUILD)/final/$(TILE)
 
 signoff-top-b: final-top-b views-top-b b-src $(TOP_1250_BUILD)/final/$(TOP).def
 	@test -s $(TILE_B_RUN)/report.json || { echo "no finished run of revision B's tile in $(TILE_B_RUN)"; exit 1; }
-	signoff run signoff/$(TOP_B).toml -j 8 $(SIGNOFF_FLAGS)
+	$(HEAVY) signoff run signoff/$(TOP_B).toml -j 8 $(SIGNOFF_FLAGS)
 
 # The grade's own checks on revision B: both levels, their whole runs and
 # revision B's patched sources stand in for release 1.4's, and every output

@@ -87,4 +87,4 @@ ir-instances-eco: $(ECO_PEAK)/report.json
 
 # Flat timing: the ECO's sign-off run with the tile's
 flat-timing-eco:
-	@$(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_CHECKS) FLAT_TOP_RUN=$(ECO_RUN)
+	@$(HEAVY) $(MAKE) --no-print-directory flat-timing CHECKS_OUT=$(ECO_CHECKS) FLAT_TOP_RUN=$(ECO_RUN)
