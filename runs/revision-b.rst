@@ -177,20 +177,31 @@ reset.
 Own checks
 ----------
 
-``make own-checks-b`` on the same layouts and runs: 16 of 17 steps passed.
-``check-budgets-b`` failed, and stands in ``signoff/pending``::
+``make own-checks-b`` on the same layouts and runs (``own-checks-b-1``):
+16 of 17 steps passed. ``check-budgets-b`` failed against the grade tile's
+budgets::
 
     from_spine  input   435.7 ps  g_band[7].u_tile/scan_in[2]  far end scan_in[58]   budget 400  -35.7  FAIL
     write_back  output  399.0 ps  g_band[3].u_tile/state_write_parity  far end g_band[3].u_band.u_ram_a.u_sram/addr_in[0]  budget 380  -19.0  FAIL
 
-The top's parts of these two tile port groups are over the grade tile's
-budgets, which revision B's tile was signed off with. Flat timing across
-both levels passes on the same paths (worst setup +33.2 ps, hold +10.2 ps
-at FF), so the block closes, but the tile's own constraints no longer bound
-what the top takes. The scan input's part grew with a hold cell on the way
-into band 7's tile. The fix is to re-derive revision B's tile budgets from
-the top's parts, as review row S1 did for the grade, and sign the tile off
-again; it was not done.
+The top's parts of these two tile port groups were over the grade tile's
+budgets, which revision B's tile was then signed off with. Flat timing
+across both levels passed on the same paths (worst setup +33.2 ps, hold
++10.2 ps at FF), but the tile's own constraints no longer bounded what the
+top takes. The scan input's part grew with a hold cell on the way into
+band 7's tile.
+
+The fix (Specification, Tile budgets of revision B) leaves both layouts as
+they are. Revision B's tile signs off and hands off with its own copy of
+the constraints (``constraints/predecoder_tile_1250_b/signoff``), in which
+the scan inputs are a group of their own at 460 ps and the write-back
+outputs have 410 ps: each the larger of the part on sign-off's parasitics
+and on the layout flow's (435.7 and 449.5 ps; 399.0 and 401.4 ps), rounded
+up to the next 10 ps that leaves more than 5 ps. The tile had +210 and
++154 ps on those groups at the grade tile's budgets. In the release 1.6
+run the tile's sign-off passed on them with the same worst setup and hold
+(+39.9, +10.0 ps), and ``check-budgets-b`` passed, 11 groups and none over
+(scan inputs +24.3 ps, write-back +11.0 ps against the new budgets).
 
 Other lines of the own checks::
 
@@ -234,5 +245,5 @@ worst-instance drop                    1.27%            1.31%
 
 The tile's setup fell from +55.7 to +39.9 ps with the larger clusters
 among its logic, above the goal of +35 ps, and flat setup from +42.5 to
-+33.2 ps, above +28.0 ps. Every goal of revision B is met; the one own check that fails is that of the tile's
-budgets above.
++33.2 ps, above +28.0 ps. Every goal of revision B is met, and since the
+tile's own budgets every own check passes (release 1.6).

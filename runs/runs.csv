@@ -146,3 +146,13 @@ predecoder_1250_b,signoff-clocks-b,sign-off (clocks slack),50.7,,10.0,,,,434ae91
 predecoder_1250_b,signoff-full-b-2,sign-off --record,50.7,,10.0,0,0,2963.9,434ae91 working build on top-b-6 with revision B's bench; SIGNOFF PASS (31 checks); goals 6 of 6; faults 15 of 15; power 263.3 mW; report of the tile's signoff-b-2
 predecoder_1250_b,own-checks-b-1,own checks,33.2,,10.2,,,,89ff8d0 make own-checks-b on tile-b-1 and top-b-6: 16 of 17 steps passed; check-budgets-b failed (from_spine -35.7 ps and write_back -19.0 ps against the grade tile's budgets); flat setup +33.2 ps; drop 1.31% worst instance
 predecoder_1250_b,trial-b-4-signoff,sign-off (frozen slack),50.7,,10.0,,,,3a4eda1 on trial-b-4; frozen and slack pass; read_data[31] setup +111.9 to +77.2 ps and overflow_count[78] +115.4 to +83.4 ps at sign-off's SS
+predecoder_tile,signoff-13,sign-off,56.7,,9.1,0,0,3659.0,bb93d8c release 1.6: make signoff from an empty build folder; layout equal to release 1.4; SIGNOFF PASS (28 checks); faults 5 of 5; report c12e45d5755f
+predecoder,signoff-full-13,sign-off,72.0,,6.8,0,0,2766.9,bb93d8c same run; layout equal; SIGNOFF PASS (30 checks); faults 7 of 7; report d8b7719a0aa6
+predecoder_eco,signoff-eco-8,sign-off,70.1,,7.4,0,0,2896.7,bb93d8c same run; ECO layout equal; SIGNOFF PASS (31 checks); faults 5 of 5; report 23e233eae7e0
+predecoder_tile_1250,signoff-7,sign-off,55.7,,7.7,0,0,3725.5,bb93d8c same run; layout equal to release 1.4; SIGNOFF PASS (29 checks); faults 5 of 5; report 48ff998aa0b5
+predecoder_tile_1250_b,signoff-b-3,sign-off --record,39.9,,10.0,0,0,3750.6,bb93d8c same run; revision B's tile with its own scan-input and write-back budgets; final DEF equal to tile-b-1; SIGNOFF PASS (29 checks); goals 3 of 3; faults 5 of 5; report 7fa4a5feea20
+predecoder_1250_b,signoff-full-b-3,sign-off --record,50.7,,10.0,0,0,2963.9,bb93d8c same run; final DEF equal to top-b-6; SIGNOFF PASS (31 checks); goals 6 of 6; faults 15 of 15; power 263.3 mW; report 64948527c3cb
+predecoder_1250_b,own-checks-b-2,own checks,33.2,,10.2,,,,bb93d8c same run: 17 of 17 own-check steps of revision B passed; check-budgets-b on revision B's tile budgets (scan inputs +24.3 ps, write-back +11.0 ps)
+predecoder_tile_1250_b,release-1.6,sign-off --release,39.9,,10.0,0,0,3750.6,bb93d8c beside the own checks; SIGNOFF PASS (30 checks); record 19 of 19 equal; goals 3 of 3; faults 5 of 5; report f9154b31106c
+predecoder_1250,signoff-full-10,sign-off,54.1,,8.4,0,0,2989.1,bb93d8c same clone; first run FAIL frozen (the ECO'd top's DEF not yet built beside it); run again: layout equal to release 1.4; SIGNOFF PASS (31 checks); goals 6 of 6; faults 12 of 12; report c14ae5b42af9
+predecoder_1250_m1,m1-signoff-2,sign-off,53.7,,8.1,0,0,2989.1,bb93d8c same clone; first run killed out of memory; run again: layout equal to release 1.5; SIGNOFF PASS (31 checks); goals 11 of 11; faults 14 of 14; report b6e8876f6522

@@ -27,6 +27,7 @@ built, with its figures and goals.
 
 | Release | Commit | Grade | Levels | What it is | Record |
 |---|---|---|---|---|---|
+| 1.6 | bb93d8c | 1.25 GHz | `predecoder_tile_1250_b`, `predecoder_1250_b` | revision B: new base layers of both levels with metal revision 1's function in the RTL, `REVISION` = `0x00000100`, spares by clock root | [runs/release-1.6.rst](runs/release-1.6.rst), [runs/revision-b.rst](runs/revision-b.rst) |
 | 1.5 | 8216439 | 1.25 GHz | `predecoder_tile_1250` (of 1.4), `predecoder_1250_m1` | metal revision 1 of the top: counts cleared on write bit 0, `REVISION` | [runs/release-1.5.rst](runs/release-1.5.rst), [runs/metal-1.5.rst](runs/metal-1.5.rst) |
 | 1.4 | b30e6dc | 1.25 GHz | `predecoder_tile_1250`, `predecoder_1250` | both levels anew with spare cells | [runs/release-1.4.rst](runs/release-1.4.rst) |
 | 1.3 | b513f26 | 1.25 GHz | `predecoder_tile_1250`, `predecoder_1250` | the top anew with early row clocks | [runs/release-1.3.rst](runs/release-1.3.rst) |
@@ -34,44 +35,44 @@ built, with its figures and goals.
 | 1.1 | 0392273 | 1.06 GHz | `predecoder_tile`, `predecoder_eco` | overflow counts, as an ECO | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | 9820e33 | 1.06 GHz | `predecoder_tile`, `predecoder` | the first sign-off | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
-Revision B of the 1.25 GHz grade, new base layers of both levels
-(`predecoder_tile_1250_b`, `predecoder_1250_b`) with metal revision 1's
-function in the RTL and `REVISION` = `0x00000100`, is built and signed off
-in the working build of commit 721c6c1 (record
-[runs/revision-b.rst](runs/revision-b.rst)). It becomes release 1.6 once
-a release build from a clean clone has been made in one pass; that build
-has not been run yet.
-
-Every level of release 1.5 gave SIGNOFF PASS in one `make signoff` run from
-a clean clone with an empty build folder, and every own check passed
-(52 of 54 steps at once, and the 1.0 top's sign-off and its budget check, which a stray earlier run had disturbed, again in the same clone). The figures below come from that run, whose rows in
-[runs/runs.csv](runs/runs.csv) are named in the tables.
+Release 1.6 was built from a clean clone of bb93d8c with an empty build
+folder in one `make signoff` run, with the hand-off sets and `--release`
+on both new levels. Revision B top's `--release` run had not ended when
+the record was written (27 checks passed, none failed, four to come), so
+the release is not complete. Every level gave SIGNOFF PASS and every final DEF
+equals that of its earlier release; two sign-off runs and the own checks
+that read them, and one `--release` run, ran again in the same clone,
+after a missing ordering in `make signoff` (fixed in d08c417) and after
+the machine ran out of memory (runs/release-1.6.rst). The figures below come from that run,
+whose rows in [runs/runs.csv](runs/runs.csv) are named in the tables.
 
 ## Targets and results
 
-### Revision B of the 1.25 GHz grade (working build, 721c6c1)
+### Revision B of the 1.25 GHz grade (release 1.6)
 
-Both levels gave SIGNOFF PASS (`signoff-b-2`, 29 checks, and
-`signoff-full-b-2`, 31 checks, goals 6 of 6, faults 15 of 15), and 16 of
-the 17 own checks passed (`own-checks-b-1`). The check of the tile's
-budgets failed and stands in `signoff/pending`. Every other target of the
+Both levels gave SIGNOFF PASS in the release run (`signoff-b-3`, 29
+checks, and `signoff-full-b-3`, 31 checks, goals 6 of 6, faults 15 of 15).
+`--release` passed on the tile (30 checks, record 19 of 19 equal); on the
+top it had not ended (above). All 17 own checks passed, the tile's
+budgets with revision B's own scan-input and write-back budgets
+(Specification, Tile budgets of revision B). Every other target of the
 grade is met as in the table of release 1.5 below.
 
 | Target | Goal | Release 1.5 | Revision B | Run |
 |---|---|---|---|---|
-| Setup at SS, top / tile | at least +40 / +35 ps | +53.7 / +55.7 ps | +50.7 / +39.9 ps | `signoff-full-b-2`, `signoff-b-2` |
-| Hold at FF, each level | no less than +7.3 ps | +8.1 / +7.7 ps | +10.0 / +10.0 ps | `signoff-full-b-2`, `signoff-b-2` |
+| Setup at SS, top / tile | at least +40 / +35 ps | +53.7 / +55.7 ps | +50.7 / +39.9 ps | `signoff-full-b-3`, `signoff-b-3` |
+| Hold at FF, each level | no less than +7.3 ps | +8.1 / +7.7 ps | +10.0 / +10.0 ps | `signoff-full-b-3`, `signoff-b-3` |
 | Flat setup | no less than +28.0 ps | +42.5 ps | +33.2 ps | `make flat-timing-b` |
 | Hold cells on the row inputs / at the top | at most 900 / 1,500 | 879 / 1,031 | 586 / 688 | `make check-goals-b` |
 | Hold cells on scan paths at the top | at most 20 | 72 | 5 | `make check-goals-b` |
 | Top's own cells without spares | at most 26,500 | 25,781 | 24,563 | `make check-goals-b` |
-| Power at `workload`, spares included | at most 264.1 mW | 262.3 mW | 263.3 mW (estimate) | `signoff-full-b-2` |
+| Power at `workload`, spares included | at most 264.1 mW | 262.3 mW | 263.3 mW (estimate) | `signoff-full-b-3` |
 | Macro clock slew at SS | at most 100 ps | at most 60.9 ps | at most 60.6 ps | `make check-row-lead-b` |
 | Spares | 1% to 2% of each level's cells | 1.62% / 1.38% | 1.61% / 1.92% | `make check-spares-b` |
 | Reach to a complete, unused cluster on the register's own free-running clock, tile / top | at most 20 / 40 um | 26.7 / 59.3 um | 15.6 / 33.6 um | `make check-spares-b` |
 | Spare flops behind a clock gate | none | 10 in the tile | none | `make check-spares-b` |
 | One spare stage at the register block and the counts, setup lost at SS | at most 45 ps | about 86 ps | 37.0, 33.1 and 44.6 ps | `make metal-trial-b` (`trial-b-4`) |
-| Tile budgets against the top's parts | top part within each budget | met | from_spine 35.7 ps and write_back 19.0 ps over (pending) | `make check-budgets-b` |
+| Tile budgets against the top's parts | top part within each budget | met | met; least margin +11.0 ps (write-back), scan inputs +24.3 ps, on revision B's tile budgets | `make check-budgets-b` |
 | Drop at the worst instance | 3% per rail | 1.27% | 1.31% | `make ir-instances-b` |
 
 ![Revision B's top with its spare clusters by clock root](doc/figures/predecoder_1250_b_spares.png)
@@ -129,14 +130,18 @@ fix.
 
 ## What stays open
 
-- Release 1.6 is not made: revision B is signed off in the working build,
-  and the release build from a clean clone, its hand-off set and
-  `--release` runs are still to run.
-- Revision B's tile budgets: the top takes 435.7 ps of the 400 ps budget
-  of the tile's scan and configuration inputs, behind a hold cell into
-  band 7's tile, and 399.0 ps of the 380 ps of its write-back outputs.
-  Flat timing passes (+33.2 ps), but the tile's sign-off constraints do not
-  bound these parts until its budgets are re-derived (`signoff/pending`).
+- Release 1.6 is not complete: revision B top's `--release` run had not
+  ended when its record was written, and is to run again to its end.
+- Revision B's tile signs off with its own budgets for the scan inputs
+  (460 ps) and the write-back outputs (410 ps), raised from the grade
+  tile's 400 and 380 ps to what revision B's top takes; its layout was made
+  with the grade tile's. The least margin of a tile budget at the top is
+  +11.0 ps (write-back).
+- The release run of 1.6 needed two sign-off runs, seven own checks and
+  revision B top's `--release` run again: the grade top's run started
+  before the ECO'd top that its frozen table reads had been built, and
+  three runs side by side ran the machine out of memory, twice. `make signoff` at d08c417 orders the first and holds the
+  runs to two at a time; it has not run from a clean clone since.
 - Power and IR drop are estimates: the macros have a typical-only timing
   view and a stub layout, and each counts at its Liberty power plus the
   specification's 4 mW (4.72 mW in the grade). Revision B's power is
@@ -147,7 +152,9 @@ fix.
 - DRC reads a sample of windows (P6, F3). Over metal revision 1's fix, the
   release run and eight more seeds read 23 of the 29 windows that the
   rerouted nets cross; six on the new `wdata[0]` route were read by none.
-  The router's own check covers the whole die.
+  Eight of the 20 seeds that would end the search have run: a draw takes
+  about 35 minutes at four threads, and no more were run. The router's own
+  check covers the whole die.
 - In releases 1.4 and 1.5 ten tile spare flops hang behind clock gates,
   the top's `reg_clk` clusters leave 27 `clk` registers beyond 40 um, and a
   spare stage costs about 86 ps (P1, P2, F4); revision B closes these in
