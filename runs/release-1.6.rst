@@ -159,3 +159,10 @@ still to come. Its verdict is not part of this record, and the release
 of 1.6 is not complete until that run has passed: the same command on the
 same clone, ``signoff run signoff/predecoder_1250_b.toml --release``, is
 to run again to its end.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of d08c417 with an empty HOME passed 36 of 36
+steps in 2,642 s while the release runs held the machine (at the lowest
+priority beside them); on a quiet machine it took 895 s at caa932b.
