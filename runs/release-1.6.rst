@@ -88,7 +88,7 @@ Verdicts
     --release, revision B tile:       SIGNOFF PASS predecoder_tile_1250_b: 30 passed; not applicable: macros, antenna, rebuilt, levels
                                       (record 19 of 19 equal, goals 3 of 3, faults 5 of 5)
     --release, revision B top:        killed out of memory at 14:35; run again from 14:42, not ended
-                                      when this record was written (27 checks passed, none failed)
+                                      when this record was written (30 checks passed, none failed)
 
 ``--record`` left runs/signoff.csv unchanged: every level's figures equal
 the recorded ones, revision B's those of its working build. Planted faults
@@ -149,16 +149,15 @@ Revision B top's release run
 ----------------------------
 
 The second ``--release`` run of ``predecoder_1250_b``, started at 14:42 at
-four threads, had not ended when this record was written (16:36 UTC). By
-then 27 checks had passed and none had failed: lock, placement, size,
+four threads, had not ended when this record was written (16:43 UTC). By
+then 30 checks had passed and none had failed: lock, placement, size,
 structure, grid, design, frozen, equiv, rtl, crossings, parasitics,
 electrical, slack, corners, power, macros, lvs, exceptions, clocks,
-constrained, sdc, coverage, ir, routing, bench, gatesim and mutants; drc
-had read 193 of its 195 windows, and goals, faults, levels and record were
-still to come. Its verdict is not part of this record, and the release
-of 1.6 is not complete until that run has passed: the same command on the
-same clone, ``signoff run signoff/predecoder_1250_b.toml --release``, is
-to run again to its end.
+constrained, sdc, coverage, ir, routing, bench, gatesim, mutants, drc,
+levels and goals; faults and record were still to come. Its verdict is
+not part of this record, and the release of 1.6 is not complete until
+that run has passed: the same command on the same clone, ``signoff run
+signoff/predecoder_1250_b.toml --release``, is to run again to its end.
 
 CI
 --

@@ -38,7 +38,7 @@ built, with its figures and goals.
 Release 1.6 was built from a clean clone of bb93d8c with an empty build
 folder in one `make signoff` run, with the hand-off sets and `--release`
 on both new levels. Revision B top's `--release` run had not ended when
-the record was written (27 checks passed, none failed, four to come), so
+the record was written (30 checks passed, none failed, faults and record to come), so
 the release is not complete. Every level gave SIGNOFF PASS and every final DEF
 equals that of its earlier release; two sign-off runs and the own checks
 that read them, and one `--release` run, ran again in the same clone,
