@@ -223,7 +223,7 @@ ECO's configuration lists them.
        in neither read: 94 words at one overflowed word a cycle.
      - The promise is gone. Interface says which words a read followed by a
        clear loses, and that exact totals come from reads alone, at most
-       61.8 us apart at full rate.
+       61.8 us apart at full rate (52.4 us in the 1.25 GHz grade).
      - ``overflow`` (clears of bands 1 and 6 in mid-traffic, every read
        checked exactly), fault ``e2_clear_drops_word_on_its_edge``
    * - E3

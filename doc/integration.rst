@@ -287,7 +287,8 @@ Here ``k`` and ``m`` are the first edges that sample the reset pin high.
 After core reset, and again after BIST, no band is aligned. Every stream
 must then stay idle for at least ``G`` edges before the first row of a
 round, and a row that comes sooner is dropped. ``G`` is the ``GAP``
-register, which core reset sets to 255 edges (about 240 ns). For example,
+register, which core reset sets to 255 edges (about 240 ns at 1.06 GHz
+and 204 ns at 1.25 GHz). For example,
 a source that holds ``syndrome_valid`` low for 300 ``clk`` cycles after
 ``rst_n`` rises has its next row taken as row 0, of a round without
 history. The host may lower ``G`` once it knows the longest gap that the
@@ -304,7 +305,8 @@ the register port:
    band that drops one sets its sticky ``bist_drop`` bit.
 2. Write 1 to bit 0 of ``BIST`` (``0x000``).
 3. Read ``BIST`` until ``done`` (bit 1) is 1. ``busy`` stays 1 for 659
-   ``clk`` edges, about 0.62 us, from the edge that takes the start.
+   ``clk`` edges from the edge that takes the start, about 0.62 us at
+   1.06 GHz and 0.53 us at 1.25 GHz.
 4. Read ``BIST_PASS`` (``0x001``) and ``BIST_FAIL`` (``0x002``). Bit ``2b``
    is macro A of band ``b`` and bit ``2b+1`` its macro B, so a good part
    reads ``0xffff`` and 0.
@@ -358,10 +360,10 @@ Sign-off holds ``scan_en`` constant in each mode (0 in ``func``, 1 in
 ``shift``), so it times no path through a change of the enable. The
 layout leaves it free, so that the shift paths get hold repair as well,
 and times it as an input on each clock with 5% of the period (47 ps on
-``clk``, 500 ps on ``reg_clk``). Because its changes are not signed off,
-the tester should change ``scan_en`` only with the clocks stopped, or with
-one idle shift cycle on either side of the change. The shift simulation
-has no delays, and capture was not simulated.
+``clk`` at 1.06 GHz and 40 ps at 1.25 GHz, 500 ps on ``reg_clk``). Because
+its changes are not signed off, the tester should change ``scan_en`` only
+with the clocks stopped, or with one idle shift cycle on either side of the
+change. The shift simulation has no delays, and capture was not simulated.
 
 Power
 -----
