@@ -55,8 +55,9 @@ may follow each other back to back. The stream carries no round marker, so
 a band finds row 0 by an idle gap.
 
 Each band counts idle edges (edges with ``syndrome_valid[b]`` = 0) since
-its last row, or since the end of core reset or BIST. The gap length ``G``
-is the ``GAP`` register.
+its last row, or since the end of core reset or BIST. After BIST the first
+edge counted is the one after ``busy`` falls, 660 edges after the edge that
+takes the start. The gap length ``G`` is the ``GAP`` register.
 
 * A band that is not aligned drops every row. Once ``G`` idle edges have
   been counted it is aligned, and the next row is taken as row 0.
@@ -72,6 +73,10 @@ is the ``GAP`` register.
 * The source must keep every idle gap inside a round shorter than ``G``
   edges. ``G`` resets to 255, the largest value, and the host may lower it.
   ``G`` = 0 acts as ``G`` = 1.
+* Each edge compares the count with the ``G`` in use on that edge. When
+  ``G`` is lowered to or below the idle edges already counted, the first
+  edge that uses it decides the gap. If that edge samples a row, the row is
+  taken as row 0, after the round in progress is cut as above.
 
 A band keeps a history flag. It is clear after core reset, after BIST and
 after a cut round. While it is clear, the previous round's state is taken
@@ -171,6 +176,8 @@ The port is a four-phase handshake on ``reg_clk``. The host sets
 ``reg_write``, ``reg_addr`` and ``reg_wdata``, then raises ``reg_req`` and
 holds all four until ``reg_ack`` rises. It then lowers ``reg_req``, and
 ``reg_ack`` falls after it. A new request may start once ``reg_ack`` is 0.
+``reg_clk`` may stop between accesses, while ``reg_req`` and ``reg_ack``
+are 0.
 ``reg_rdata`` is the read data while ``reg_ack`` is 1 (0 for a write) and
 0 while ``reg_ack`` is 0. The access itself is done in the core clock
 domain. ``reg_ack`` rises on the third ``reg_clk`` edge after the edge
@@ -233,14 +240,14 @@ often a band overflows. The count of band ``b`` goes up by one on every
 both 1, that is, on the edge at which the decoder takes the word. At
 65,535 it stays there. Words without ``event_overflow`` are not counted.
 
-An access of a top register is performed on one ``clk`` edge, the perform
-edge: the third core edge after the register block takes the request, the
-same edge on which a write of ``GAP`` or ``BAND_STATUS`` acts. Without
-metastability in the request's synchronizer, that is the fifth ``clk`` edge
-after the ``reg_clk`` edge that samples ``reg_req`` high. A write of a
-count acts on the perform edge. A read returns the count as it stands after
-the perform edge, and the port takes it on the next edge. Where two things
-meet on one count:
+Every access, to a top or a band register, is performed on one ``clk``
+edge, the perform edge: the third core edge after the register block takes
+the request, the same edge on which a write of ``GAP`` or ``BAND_STATUS``
+acts. Without metastability in the request's synchronizer, that is the
+fifth ``clk`` edge after the ``reg_clk`` edge that samples ``reg_req``
+high. A write of a count acts on the perform edge. A read returns the
+count as it stands after the perform edge, and the port takes it on the
+next edge. Where two things meet on one count:
 
 * A word counted on the perform edge of a read is in the value read, and a
   word counted on the next edge is not. A read whose perform edge brings
@@ -262,8 +269,9 @@ count is cleared twice, and words counted between the two clears are not
 seen. Words counted between a read and a later clear are in neither value
 read either, so a read followed by a clear can lose words. Exact totals
 come from reads alone: the host reads each count often enough that it
-never reaches 65,535 (at most 61.8 us apart at one overflowed word a
-cycle) and takes the difference of successive values.
+never reaches 65,535 (at one overflowed word a cycle, at most 61.8 us
+apart at 1.06 GHz and 52.4 us at 1.25 GHz) and takes the difference of
+successive values.
 
 Metal revision 1 of the 1.25 GHz grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -341,7 +349,9 @@ Mask writes go to the shadow set. A commit marks the band's shadow set
 pending, and the whole set is copied to the active masks on the edge that
 takes the band's next row 0, which then runs with the new masks, as does
 every later row. The rows before it all run with the old masks, so no
-round runs with masks that are half old and half new. Where requests meet:
+round runs with masks that are half old and half new. The copy for a row 0
+sampled on edge ``n`` is made on edge ``n+1``, and the rules below mean that
+edge. Where requests meet:
 
 * A shadow write to a band cancels its pending commit, so a set that is
   being rewritten is never half copied. The host commits again after the
@@ -361,7 +371,9 @@ BIST
 
 Writing ``BIST`` bit 0 starts a March C- test of all 16 macros at once.
 Every band stops taking rows at once, and rows that arrive during BIST
-are dropped and set that band's sticky ``bist_drop`` bit. BIST waits 16
+are dropped and set that band's sticky ``bist_drop`` bit. A row sampled on
+the edge that takes the start is still taken, and rows from the next edge
+on are dropped. BIST waits 16
 edges for write-backs in flight, then runs the six March elements, ten
 operations a word in all, over the 64 words with solid all-0 and all-1
 data: up 0, up (read 0, write 1), up (read 1,
@@ -369,8 +381,10 @@ write 0), down (read 0, write 1), down (read 1, write 0), up (read 0).
 A macro's fail bit is set at the first read that differs from the
 expected data, and at the end every macro without a fail bit gets its
 pass bit. Both sets of bits and ``done`` are cleared at the start. While
-BIST runs, ``busy`` is 1. At the end ``done`` is set, every band is not aligned and its history is clear. A
-start while BIST runs is ignored. ``busy`` is 1 for 659 edges from the
+BIST runs, ``busy`` is 1 and every band reads not aligned and without
+history. At the end ``done`` is set, every band is not aligned and its
+history is clear. A start while BIST runs is ignored, including one taken
+on the edge on which ``busy`` falls. ``busy`` is 1 for 659 edges from the
 edge that takes the start write, and the round parity is not changed. The host
 should start it only with every stream idle; mask registers may be
 written during BIST.
@@ -405,7 +419,12 @@ core reset               All core state is cleared: alignment, history, round
                          performed is still acknowledged, with its read data.
 register reset           ``reg_ack`` and ``reg_rdata`` go to 0, and the port's
 (``reg_rst_n`` low)      request and acknowledge registers on both sides are
-                         cleared. No access starts during it. A request held
+                         cleared. The port's ``reg_clk`` registers enter
+                         reset on the second ``reg_clk`` edge that samples
+                         ``reg_rst_n`` low. An access that the reset meets
+                         before then is either acknowledged with its read
+                         data, or not acknowledged and performed again after
+                         the reset. No access starts during it. A request held
                          through the reset is performed again after it, so a
                          write may be done twice. Every register takes that
                          without harm. Traffic, masks and BIST are not

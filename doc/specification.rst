@@ -281,6 +281,11 @@ Syndrome streams. In short:
 * A gap of ``G`` idle edges while a row other than 0 is expected cuts the
   round. The band sets its sticky ``align_error`` bit, clears history and
   armed, and expects row 0.
+* The gap is decided on a row edge too. A row that comes after at least
+  ``G`` counted idle edges is row 0, after a cut of the round in progress.
+  With ``G`` unchanged this never acts, because the ``G``-th idle edge has
+  already decided, but a ``G`` that the host lowers under a band's count
+  takes effect on its first edge, whether that edge is idle or not.
 
 This puts two rules on the source. Each gap inside a round must be shorter
 than ``G``, and each stream must stay idle for at least ``G`` edges after
@@ -313,11 +318,11 @@ until its patches are written.
 The shadow set exists because a patch change is slow compared with a
 round. Six mask words and a commit take seven register accesses of about
 six ``reg_clk`` cycles each, about 420 ns, while a round of 64 rows back to
-back takes 60 ns. Written directly, the masks would be half old and half
-new for several rounds. The host writes the shadow set and then commits,
-and the tile copies the whole set into the active set when it registers the
-band's next row 0 (edge 1). The rules for writes and commits that meet are
-in Interface, Register port.
+back takes 60 ns at 1.06 GHz. Written directly, the masks would be half old
+and half new for several rounds. The host writes the shadow set and then
+commits, and the tile copies the whole set into the active set when it
+registers the band's next row 0 (edge 1). The rules for writes and commits
+that meet are in Interface, Register port.
 
 The column mask is used by the scan between edges 1 and 2, so each row sees
 the column mask that was active when it entered the tile. The row mask is
@@ -394,8 +399,12 @@ k+2, m+2  distribution register 1                first non-reset value
 k+3       first non-reset value
 ========= ====================================== ================================
 
-A core-domain copy of ``reg_rst_n``, through its own synchronizer, clears
-the core-side acknowledge and read-data registers of the port. What a reset
+A core-domain copy of ``reg_rst_n``, through its own synchronizer, holds
+off new accesses. It reaches the core up to two ``reg_clk`` cycles before
+the port's ``reg_clk`` registers enter reset, which still take the
+acknowledge and read data in that time, so it clears neither. The core
+clears both only when the synchronized request falls, and a register reset
+lowers the request only once the ``reg_clk`` registers are in reset. What a reset
 of one domain alone does, and what happens to a transfer that meets it, is
 given in Interface, Resets. No port takes a transfer while the logic behind
 it is in reset.

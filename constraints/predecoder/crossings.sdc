@@ -26,8 +26,10 @@ set acknowledge_sync [get_pins {u_reg_port.u_acknowledge_sync.first_stage*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $acknowledge_sync
 set_false_path -hold -from [get_clocks clk] -to $acknowledge_sync
 
-# Read data is held by the core while the acknowledge is high, and the port
-# loads it only once the synchronized acknowledge has risen.
+# Read data is held by the core from the acknowledge until the request
+# falls, and the port loads it only once the synchronized acknowledge has
+# risen. A register reset lowers the request only once the port's reg_clk
+# registers are in reset, so they never load read data that the core clears.
 set read_data [get_pins {u_reg_port.reg_rdata*/D}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk] -to $read_data
 set_false_path -hold -from [get_clocks clk] -to $read_data
