@@ -30,6 +30,10 @@ include flow/predecoder_1250_m1/checks.mk
 include flow/predecoder_tile_1250_b/flow.mk
 include flow/predecoder_1250_b/flow.mk
 include flow/predecoder_1250_b/checks.mk
+include flow/predecoder_c/flow.mk
+include flow/predecoder_c/checks.mk
+include flow/predecoder_1250_c/flow.mk
+include flow/predecoder_1250_c/checks.mk
 
 CHECK_OUT := build/checks
 
@@ -40,17 +44,16 @@ CHECK_OUT := build/checks
 help:
 	@echo "make ci        what CI runs: lock, design and bench, tile flow to global placement,"
 	@echo "               equivalence, early sign-off of every level, floorplan checks"
-	@echo "make signoff   every level from a clean checkout to GDS, the release 1.1 ECO on the 1.0 top"
-	@echo "               and the 1.25 GHz grade with its metal revision 1 and revision B, then the"
-	@echo "               sign-off command and the own checks"
-	@echo "make handoff   after make signoff: views, constraints and drop maps of the tile and the"
-	@echo "               ECO'd top in build/handoff"
-	@echo "make handoff-1250"
-	@echo "               after make signoff: the same of both levels of the 1.25 GHz grade in build/handoff_1250"
-	@echo "make handoff-1250-m1"
-	@echo "               after make signoff: the grade's set with the top of metal revision 1 in build/handoff_1250_m1"
-	@echo "make handoff-1250-b"
-	@echo "               after make signoff: both levels of revision B of the grade in build/handoff_1250_b"
+	@echo "make signoff   the released levels from a clean checkout to GDS: the 1.06 GHz tile and"
+	@echo "               revision C of its top, revision B's tile of the 1.25 GHz grade and revision C"
+	@echo "               of the grade's top, then the sign-off command and the own checks"
+	@echo "make handoff-c after make signoff: views, constraints and drop maps of the 1.06 GHz tile and"
+	@echo "               revision C of its top in build/handoff_c"
+	@echo "make handoff-1250-c"
+	@echo "               after make signoff: revision B's tile and revision C of the grade's top in"
+	@echo "               build/handoff_1250_c"
+	@echo "The hand-off sets of earlier releases (handoff, handoff-1250, handoff-1250-m1,"
+	@echo "handoff-1250-b) are built at their release commits."
 
 # Sign-off command, groups that need only the sources
 lock-bench-top:
@@ -89,24 +92,24 @@ early-top-1250: $(TOP_1250_BUILD)/synth/$(TOP).v
 	signoff run signoff/$(TOP_1250).toml -j 4 --early $< --out $(CHECK_OUT)/$(TOP_1250).early
 
 # CI: every step runs, and the tally decides
-CI_STEPS := lock-bench-top lock-design-tile lock-bench-eco xcheck test-xcheck-bad place-tile check-floorplan-tile \
+CI_STEPS := lock-bench-top lock-design-tile xcheck test-xcheck-bad place-tile check-floorplan-tile \
 	test-check-floorplan equivalence-tile test-equivalence-tile-bad scan-shift-tile test-scan-shift-bad \
 	test-check-vt-bad test-ir-compose-bad early-tile synth-top early-top
 
 CI_STEPS += lock-design-tile-1250 lock-design-1250 early-tile-1250 check-floorplan-tile-1250 synth-top-1250 early-top-1250
 CI_STEPS += test-check-goals-bad test-flat-timing-goal-bad test-check-skew-open-bad test-check-skew-open-pass test-power-breakdown-bad
-CI_STEPS += test-check-spares-bad lock-bench-m1 check-floorplan-tile-b early-tile-b
+CI_STEPS += test-check-spares-bad check-floorplan-tile-b early-tile-b
 
-# Revision B's bench and its top's early run need only revision B's
-# patched sources, so they run beside the other steps once those exist.
-# They take the sources' stamps as they are, which the other steps may
-# write at the same time.
-CI_SIDE_STEPS := lock-bench-b lock-design-tile-b synth-top-b early-top-b
-CI_SIDE_FLAGS := -o $(ECO_SRC)/inputs.sha -o $(REVB_SRC)/inputs.sha
+# The benches and early runs of the released tops, and revision B's tile's
+# design check, need only the patched sources, so they run beside the other
+# steps once those exist. They take the sources' stamps as they are, which
+# the other steps may write at the same time.
+CI_SIDE_STEPS := lock-design-tile-b lock-bench-c synth-top-c early-top-c lock-bench-1250-c synth-top-1250-c early-top-1250-c
+CI_SIDE_FLAGS := -o $(ECO_SRC)/inputs.sha -o $(REVB_SRC)/inputs.sha -o $(REVC_SRC)/inputs.sha -o $(REVC_1250_SRC)/inputs.sha
 
 ci:
 	@mkdir -p $(CHECK_OUT)
-	@$(MAKE) --no-print-directory b-src
+	@$(MAKE) --no-print-directory b-src c-src c1250-src
 	@STEP_MAKE_FLAGS="$(CI_SIDE_FLAGS)" scripts/run_steps.sh $(CI_SIDE_STEPS) > $(CHECK_OUT)/ci_side.log 2>&1 & side=$$!; \
 	scripts/run_steps.sh $(CI_STEPS) | tee $(CHECK_OUT)/ci_main.log; main=$${PIPESTATUS[0]}; \
 	wait $$side; side_status=$$?; \
@@ -159,44 +162,45 @@ OWN_CHECK_STEPS := xcheck check-floorplan-tile check-channels-top scan-shift-til
 own-checks:
 	@scripts/run_steps.sh $(OWN_CHECK_STEPS)
 
-# Release 1.1: the tile, the 1.0 top that the ECO starts from, the ECO'd
-# top, the tile's own checks and those of the ECO'd top. Then the 1.25 GHz
-# grade, its tile before its top, and the grade's own checks.
-OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile check-budgets-top
-
+# make signoff signs off the levels that the project releases: the 1.06 GHz
+# tile with revision C of its top, and revision B's tile of the 1.25 GHz
+# grade with revision C of the grade's top. Earlier levels are only laid
+# out, where a released level starts from them: the 1.0 top and revision
+# B's top give the outlines and pins that the frozen tables compare, and
+# the grade tile gives revision B's tile its die. The ECO of release 1.1
+# and metal revision 1 of release 1.5 are out of this build and of CI. Their
+# scripts and patches stay, and make signoff at the release 1.6 commit runs
+# them with every earlier level.
 #
-# Every grade level starts from the 1.06 GHz tile's die and from release
-# 1.1's patched sources, so those come first. Three chains then run side by
-# side, each step in turn, each with its log in $(SIGNOFF_STEPS): the 1.06
-# GHz top and its ECO; the grade and metal revision 1; and revision B, whose
-# tile starts once the grade tile's run has ended and whose top's run starts
-# once the grade top's has (its frozen tables read both levels' DEFs); the
-# grade top's run starts once the ECO'd top's has, whose DEF its frozen
-# table reads. No two runs of one level, or of a top and its tile, overlap.
-# The tops' whole runs and the flat timing sessions take much memory: at
-# most two of them run at a time (scripts/slot.sh; three at once ran a
-# 47 GB machine out of memory).
+# The tile's layout and the patched sources come first. Two chains then run
+# side by side, each step in turn, each with its log in $(SIGNOFF_STEPS):
+# the 1.06 GHz levels, and the grade's. The tops' whole runs and the flat
+# timing sessions take much memory, so at most two of them run at a time
+# (scripts/slot.sh; three at once ran a 47 GB machine out of memory).
 HEAVY := scripts/slot.sh
 SIGNOFF_STEPS := build/checks/signoff_steps
-SIGNOFF_FIRST := signoff-tile eco-src m1-src b-src
-SIGNOFF_106 := signoff-top signoff-eco $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_ECO_STEPS)
-SIGNOFF_1250 := signoff-tile-1250 after:signoff-eco signoff-top-1250 $(OWN_CHECK_1250_STEPS) signoff-m1 $(OWN_CHECK_M1_STEPS)
-SIGNOFF_B := after:signoff-tile-1250 signoff-tile-b final-top-b views-top-b after:signoff-top-1250 \
-	signoff-top-b $(OWN_CHECK_B_STEPS)
+SIGNOFF_FIRST := final-tile views-tile eco-src b-src c-src c1250-src
+# The tiles' own checks leave out their budgets, which each top's budget
+# check holds against that top's parts
+OWN_CHECK_TILE_STEPS := check-floorplan-tile scan-shift-tile equivalence-tile power-peak-tile
+OWN_CHECK_TILE_B_STEPS := check-floorplan-tile-b scan-shift-tile-b equivalence-tile-b power-peak-tile-b
+SIGNOFF_106 := signoff-tile final-top final-top-c views-top-c signoff-top-c $(OWN_CHECK_TILE_STEPS) $(OWN_CHECK_C_STEPS)
+SIGNOFF_1250 := final-tile-b views-tile-b signoff-tile-b $(OWN_CHECK_TILE_B_STEPS) final-top-b final-top-1250-c \
+	views-top-1250-c signoff-top-1250-c $(OWN_CHECK_1250_C_STEPS)
 
 signoff:
 	@rm -rf $(SIGNOFF_STEPS) && mkdir -p $(SIGNOFF_STEPS)
 	@export STEP_DONE_DIR=$(SIGNOFF_STEPS)/done SLOT_DIR=$(SIGNOFF_STEPS)/slots && mkdir -p $$STEP_DONE_DIR && \
 	scripts/run_steps.sh $(SIGNOFF_FIRST) 2>&1 | tee $(SIGNOFF_STEPS)/first.log; \
-	for chain in 106 1250 b; do \
-	    case $$chain in 106) steps="$(SIGNOFF_106)";; 1250) steps="$(SIGNOFF_1250)";; b) steps="$(SIGNOFF_B)";; esac; \
+	for chain in 106 1250; do \
+	    case $$chain in 106) steps="$(SIGNOFF_106)";; 1250) steps="$(SIGNOFF_1250)";; esac; \
 	    scripts/run_steps.sh $$steps > $(SIGNOFF_STEPS)/chain_$$chain.log 2>&1 & \
 	done; \
-	echo "=== three chains side by side, logs in $(SIGNOFF_STEPS)/chain_{106,1250,b}.log"; wait; \
-	for log in chain_106 chain_1250 chain_b; do echo "=== $$log"; grep '^===\|^failed steps\|passed, .* failed$$\|^SIGNOFF ' $(SIGNOFF_STEPS)/$$log.log; done; \
+	echo "=== two chains side by side, logs in $(SIGNOFF_STEPS)/chain_{106,1250}.log"; wait; \
+	for log in chain_106 chain_1250; do echo "=== $$log"; grep '^===\|^failed steps\|passed, .* failed$$\|^SIGNOFF ' $(SIGNOFF_STEPS)/$$log.log; done; \
 	tail -qn1 $(SIGNOFF_STEPS)/first.log $(SIGNOFF_STEPS)/chain_*.log | \
 	    awk '/^[0-9]+ passed, [0-9]+ failed$$/ { passed += $$1; failed += $$3; read++ } \
-	    END { if (read != 4) { print "a tally of the sign-off steps is missing"; exit 1 } \
+	    END { if (read != 3) { print "a tally of the sign-off steps is missing"; exit 1 } \
 	          print passed " passed, " failed " failed in all"; exit failed > 0 }'
 
 # Hand-off set: GDS, abstracts, timing models, netlists, parasitics and mode
