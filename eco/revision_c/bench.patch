@@ -312,30 +312,3 @@
        for (int j = 0; j < ROWS; j++)
          round_driven_defects[b][j] = '0;
      end
-@@ -2301,6 +2562,26 @@
-     tb_fault_pkg::log_writes = 1'b1;
-     ready = 1'b1;
- 
-+    // The tests of revision C are dispatched here and end the run themselves, because the list below
-+    // is written differently in the benches of the two grades
-+    if (test_name == "reset_read" || test_name == "gap_lower") begin
-+      selftest_failures = predecoder_model_selftest_pkg::run_all(WIDTH);
-+      if (selftest_failures != 0)
-+        runner.fail($sformatf("model self-test: %0d failures", selftest_failures));
-+      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
-+      if (test_name == "reset_read")
-+        runner.test_reset_read();
-+      else
-+        runner.test_gap_lower();
-+      runner.drain();
-+      runner.read_counts();
-+      if (failures == 0)
-+        $display("BENCH PASS");
-+      else
-+        $display("BENCH FAIL");
-+      $finish;
-+    end
-+
-     selftest_failures = predecoder_model_selftest_pkg::run_all(WIDTH);
-     if (selftest_failures != 0)
-       runner.fail($sformatf("model self-test: %0d failures", selftest_failures));

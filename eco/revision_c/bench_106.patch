@@ -51,31 +51,7 @@
  
      failures = 0;
      checking = 0;
-@@ -2083,46 +2120,41 @@
-     tb_fault_pkg::log_writes = 1'b1;
-     ready = 1'b1;
- 
--    // The tests of revision C are dispatched here and end the run themselves, because the list below
--    // is written differently in the benches of the two grades
--    if (test_name == "reset_read" || test_name == "gap_lower") begin
--      selftest_failures = predecoder_model_selftest_pkg::run_all(WIDTH);
--      if (selftest_failures != 0)
--        runner.fail($sformatf("model self-test: %0d failures", selftest_failures));
--      $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
--      if (test_name == "reset_read")
--        runner.test_reset_read();
--      else
--        runner.test_gap_lower();
--      runner.drain();
--      runner.read_counts();
--      if (failures == 0)
--        $display("BENCH PASS");
--      else
--        $display("BENCH FAIL");
--      $finish;
--    end
--
-     selftest_failures = predecoder_model_selftest_pkg::run_all(WIDTH);
+@@ -2087,22 +2124,37 @@
      if (selftest_failures != 0)
        runner.fail($sformatf("model self-test: %0d failures", selftest_failures));
  

@@ -6,7 +6,7 @@ REVC_1250_SRC := build/$(REVC_1250_TOP)/src
 
 # Patched copy of revision B's patched sources. The patches apply in this
 # order, each to the copy as the one before left it.
-REVC_1250_PATCHES := eco/revision_c/rtl.patch eco/revision_c/model.patch eco/revision_c/bench.patch
+REVC_1250_PATCHES := eco/revision_c/rtl.patch eco/revision_c/model.patch eco/revision_c/bench.patch eco/revision_c/bench_1250.patch
 
 .PHONY: c1250-src
 
