@@ -53,6 +53,24 @@ predecoder_1250_b,setup_slack_ns,0.050723
 predecoder_1250_b,synth_cells,19477
 predecoder_1250_b,timed_endpoints,28868
 predecoder_1250_b,wire_length_um,623676
+predecoder_1250_c,bench_cycles,737
+predecoder_1250_c,bench_latency_cycles,9
+predecoder_1250_c,bench_rows_per_cycle,1
+predecoder_1250_c,bench_window_end_ns,509
+predecoder_1250_c,bench_window_start_ns,236
+predecoder_1250_c,cell_area_um2,3003.63
+predecoder_1250_c,core_area_um2,45881.5
+predecoder_1250_c,die_area_um2,95308.4
+predecoder_1250_c,excepted_endpoints,328
+predecoder_1250_c,exceptions,14
+predecoder_1250_c,hold_slack_ns,0.008346
+predecoder_1250_c,max_delays_ns,0.8
+predecoder_1250_c,period_ns,0.8
+predecoder_1250_c,power_mw,263.668
+predecoder_1250_c,setup_slack_ns,0.052819
+predecoder_1250_c,synth_cells,19636
+predecoder_1250_c,timed_endpoints,28868
+predecoder_1250_c,wire_length_um,623881
 predecoder_1250_m1,bench_cycles,737
 predecoder_1250_m1,bench_latency_cycles,9
 predecoder_1250_m1,bench_rows_per_cycle,1
@@ -71,6 +89,24 @@ predecoder_1250_m1,setup_slack_ns,0.053725
 predecoder_1250_m1,synth_cells,20593
 predecoder_1250_m1,timed_endpoints,28868
 predecoder_1250_m1,wire_length_um,627016
+predecoder_c,bench_cycles,689
+predecoder_c,bench_latency_cycles,9
+predecoder_c,bench_rows_per_cycle,1
+predecoder_c,bench_window_end_ns,567
+predecoder_c,bench_window_start_ns,245
+predecoder_c,cell_area_um2,2912.12
+predecoder_c,core_area_um2,45881.5
+predecoder_c,die_area_um2,95308.4
+predecoder_c,excepted_endpoints,328
+predecoder_c,exceptions,14
+predecoder_c,hold_slack_ns,0.006643
+predecoder_c,max_delays_ns,0.943
+predecoder_c,period_ns,0.943
+predecoder_c,power_mw,222.971
+predecoder_c,setup_slack_ns,0.073469
+predecoder_c,synth_cells,16427
+predecoder_c,timed_endpoints,28868
+predecoder_c,wire_length_um,607499
 predecoder_eco,bench_cycles,689
 predecoder_eco,bench_latency_cycles,9
 predecoder_eco,bench_rows_per_cycle,1
