@@ -156,3 +156,13 @@ predecoder_1250_b,own-checks-b-2,own checks,33.2,,10.2,,,,bb93d8c same run: 17 o
 predecoder_tile_1250_b,release-1.6,sign-off --release,39.9,,10.0,0,0,3750.6,bb93d8c beside the own checks; SIGNOFF PASS (30 checks); record 19 of 19 equal; goals 3 of 3; faults 5 of 5; report f9154b31106c
 predecoder_1250,signoff-full-10,sign-off,54.1,,8.4,0,0,2989.1,bb93d8c same clone; first run FAIL frozen (the ECO'd top's DEF not yet built beside it); run again: layout equal to release 1.4; SIGNOFF PASS (31 checks); goals 6 of 6; faults 12 of 12; report c14ae5b42af9
 predecoder_1250_m1,m1-signoff-2,sign-off,53.7,,8.1,0,0,2989.1,bb93d8c same clone; first run killed out of memory; run again: layout equal to release 1.5; SIGNOFF PASS (31 checks); goals 11 of 11; faults 14 of 14; report b6e8876f6522
+predecoder_tile,signoff-14,sign-off,56.7,,9.1,0,0,3659.0,9140ada working checkout with an empty build folder; layout equal to release 1.6 (25983ae4); SIGNOFF PASS (29 checks) with record; report 8fac7228287d
+predecoder_tile_1250_b,signoff-b-4,sign-off,39.9,,10.0,0,0,3750.6,9140ada same build; layout equal to release 1.6 (413f3376); SIGNOFF PASS (30 checks); goals 3 of 3; faults 5 of 5; report 60a4c21302c6
+predecoder_c,signoff-c-0,sign-off,73.5,,6.6,0,0,2912.1,0bd1966 same build; revision C of the 1.06 GHz top; 31 checks passed; FAIL record (no row for the new level yet)
+predecoder_1250_c,top-1250-c-1,layout,48.9,0.0,10.1,0,0,,0bd1966 first layout of revision C of the grade top; row lead 46.6 ps at SS (45 allowed) and 32.3 ps at FF (32 allowed); row taps aimed at 35 ps in place of 38
+predecoder_1250_c,top-1250-c-2,layout,45.4,0.0,10.5,0,0,,0bd1966 row taps at 35 ps; row lead 15.8 to 41.8 ps at SS and 6.4 to 27.7 ps at FF; final DEF b22c9ee6
+predecoder_1250_c,signoff-1250-c-0,sign-off,,,,,,,0bd1966 bench FAIL on reset_read and gap_lower (unknown test after the tests' own end of run); stopped; a second run was lost when the machine ran out of memory
+predecoder_c,signoff-c-1,sign-off --record,73.5,,6.6,0,0,2912.1,9140ada SIGNOFF PASS (31 checks); faults 14 of 14; power 223.0 mW; final DEF 8ceaa2b0; report e2ab70035dfd
+predecoder_1250_c,signoff-1250-c-1,sign-off --record,52.8,,8.3,0,0,3003.6,9140ada SIGNOFF PASS (31 checks); goals 6 of 6; faults 17 of 17; power 263.7 mW; final DEF b22c9ee6; report ed59b7001f1c
+predecoder_c,own-checks-c-1,own checks,56.7,,6.6,,,,9140ada make own-checks steps of revision C of the 1.06 GHz top and the tile: all passed but check-budgets-c (row_parity 415.3 ps against the tile's 410 ps budget); flat setup +56.7 ps, hold +6.6 ps; drop 1.08% worst instance
+predecoder_1250_c,own-checks-1250-c-1,own checks,19.3,,10.2,,,,9140ada own checks of revision C of the grade and revision B's tile: all passed but flat-timing-1250-c (func SS setup +19.3 ps against the +28.0 ps goal, syndrome_valid[2] to g_band[2].u_band.armed); budgets least margin +2.8 ps; drop 1.31% worst instance; power 263.67 mW

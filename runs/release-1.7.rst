@@ -1,0 +1,136 @@
+Release 1.7
+===========
+
+Release 1.7 is commit a1f5a42, which adds to 9140ada, whose files built
+every layout and run below, only the tops' first rows in runs/signoff.csv,
+the pending list and two pictures. It is revision C of both released tops,
+laid out anew from sources that mend two faults of the top's RTL (record
+of revision C in runs/): ``predecoder_c`` at 1.06 GHz, with the 1.06 GHz
+tile of release 1.0, and ``predecoder_1250_c`` at 1.25 GHz, with revision
+B's tile of release 1.6. The tiles' layouts are unchanged. ``make
+signoff`` at this commit signs off these four levels and lays out the 1.0
+top, the grade tile and revision B's top only as the starts that they
+compare with or take their die from. The ECO of release 1.1 and metal
+revision 1 are no longer built; they still run at bb93d8c.
+
+How it was built
+----------------
+
+Every layout and run of this record was made in the working checkout of
+commits 82ff85a to 9140ada, in a build folder that was empty when the work
+began, so every level was laid out from its sources there. The layouts of
+the earlier levels came out byte for byte as in release 1.6 (first 32 bits
+of the SHA-256 of the final DEF: tile ``25983ae4``, 1.0 top ``9888e0f7``,
+grade tile ``bc622df6``, revision B's tile ``413f3376`` and top
+``620262f9``). It is not a run of ``make signoff`` from a clean clone: one
+was started at 9140ada beside the runs below and was lost with them
+(below), and there was no time for another. The two tiles were signed off
+with ``make signoff-tile`` and ``signoff run
+signoff/predecoder_tile_1250_b.toml -j 4``, the two tops with ``make
+signoff-top-c SIGNOFF_FLAGS=--record`` and ``make signoff-top-1250-c
+SIGNOFF_FLAGS=--record``, and each own check by its make target.
+
+Runs that failed
+----------------
+
+- The first run of the grade's top failed its bench, on both new runs::
+
+      fail run/test=gap_lower: BENCH FAIL, after: [3610000] edge 4512: unknown test gap_lower
+
+  The bench ran the two new tests in a block ahead of its test list and
+  ended with ``$finish``, which in the simulator that the command uses ends
+  the run only after the time step, so the list ran on. The tests now run
+  from each bench's own list (9140ada). The run was stopped.
+- The first run of the 1.06 GHz top passed every check but ``record``,
+  because runs/signoff.csv had no row for the new level::
+
+      error run: runs/signoff.csv has no row for predecoder_c: run once with --record, and commit it
+      SIGNOFF FAIL predecoder_c (not signed off): 31 passed; failed: record; not applicable: antenna, rebuilt
+
+- At 04:00 the second run of the grade's top, the own checks of both tops
+  and a ``make signoff`` of a clean clone of 9140ada ran side by side. The
+  machine ran out of memory (the kernel's page reclaim took 41 minutes of
+  CPU), and at 05:04 none of them was left. The grade's top had passed 30
+  checks by then, goals 6 of 6 among them. Both tops' runs started again
+  with ``--record`` at 05:05, with only CI beside them.
+
+Verdicts
+--------
+
+::
+
+    tile (1.06 GHz):     SIGNOFF PASS predecoder_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+    revision B's tile:   SIGNOFF PASS predecoder_tile_1250_b: 30 passed; not applicable: macros, antenna, rebuilt, levels
+    1.06 GHz top, C:     SIGNOFF PASS predecoder_c: 31 passed; not applicable: antenna, rebuilt, record
+                         (setup +73.5 ps, hold +6.6 ps, power 222.97 mW, faults 14 of 14, mutants 2 of 2)
+    grade top, C:        SIGNOFF PASS predecoder_1250_c: 31 passed; not applicable: antenna, rebuilt, record
+                         (setup +52.8 ps, hold +8.3 ps, power 263.67 mW, goals 6 of 6, faults 17 of 17)
+
+``record`` is not applicable to the tops' runs because ``--record`` wrote
+their first rows into runs/signoff.csv, which this release commits. Both
+tops' mutant checks list one new survivor, the armed bit set on every
+edge but a row 0's (``predecoder_band.sv``, the armed register). A band
+takes row 63 only after row 0 since the last clear, so the armed bit is
+always set when it is read and no stimulus at the ports shows the
+mutant.
+
+Runs and layouts
+----------------
+
+=========================== ====================== ================ ============
+Level                       Row in runs.csv        Report checksum  Final DEF
+=========================== ====================== ================ ============
+``predecoder_tile``         ``signoff-14``         ``8fac7228287d`` ``25983ae4``
+``predecoder_tile_1250_b``  ``signoff-b-4``        ``60a4c21302c6`` ``413f3376``
+``predecoder_c``            ``signoff-c-1``        ``e2ab70035dfd`` ``8ceaa2b0``
+``predecoder_1250_c``       ``signoff-1250-c-1``   ``ed59b7001f1c`` ``b22c9ee6``
+=========================== ====================== ================ ============
+
+The hand-off sets ``make handoff-c`` (60 files) and ``make handoff-1250-c``
+(63 files) were written from these runs at 9140ada, with the records of
+this release not yet committed in the tree.
+
+Own checks
+----------
+
+Every own check of the four levels ran by its make target on these
+layouts and runs, and all passed but two::
+
+    tiles:        check-floorplan-tile, scan-shift-tile (8 chains), equivalence-tile, power-peak-tile,
+                  check-floorplan-tile-b, scan-shift-tile-b, equivalence-tile-b, power-peak-tile-b: passed
+    1.06 GHz C:   xcheck-c (0 unknown), check-channels-c, scan-shift-c (2,772 of 2,772 flops), check-vt-c,
+                  check-skew-c (27.1 ps over registers, 73.4 ps with the macros at SS), check-power-sources-c,
+                  power-peak-c, ir-instances-c (worst 1.08%, band 7 VDD): passed
+                  flat-timing-c: PASS func SS setup worst 56.7 ps; func FF hold worst 6.6 ps
+                  check-budgets-c: FAIL row_parity: top part 415.3 ps at g_band[5].u_tile/row_parity
+                                   is over the budget of 410 ps by 5.3 ps (10 groups, 1 over budget)
+    grade C:      check-channels-1250-c, xcheck-1250-c, scan-shift-1250-c (76 spare flops out by design),
+                  check-vt-1250-c, check-skew-1250-c, check-row-lead-1250-c (15.8 to 41.8 ps at SS),
+                  check-goals-1250-c (791 / 995 / 9 hold cells, 25,287 own cells), check-spares-1250-c
+                  (1.92%, reach 36.5 um), power-peak-1250-c, ir-instances-1250-c (worst 1.31%),
+                  check-budgets-1250-c (11 groups, least margin +2.8 ps at row_parity),
+                  power-breakdown-1250-c (263.67 mW, equal to sign-off's): passed
+                  flat-timing-1250-c: FAIL func SS setup goal: worst 19.3 ps, at least +28.0 ps
+                                      (syndrome_valid[2] to g_band[2].u_band.armed; hold +10.2 ps)
+
+Both misses stand in signoff/pending. The grade's flat timing has no
+negative slack, but its setup is under the grade's goal on the new gap
+logic: the comparison of the idle count with ``GAP`` now lies behind
+``syndrome_valid`` on the band's armed, row count and row index
+registers, which the top's own run times at +52.8 ps but flat timing at
++19.3 ps. A comparison registered one edge ahead would take it off the
+path; it was found after the runs, and no layout was made with it. The
+1.06 GHz tile's budget check fails as below. Flat timing
+shows that the path closes across both levels, but the tile's sign-off
+budget for ``row_parity`` does not bound revision C's part; the budget is
+to be re-derived and the tile signed off again. The grade's layout-only
+checks ran on its second layout (channels, xcheck, scan shift and VT again
+at 06:40, after a first pass on the first layout), the run-reading ones
+after the runs above. Those of the 1.06 GHz top ran at 03:00 on its only
+layout, and the run-reading ones after its run.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of 9140ada with an empty HOME passed 37 of 37
+steps in 2,461 s, beside both tops' sign-off runs.

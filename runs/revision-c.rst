@@ -1,0 +1,121 @@
+Revision C of both tops
+=======================
+
+Revision C mends two faults of the top's RTL that every earlier release of
+both grades carries, in ``predecoder_reg_port`` and ``predecoder_band``.
+Neither is in a file that an ECO or a metal fix patched, and both need new
+logic in the band controllers, so both released tops are laid out anew
+from the mended sources: ``predecoder_c`` (1.06 GHz, in the place of the
+1.0 and 1.1 top, with the 1.06 GHz tile) and ``predecoder_1250_c`` (1.25
+GHz, in the place of revision B's top, with revision B's tile). The tiles
+are not changed. The patches are in ``eco/revision_c/`` and apply to
+release 1.1's and revision B's patched sources.
+
+Faults
+------
+
+A register reset in the last two ``reg_clk`` cycles of a read let
+``reg_ack`` rise with ``reg_rdata`` = 0. The core-side copy of the port
+reset came from the ``reg_rst_n`` pin through two ``clk`` flops, so it
+cleared ``acknowledge`` and ``read_data`` up to two ``reg_clk`` cycles
+before the port's ``reg_clk`` registers entered reset, while those still
+loaded ``reg_rdata`` on the edge that raises ``reg_ack``. A four-phase host
+takes the 0 and lowers ``reg_req``, so the read is never performed again.
+The mend keeps the copy as the hold-off of new accesses and clears the
+acknowledge and read data only when the synchronized request falls, which
+a register reset causes only once the ``reg_clk`` registers are in reset.
+The other mend that was weighed, taking the copy from the ``reg_clk``
+side's reset, would let an access start in the core for two ``clk`` cycles
+after the ``reg_clk`` side entered reset.
+
+A ``GAP`` write that lowered ``G`` under a band's idle count missed the gap
+when a row came on the first edge that used the new value. The gap was
+decided only on an idle edge, and a row was taken only by an aligned band,
+so a band that was not aligned dropped the round, and an aligned band in a
+gap inside a round took the row as the next row of that round. The band
+now decides the gap on a row edge too: a row after at least ``G`` counted
+idle edges is row 0, after a cut of the round in progress. With ``G``
+unchanged this never acts, because the ``G``-th idle edge has already
+decided.
+
+Tests
+-----
+
+Two new runs of the top bench, written from the Interface:
+
+``reset_read``
+  60 reads of ``GAP`` and of a band mask, each held through a register
+  reset whose pin falls 0.2 to 3.7 ns before ``reg_clk`` edges r to r+4,
+  at both phases of edge r, with random traffic. ``reg_rdata`` must be the
+  register's value whenever ``reg_ack`` is 1, and the read must be
+  acknowledged with it after the reset.
+``gap_lower``
+  ``G`` lowered from 255 to 12 after core reset and to 7 after BIST, under
+  the count of bands that are not aligned and of aligned bands paused
+  inside a round, with the next row on the second edge after the perform
+  edge; controls one idle edge short, one edge early, and a band already
+  expecting row 0.
+
+Both runs fail on each top's sources without the RTL mend and pass with it
+(simulator, 0.943 and 0.800 ns)::
+
+    1.25 GHz, without the mend, reset_read:
+      edge 3275: reg_rdata is 00000000, not 0000003d, while reg_ack is 1 in the
+      read of 003 held through a port reset falling 3700 ps before edge r+2
+    1.25 GHz, without the mend, gap_lower:
+      band 0 edge 844: no write of row 0 taken at edge 839
+      band 4 edge 844: unexpected write to word 37 of macro B ... expected row 0 taken at edge 839
+    with the mend, both grades: held reads: 36 acknowledged before the reset
+      ended, 24 only after it; BENCH PASS (reset_read and gap_lower)
+
+The sign-off command allows twelve bench runs. With the two new runs the
+1.06 GHz bench had fourteen, and its tests could not follow each other in
+one run: ``start()`` set the core reset level by hand, so the models kept
+the state of the test before. ``eco/revision_c/bench_106.patch`` takes both
+resets through the models when a test is not the first of its run, as
+revision B's bench does, and both benches now run ``random``, ``commit``,
+``bist_pass`` and ``bist_fault`` as one run. Every run that a planted
+fault names stands as before. The planted faults ``ack_cleared_by_port_reset``
+and ``gap_on_idle_edges_only`` put each fault back, and C2 and R2 are
+written anew for the new band logic.
+
+Layout
+------
+
+Both tops are new runs of their predecessors' stage scripts, with the same
+settings, constraints and tiles. The first layout of the grade's revision
+C failed its row-lead check::
+
+    FAIL row lead SS: g_band[6].u_band.row_syndrome[105]$_DFF_P_ leads by 46.6 ps,
+         above the maximum of 45 ps (23 of 1024 outside 5 to 45 ps)
+    FAIL row lead FF: g_band[6].u_band.row_syndrome[105]$_DFF_P_ leads by 32.3 ps,
+         above the maximum of 32 ps (4 of 1024 outside 3 to 32 ps)
+
+The groups over 40 ps were in bands 1, 2 and 6, 8.6 ps ahead of the 38 ps
+that the clock stage aims at on placement estimates, while the least lead
+at FF was 5.8 ps against the 3 ps needed. There was room for a shift of
+about 2 to 4 ps at SS, so revision C's row taps aim at 35 ps. The second
+layout passed at both corners.
+
+=================================== =============== ===============
+Grade top, figure                   first layout    second layout
+=================================== =============== ===============
+row lead at SS (5 to 45 allowed)    16.1 to 46.6 ps 15.8 to 41.8 ps
+row lead at FF (3 to 32 allowed)    5.8 to 32.3 ps  6.4 to 27.7 ps
+flow's setup / hold at the end      +48.9 / +10.1   +45.4 / +10.5 ps
+top's own cells as placed           24,921          25,287
+hold buffers on the row inputs      742             791
+=================================== =============== ===============
+
+Sign-off of both tops is in the record of release 1.7. Against the tops
+they replace, at sign-off:
+
+=============================== ================== ==================
+Figure                          1.06 GHz, 1.1 / C  grade, B / C
+=============================== ================== ==================
+setup at SS                     +70.1 / +73.5 ps   +50.7 / +52.8 ps
+hold at FF                      +7.4 / +6.6 ps     +10.0 / +8.3 ps
+power at the workload           223.1 / 223.0 mW   263.3 / 263.7 mW
+synthesis cells                 16,152 / 16,427    19,477 / 19,636
+planted faults caught           5 of 5 / 14 of 14  15 of 15 / 17 of 17
+=============================== ================== ==================

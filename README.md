@@ -27,6 +27,7 @@ built, with its figures and goals.
 
 | Release | Commit | Grade | Levels | What it is | Record |
 |---|---|---|---|---|---|
+| 1.7 | a1f5a42 | 1.06 GHz and 1.25 GHz | `predecoder_tile` (of 1.0) with `predecoder_c`; `predecoder_tile_1250_b` (of 1.6) with `predecoder_1250_c` | revision C of both tops: a register reset no longer acknowledges a read with cleared data, and a lowered `GAP` decides the gap on the next edge; both tops laid out anew, tiles unchanged | [runs/release-1.7.rst](runs/release-1.7.rst), [runs/revision-c.rst](runs/revision-c.rst) |
 | 1.6 | bb93d8c | 1.25 GHz | `predecoder_tile_1250_b`, `predecoder_1250_b` | revision B: new base layers of both levels with metal revision 1's function in the RTL, `REVISION` = `0x00000100`, spares by clock root | [runs/release-1.6.rst](runs/release-1.6.rst), [runs/revision-b.rst](runs/revision-b.rst) |
 | 1.5 | 8216439 | 1.25 GHz | `predecoder_tile_1250` (of 1.4), `predecoder_1250_m1` | metal revision 1 of the top: counts cleared on write bit 0, `REVISION` | [runs/release-1.5.rst](runs/release-1.5.rst), [runs/metal-1.5.rst](runs/metal-1.5.rst) |
 | 1.4 | b30e6dc | 1.25 GHz | `predecoder_tile_1250`, `predecoder_1250` | both levels anew with spare cells | [runs/release-1.4.rst](runs/release-1.4.rst) |
@@ -35,18 +36,42 @@ built, with its figures and goals.
 | 1.1 | 0392273 | 1.06 GHz | `predecoder_tile`, `predecoder_eco` | overflow counts, as an ECO | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | 9820e33 | 1.06 GHz | `predecoder_tile`, `predecoder` | the first sign-off | [runs/release-1.0.rst](runs/release-1.0.rst) |
 
-Release 1.6 was built from a clean clone of bb93d8c with an empty build
-folder in one `make signoff` run, with the hand-off sets and `--release`
-on both new levels. Revision B top's `--release` run had not ended when
-the record was written (30 checks passed, none failed, faults and record to come), so
-the release is not complete. Every level gave SIGNOFF PASS and every final DEF
-equals that of its earlier release; two sign-off runs and the own checks
-that read them, and one `--release` run, ran again in the same clone,
-after a missing ordering in `make signoff` (fixed in d08c417) and after
-the machine ran out of memory (runs/release-1.6.rst). The figures below come from that run,
-whose rows in [runs/runs.csv](runs/runs.csv) are named in the tables.
+Release 1.7 was signed off level by level in a working checkout whose
+build folder began empty, not by one `make signoff` run from a clean
+clone (runs/release-1.7.rst). Every level gave SIGNOFF PASS, and every
+own check of the four released levels passed but two, which stand in
+`signoff/pending`. The layouts of the levels
+it starts from came out as in release 1.6. Release 1.6 was built from a
+clean clone of bb93d8c, and its revision B top's `--release` run did not
+end (runs/release-1.6.rst). The figures below name their runs in
+[runs/runs.csv](runs/runs.csv).
 
 ## Targets and results
+
+### Revision C of both tops (release 1.7)
+
+Both tops gave SIGNOFF PASS on their new layouts, with their tiles' runs
+of this release. The tiles are those of releases 1.0 and 1.6, and their
+targets stand as in the tables below. Against the tops they replace:
+
+| Target | Goal or limit | 1.06 GHz top, 1.1 / C | Grade top, B / C | Run |
+|---|---|---|---|---|
+| Setup at SS | 1.06 GHz: none beyond the limit; grade: at least +40 ps | +70.1 / +73.5 ps | +50.7 / +52.8 ps | `signoff-c-1`, `signoff-1250-c-1` |
+| Hold at FF | no negative slack; grade: at least +7.3 ps | +7.4 / +6.6 ps | +10.0 / +8.3 ps | `signoff-c-1`, `signoff-1250-c-1` |
+| Flat timing across both levels | no negative slack; grade: setup at least +28.0 ps | +56.7 / +56.7 ps | +33.2 / **+19.3 ps**, under the goal | `make flat-timing-c flat-timing-1250-c` |
+| Tile budgets against the top's parts | each part within its budget | met / **missed**: `row_parity` 415.3 ps against 410 ps | met, least margin +11.0 / +2.8 ps | `make check-budgets-c check-budgets-1250-c` |
+| Power at `workload` | grade: at most 264.1 mW | 223.1 / 223.0 mW (estimates) | 263.3 / 263.7 mW (estimates) | `signoff-c-1`, `signoff-1250-c-1` |
+| Drop at the worst instance, 1.25 times virus power | 3% per rail | 1.08 / 1.08% | 1.31 / 1.31% | `make ir-instances-c ir-instances-1250-c` |
+| Skew over registers / with the macros at SS | 100 ps across | 37.4 / 27.1 ps; 89.8 / 73.4 ps | row lead 15.8 to 41.8 ps at SS (5 to 45 allowed) | `make check-skew-c check-row-lead-1250-c` |
+| Hold cells on the row inputs / at the top / on scan paths | grade: at most 900 / 1,500 / 20 | none set | 586 / 791; 688 / 995; 5 / 9 | `make check-goals-1250-c` |
+| Top's own cells as placed | grade: at most 26,500 without spares | 23,382 / 23,767 | 24,563 / 25,287 | `make check-goals-1250-c` |
+| Spares | 1% to 2% of the level's cells; reach at most 40 um | none | 1.92 / 1.92%; 33.6 / 36.5 um | `make check-spares-1250-c` |
+| Planted faults | each caught | 5 of 5 / 14 of 14 | 15 of 15 / 17 of 17 | `signoff-c-1`, `signoff-1250-c-1` |
+| Scan and four-state reset | every flop on a chain, no control output unknown | 2,772 of 2,772 flops on chains; 0 unknown | 2,772 flops, 76 spare flops out by design; 0 unknown | `make scan-shift-c xcheck-c scan-shift-1250-c xcheck-1250-c` |
+
+![Revision C of the 1.06 GHz top, routed](doc/figures/predecoder_c.png)
+
+![Revision C of the grade's top with its spare clusters by clock root](doc/figures/predecoder_1250_c_spares.png)
 
 ### Revision B of the 1.25 GHz grade (release 1.6)
 
@@ -130,22 +155,41 @@ fix.
 
 ## What stays open
 
-- Release 1.6 is not complete: revision B top's `--release` run had not
-  ended when its record was written, and is to run again to its end.
+- The 1.06 GHz tile's budget check fails on revision C of its top
+  (`signoff/pending`): the top takes 415.3 ps of the tile's `row_parity`
+  input against the tile's sign-off budget of 410 ps. Flat timing across
+  both levels passes at +56.7 ps setup and +6.6 ps hold, so the path
+  closes, but the tile's budget does not bound the top's part. The budget
+  is to be re-derived and the tile signed off again, as revision B's tile
+  was. Revision C of the grade meets revision B's tile budgets, the least
+  by +2.8 ps (`row_parity`).
+- Flat timing across both levels of the grade's revision C gives +19.3 ps
+  setup at SS (`signoff/pending`), from `syndrome_valid` to a band's armed
+  bit, under the grade's goal of +28.0 ps. There is no negative slack, and
+  the top's own run gives +52.8 ps. The mend puts the comparison of the
+  idle count with `GAP` behind `syndrome_valid`; a comparison registered
+  one edge ahead would take it off the path.
+- Release 1.7 was not built by one `make signoff` run from a clean clone,
+  and no `--release` run was made on its levels. A clean run of the new
+  `make signoff` was started and lost when the machine ran out of memory
+  (runs/release-1.7.rst). CI (`make ci`) passed on a fresh clone of
+  9140ada.
+- Revision C of the grade still reads `0x00000100` at `REVISION`, the word
+  of revision B, so a host cannot tell the two apart by the register.
+- A new mutant survives at both tops: the armed bit set on every edge but
+  a row 0's. A band takes row 63 only after row 0 since the last clear, so
+  the armed bit is always set when it is read, and no stimulus at the ports
+  shows the mutant.
+- Release 1.6 is not complete: revision B top's `--release` run did not
+  end.
 - Revision B's tile signs off with its own budgets for the scan inputs
   (460 ps) and the write-back outputs (410 ps), raised from the grade
   tile's 400 and 380 ps to what revision B's top takes; its layout was made
-  with the grade tile's. The least margin of a tile budget at the top is
-  +11.0 ps (write-back).
-- The release run of 1.6 needed two sign-off runs, seven own checks and
-  revision B top's `--release` run again: the grade top's run started
-  before the ECO'd top that its frozen table reads had been built, and
-  three runs side by side ran the machine out of memory, twice. `make signoff` at d08c417 orders the first and holds the
-  runs to two at a time; it has not run from a clean clone since.
+  with the grade tile's.
 - Power and IR drop are estimates: the macros have a typical-only timing
   view and a stub layout, and each counts at its Liberty power plus the
-  specification's 4 mW (4.72 mW in the grade). Revision B's power is
-  263.3 mW against the goal of 264.1 mW.
+  specification's 4 mW (4.72 mW in the grade). Revision C of the grade
+  draws 263.7 mW against the goal of 264.1 mW.
 - The design has fewer cells as placed than the requirements' estimate of
   about 218,000 (197,726 at 1.06 GHz, 202,403 in revision B without its
   spares). No logic was added to reach a size.
@@ -160,14 +204,14 @@ fix.
   spare stage costs about 86 ps (P1, P2, F4); revision B closes these in
   its base layers. Raising `REVISION` in a later metal fix takes a spare
   stage on the read data (G5).
-- Mutants that survive: 1 of 30 and 1 of 20 at each top, 1 of 30 at each
-  tile; the RTL freeze record argues that no legal stimulus at the ports
+- Mutants that survive, beside the armed bit above: 1 of 30 and 1 of 20 at
+  each top, 1 of 30 at each tile; the RTL freeze record argues that no legal stimulus at the ports
   shows them.
 - Two row groups of release 1.4's top lead the mean by only about 9 ps at
   FF (K2). The flow reads the event outputs 3 to 5 ps worse than sign-off
   (K8).
-- Hold at FF has the least margin: +8.1 ps at release 1.5's top, +7.7 ps in
-  its tile, +7.4 ps at the 1.06 GHz top.
+- Hold at FF has the least margin: +6.6 ps at revision C of the 1.06 GHz
+  top, +8.3 ps at revision C of the grade.
 - The kit has no antenna rules, so antennas are not checked.
 
 ## Building and testing
@@ -183,23 +227,25 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the benches of release 1.1, of metal revision 1 and of revision B
-on their patched sources (revision B's beside the other steps), the tile's flow through global placement with its floorplan
+checks, the benches of both revision C tops on their patched sources
+(beside the other steps), the tile's flow through global placement with its floorplan
 checks and equivalence proof, early sign-off of every level, and the
 project's checks on bad inputs, and ends with `N passed, M failed`.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every level from a clean checkout to GDS (the 1.1 ECO, both grade levels, metal revision 1 and both levels of revision B included), the sign-off command on each, and the project's own checks |
-| `make handoff`, `make handoff-1250`, `make handoff-1250-m1`, `make handoff-1250-b` | after `make signoff`: the hand-off sets of release 1.1, release 1.4, release 1.5 and revision B, each with a manifest |
+| `make signoff` | the released levels from a clean checkout to GDS (the 1.06 GHz tile and revision C of its top, revision B's tile and revision C of the grade's top), the sign-off command on each, and the project's own checks |
+| `make handoff-c`, `make handoff-1250-c` | after `make signoff`: the hand-off sets of both revision C tops with their tiles, each with a manifest |
+| `make signoff` at bb93d8c | every earlier level, the ECO of release 1.1 and metal revision 1 of release 1.5 among them; their scripts and patches stay in `flow/` and `eco/`, outside this commit's build and CI |
 | `make metal-trial-b` | the metal trial on a scratch copy of revision B's routed top (not released) |
 | `make pictures-b` | the pictures of revision B's levels with their spare clusters |
+| `make pictures-1250-c`, `make doc/figures/predecoder_c.png` | the pictures of both revision C tops |
 | `make metal-top-1250 METAL_PATCH=FILE` | a metal-only fix of the grade's top from its spare cells (`metal-tile-1250` for the tile) |
 
 `build/` is a scratch folder and may be a link to a cache. The folders:
 `rtl/` and `tb/` (RTL, testbench, reference model), `eco/` (patches of
-release 1.1 and, in `eco/m1/` and `eco/revision_b/`, of metal revision 1
-and revision B), `tests/`,
+release 1.1 and, in `eco/m1/`, `eco/revision_b/` and `eco/revision_c/`,
+of metal revision 1 and revisions B and C), `tests/`,
 `constraints/` (SDC by level, mode, clock and interface), `flow/` (the
 layout flow by level, the ECO and the metal fix), `designs/` and
 `signoff/` (design files and sign-off configurations with the locked
