@@ -714,3 +714,32 @@ and 44.6 ps on the worst increment of the counts (band 4's
 Metal trial). Sign-off's timing of the same trial read 34.7 and 32.0 ps
 on the first two. A spare flop used on a row input must still have its
 clock pin moved onto its row group's buffer net, as in release 1.4.
+
+Revision C of both tops (release 1.7)
+-------------------------------------
+
+Release 1.7 lays out both released tops anew from sources that change
+two things a host can see (Interface, Resets and Syndrome streams). A read
+that a register reset meets before the port's ``reg_clk`` registers enter
+reset is acknowledged with its read data or performed again after the
+reset, and never acknowledged with 0. A ``GAP`` that the host lowers under
+a band's idle count takes effect on its first edge, so a row on that edge
+is row 0. Nothing else changes for software, and ``REVISION`` still reads
+``0x00000100`` on the grade's top.
+
+``predecoder_c`` takes the place of the 1.06 GHz top of releases 1.0 and
+1.1 with the 1.06 GHz tile, and ``predecoder_1250_c`` that of revision B's
+top with revision B's tile. Ports, pins, pin order, outlines, port
+budgets, clocks and modes are the same, and the tiles' views are those of
+their releases. ``make handoff-c`` and ``make handoff-1250-c`` collect the
+sets in ``build/handoff_c`` and ``build/handoff_1250_c``, in the form of
+``make handoff`` and ``make handoff-1250-b``: the tops' GDS, DEF, netlists,
+SPEF, Liberty and mode constraints are new, and the grade's spare lists
+are those of the new top.
+
+Two figures fall short of what the earlier sets gave. At 1.06 GHz the
+top's path into the tile's ``row_parity`` takes 415.3 ps against the
+tile's 410 ps budget, and flat timing across both levels passes at
++56.7 ps. In the grade, flat timing gives +19.3 ps of setup at SS from
+``syndrome_valid`` to a band's armed bit, under the grade's goal of
++28.0 ps.
