@@ -196,7 +196,7 @@ planned, by up to 188 ps on ``state_in``. The tile had the slack to cover
 it, and flat timing across both levels passes. The tile is therefore signed
 off and handed off with budgets taken from the measurement, in
 ``constraints/predecoder_tile/signoff/``. Each is the top's part at SS, the
-larger of the 1.0 and the 1.1 top, rounded up to the next 10 ps that leaves
+largest of the 1.0, the 1.1 and the revision C top, rounded up to the next 10 ps that leaves
 more than 5 ps, as for the 1.25 GHz grade. Where the part is under the
 planned budget, the planned one stays. For example, ``config_wdata`` takes
 521 ps at the 1.1 top, so its budget is 530 ps. The part is the arrival at
@@ -205,24 +205,24 @@ from the mean clock arrival at the tile's registers (``make
 check-budgets``). Every minimum delay stays as planned: 50 ps on
 ``state_in`` and 0 on every other port.
 
-=========================================== ======= ======= ======= ========= ======
-Tile ports                                  1.0 top 1.1 top Planned Sign-off  Margin
-=========================================== ======= ======= ======= ========= ======
-``state_in`` in                             618.0   617.7   430     630       +12.0
-``row_index``, ``row_history``,             159.6   162.1   250     250       +87.9
+=========================================== ======= ======= ======= ======= ========= ======
+Tile ports                                  1.0 top 1.1 top C top   Planned Sign-off  Margin
+=========================================== ======= ======= ======= ======= ========= ======
+``state_in`` in                             618.0   617.7   574.4   430     630       +12.0
+``row_index``, ``row_history``,             159.6   162.1   219.1   250     250       +30.9
 ``row_syndrome``, ``row_valid``
-``row_parity``                              392.5   395.5   250     410       +14.5
-``rst_n``, ``config_valid``,                370.4   376.3   400     400       +23.7
+``row_parity``                              392.5   395.5   415.3   250     430       +14.7
+``rst_n``, ``config_valid``,                370.4   376.3   348.0   400     400       +23.7
 ``config_write``, ``config_address``
-``scan_in``                                 457.5   459.1   400     470       +10.9
-``config_wdata``                            511.3   520.7   400     530       +9.3
-``state_write*``, ``state_out`` out         407.3   406.9   300     420       +12.7
-``event_*`` out                             101.8   101.8   250     250       +148.2
-``config_rdata`` out                        500.3   498.8   400     510       +9.7
-``scan_out`` out                            92.8    92.8    400     400       +307.2
-=========================================== ======= ======= ======= ========= ======
+``scan_in``                                 457.5   459.1   413.4   400     470       +10.9
+``config_wdata``                            511.3   520.7   483.9   400     530       +9.3
+``state_write*``, ``state_out`` out         407.3   406.9   412.9   300     420       +7.1
+``event_*`` out                             101.8   101.8   105.3   250     250       +144.7
+``config_rdata`` out                        500.3   498.8   490.9   400     510       +9.7
+``scan_out`` out                            92.8    92.8    105.1   400     400       +294.9
+=========================================== ======= ======= ======= ======= ========= ======
 
-All figures are in ps at SS. The margin is that of the larger part.
+All figures are in ps at SS. The margin is that of the largest part.
 ``scan_en`` keeps 400 ps, though the top holds it constant in ``func``.
 The released tile meets the new budgets with its layout unchanged: its
 sign-off run at them passed with the same +56.7 ps of setup at SS, on a
@@ -737,9 +737,8 @@ sets in ``build/handoff_c`` and ``build/handoff_1250_c``, in the form of
 SPEF, Liberty and mode constraints are new, and the grade's spare lists
 are those of the new top.
 
-Two figures fall short of what the earlier sets gave. At 1.06 GHz the
-top's path into the tile's ``row_parity`` takes 415.3 ps against the
-tile's 410 ps budget, and flat timing across both levels passes at
-+56.7 ps. In the grade, flat timing gives +19.3 ps of setup at SS from
-``syndrome_valid`` to a band's armed bit, under the grade's goal of
-+28.0 ps.
+The 1.06 GHz tile's sign-off budget for ``row_parity`` is 430 ps, to
+cover revision C's 415.3 ps (Hand-off views), and its mode constraints in
+the set carry it. In the grade, flat timing gives +19.3 ps of setup at SS
+from ``syndrome_valid`` to a band's armed bit, under the grade's goal of
++28.0 ps, with no negative slack.

@@ -166,3 +166,4 @@ predecoder_c,signoff-c-1,sign-off --record,73.5,,6.6,0,0,2912.1,9140ada SIGNOFF 
 predecoder_1250_c,signoff-1250-c-1,sign-off --record,52.8,,8.3,0,0,3003.6,9140ada SIGNOFF PASS (31 checks); goals 6 of 6; faults 17 of 17; power 263.7 mW; final DEF b22c9ee6; report ed59b7001f1c
 predecoder_c,own-checks-c-1,own checks,56.7,,6.6,,,,9140ada make own-checks steps of revision C of the 1.06 GHz top and the tile: all passed but check-budgets-c (row_parity 415.3 ps against the tile's 410 ps budget); flat setup +56.7 ps, hold +6.6 ps; drop 1.08% worst instance
 predecoder_1250_c,own-checks-1250-c-1,own checks,19.3,,10.2,,,,9140ada own checks of revision C of the grade and revision B's tile: all passed but flat-timing-1250-c (func SS setup +19.3 ps against the +28.0 ps goal, syndrome_valid[2] to g_band[2].u_band.armed); budgets least margin +2.8 ps; drop 1.31% worst instance; power 263.67 mW
+predecoder_tile,signoff-15,sign-off --record,56.7,,9.1,0,0,3659.0,row_parity sign-off budget 410 to 430 ps for revision C's 415.3 ps; layout unchanged; SIGNOFF PASS (28 checks); runs/signoff.csv unchanged; report cc046608548a; check-budgets-c then 10 groups, 0 over budget

@@ -1,9 +1,9 @@
 # Port budgets of the tile for sign-off and hand-off (ps), from the mean clock arrival at its registers
 
 # The layout was built with the planned budgets in ../interface.sdc. These
-# are the top's measured part of each path on the routed 1.0 and 1.1 tops
-# at SS (the larger of the two), rounded up to the next 10 ps that leaves
-# more than 5 ps. Where the part is under the planned budget, that budget
+# are the top's measured part of each path on the routed 1.0, 1.1 and
+# revision C tops at SS (the largest), rounded up to the next 10 ps that
+# leaves more than 5 ps. Where the part is under the planned budget, that budget
 # stays.
 
 source /opt/signoff/sdc.tcl
@@ -15,10 +15,10 @@ set_input_delay {*}$outside -max 630 [get_ports state_in*]
 set_input_delay {*}$outside -min 50 [get_ports state_in*]
 
 # Row from the band controller in the channel beside the tile (162). The
-# parity also drives the read select of the macros (396).
+# parity also drives the read select of the macros (415 on revision C).
 set row_inputs [get_ports {row_index* row_history row_syndrome* row_valid}]
 set_input_delay {*}$outside -max 250 $row_inputs
-set_input_delay {*}$outside -max 410 [get_ports row_parity]
+set_input_delay {*}$outside -max 430 [get_ports row_parity]
 set_input_delay {*}$outside -min 0 [get_ports row_*]
 
 # Reset and register strobes from the band controller and the west end of
