@@ -134,7 +134,7 @@ SIGNOFF_FLAGS=--record``, at 07:05)::
 with the same figures (setup +56.7 ps, runs/signoff.csv unchanged, report
 ``cc046608548a``, row ``signoff-15``), and ``check-budgets-c`` then
 passed. The hand-off set ``make handoff-c`` was written again with the
-tile's new mode constraints.
+tile's new mode constraints (60 files, commit cf0102a, clean tree).
 
 The grade's layout-only
 checks ran on its second layout (channels, xcheck, scan shift and VT again
