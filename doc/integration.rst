@@ -720,9 +720,9 @@ Revision C of both tops (release 1.7)
 
 Release 1.7 lays out both released tops anew from sources that change
 two things a host can see (Interface, Resets and Syndrome streams). A read
-that a register reset meets before the port's ``reg_clk`` registers enter
-reset is acknowledged with its read data or performed again after the
-reset, and never acknowledged with 0. A ``GAP`` that the host lowers under
+that a register reset meets before the port's ``reg_clk`` registers take
+their reset values is acknowledged with its read data or performed again
+after the reset, and never acknowledged with 0. A ``GAP`` that the host lowers under
 a band's idle count takes effect on its first edge, so a row on that edge
 is row 0. Nothing else changes for software, and ``REVISION`` still reads
 ``0x00000100`` on the grade's top.

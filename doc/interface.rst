@@ -419,12 +419,13 @@ core reset               All core state is cleared: alignment, history, round
                          performed is still acknowledged, with its read data.
 register reset           ``reg_ack`` and ``reg_rdata`` go to 0, and the port's
 (``reg_rst_n`` low)      request and acknowledge registers on both sides are
-                         cleared. The port's ``reg_clk`` registers enter
-                         reset on the second ``reg_clk`` edge that samples
-                         ``reg_rst_n`` low. An access that the reset meets
-                         before then is either acknowledged with its read
-                         data, or not acknowledged and performed again after
-                         the reset. No access starts during it. A request held
+                         cleared. The port's ``reg_clk`` registers take
+                         their reset values on the third ``reg_clk`` edge
+                         that samples ``reg_rst_n`` low, so ``reg_ack`` can
+                         still rise on the second. An access that the reset
+                         meets before then is either acknowledged with its
+                         read data, or not acknowledged and performed again
+                         after the reset. No access starts during it. A request held
                          through the reset is performed again after it, so a
                          write may be done twice. Every register takes that
                          without harm. Traffic, masks and BIST are not

@@ -400,14 +400,14 @@ k+3       first non-reset value
 ========= ====================================== ================================
 
 A core-domain copy of ``reg_rst_n``, through its own synchronizer, holds
-off new accesses. It reaches the core up to two ``reg_clk`` cycles before
-the port's ``reg_clk`` registers enter reset, which still take the
-acknowledge and read data in that time, so it clears neither. The core
-clears both only when the synchronized request falls, and a register reset
-lowers the request only once the ``reg_clk`` registers are in reset. What a reset
-of one domain alone does, and what happens to a transfer that meets it, is
-given in Interface, Resets. No port takes a transfer while the logic behind
-it is in reset.
+off new accesses. It reaches the core up to three ``reg_clk`` cycles
+before the port's ``reg_clk`` registers take their reset values, and they
+still take the acknowledge and read data in that time, so it clears
+neither. The core clears both only when the synchronized request falls,
+and a register reset lowers the request only once the ``reg_clk``
+registers are in reset. What a reset of one domain alone does, and what
+happens to a transfer that meets it, is given in Interface, Resets. No
+port takes a transfer while the logic behind it is in reset.
 
 Clocks and modes
 ----------------

@@ -93,7 +93,7 @@
 -  // Core reset leaves the acknowledge alone, so an access already performed
 -  // is still acknowledged
 +  // Only the falling request clears the acknowledge and read data. The port
-+  // reset reaches the core up to two reg_clk cycles ahead of the port's
++  // reset reaches the core up to three reg_clk cycles ahead of the port's
 +  // reg_clk registers, which still take both in that time. Core reset
 +  // leaves them alone too, so an access already performed is acknowledged.
    always_ff @(posedge clk) begin
