@@ -724,8 +724,9 @@ that a register reset meets before the port's ``reg_clk`` registers take
 their reset values is acknowledged with its read data or performed again
 after the reset, and never acknowledged with 0. A ``GAP`` that the host lowers under
 a band's idle count takes effect on its first edge, so a row on that edge
-is row 0. Nothing else changes for software, and ``REVISION`` still reads
-``0x00000100`` on the grade's top.
+is row 0. On the grade's top ``REVISION`` reads ``0x00000200`` (base-layer
+revision 2), so software tells revision C from revision B by it. Nothing
+else changes for software.
 
 ``predecoder_c`` takes the place of the 1.06 GHz top of releases 1.0 and
 1.1 with the 1.06 GHz tile, and ``predecoder_1250_c`` that of revision B's
@@ -739,6 +740,5 @@ are those of the new top.
 
 The 1.06 GHz tile's sign-off budget for ``row_parity`` is 430 ps, to
 cover revision C's 415.3 ps (Hand-off views), and its mode constraints in
-the set carry it. In the grade, flat timing gives +19.3 ps of setup at SS
-from ``syndrome_valid`` to a band's armed bit, under the grade's goal of
-+28.0 ps, with no negative slack.
+the set carry it. In the grade, flat timing across both levels gives
++35.3 ps of setup at SS, over the grade's goal of +28.0 ps.

@@ -223,10 +223,11 @@ Release                                      Mask set       ``REVISION``
 1.2 to 1.4                                   revision A     unmapped, reads 0
 1.5, metal revision 1 of the grade top       A, metal 1     ``0x00000001``
 1.6, revision B of the grade                 B, metal 0     ``0x00000100``
+1.7, revision C: B's tile, C's top           C, metal 0     ``0x00000200``
 ============================================ ============== ==================
 
-Bits 31:16 read 0. A later metal fix of revision B raises bits 7:0
-(``0x00000101`` for the first). The 1.06 GHz grade (releases 1.0 and 1.1)
+Bits 31:16 read 0. A later metal fix of revision C raises bits 7:0
+(``0x00000201`` for the first). The 1.06 GHz grade (releases 1.0 and 1.1)
 reads 0 as well, so software that serves both grades must tell them apart
 by other means.
 

@@ -1223,13 +1223,14 @@ Release                                       Mask set     ``REVISION``
 1.2 to 1.4, the 1.25 GHz grade                revision A   unmapped, reads 0
 1.5, metal revision 1 of the grade top        A, metal 1   ``0x00000001``
 1.6, revision B                               B, metal 0   ``0x00000100``
+1.7, revision C: B's tile, C's top            C, metal 0   ``0x00000200``
 ============================================= ============ ==================
 
 The word names the mask sets of the 1.25 GHz grade only. A metal fix of
 the 1.06 GHz grade would need a bit of its own to be told from release
 1.5.
 
-A later metal fix of revision B raises bits 7:0 (``0x00000101`` for the
+A later metal fix of revision C raises bits 7:0 (``0x00000201`` for the
 first). The word is a constant of the layers, so it reads the same from
 the first access after either reset, in every mode. Synthesis folds the
 constant into the read data's logic, so raising a bit in metal takes one

@@ -134,7 +134,7 @@ fails = "bench:run/test=cut_round"
 
 [[fault]]
 name = "c5_gap_reset_zero"
-build = "patch -s -p1 -d build/predecoder_1250_c/src < tests/cases/faults/c5_gap_reset_zero.patch"
+build = "patch -s -p1 -d build/predecoder_1250_c/src < tests/cases/faults/revision_c/c5_gap_reset_zero_1250.patch"
 fails = "bench:run/test=reset_masks"
 
 [[fault]]
@@ -172,7 +172,7 @@ fails = "bench:run/test=reset_port"
 
 # And of the function of metal revision 1, which revision B carries in its
 # RTL: a clear on any write, REVISION decoded at 0x007, and the word of
-# metal revision 1 in place of revision B's
+# metal revision 1 in place of revision C's
 [[fault]]
 name = "b_clear_ignores_bit_0"
 build = "sed -i 's/ \\&\\& wdata\\[0\\];/;/' build/predecoder_1250_c/src/rtl/top/predecoder_regs.sv"
@@ -185,7 +185,7 @@ fails = "bench:run/test=count_clear,revision"
 
 [[fault]]
 name = "b_revision_word_of_metal_1"
-build = "sed -i \"s/BASE_REVISION = 8'd1;/BASE_REVISION = 8'd0;/; s/METAL_REVISION = 8'd0;/METAL_REVISION = 8'd1;/\" build/predecoder_1250_c/src/rtl/top/predecoder_regs.sv"
+build = "sed -i \"s/BASE_REVISION = 8'd2;/BASE_REVISION = 8'd0;/; s/METAL_REVISION = 8'd0;/METAL_REVISION = 8'd1;/\" build/predecoder_1250_c/src/rtl/top/predecoder_regs.sv"
 fails = "bench:run/test=count_clear,revision"
 
 # And the faults of revision B's RTL that revision C mends
@@ -196,5 +196,17 @@ fails = "bench:run/test=reset_read"
 
 [[fault]]
 name = "gap_on_idle_edges_only"
-build = "patch -s -p1 -d build/predecoder_1250_c/src < tests/cases/faults/revision_c/gap_on_idle_edges_only.patch"
+build = "patch -s -p1 -d build/predecoder_1250_c/src < tests/cases/faults/revision_c/gap_on_idle_edges_only_1250.patch"
+fails = "bench:run/test=gap_lower"
+
+# And of the grade's own part of revision C: revision B's REVISION word,
+# and the bands' registered gap comparisons a count behind
+[[fault]]
+name = "revision_word_of_revision_b"
+build = "sed -i \"s/BASE_REVISION = 8'd2;/BASE_REVISION = 8'd1;/\" build/predecoder_1250_c/src/rtl/top/predecoder_regs.sv"
+fails = "bench:run/test=count_clear,revision"
+
+[[fault]]
+name = "gap_compare_count_before_edge"
+build = "patch -s -p1 -d build/predecoder_1250_c/src < tests/cases/faults/revision_c/gap_compare_count_before_edge.patch"
 fails = "bench:run/test=gap_lower"

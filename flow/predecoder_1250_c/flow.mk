@@ -5,8 +5,11 @@ REVC_1250_TOP := predecoder_1250_c
 REVC_1250_SRC := build/$(REVC_1250_TOP)/src
 
 # Patched copy of revision B's patched sources. The patches apply in this
-# order, each to the copy as the one before left it.
-REVC_1250_PATCHES := eco/revision_c/rtl.patch eco/revision_c/model.patch eco/revision_c/bench.patch eco/revision_c/bench_1250.patch
+# order, each to the copy as the one before left it. The last two are the
+# grade's own: the bands' gap comparisons registered, and REVISION
+# 0x00000200 in the RTL and the model.
+REVC_1250_PATCHES := eco/revision_c/rtl.patch eco/revision_c/model.patch eco/revision_c/bench.patch eco/revision_c/bench_1250.patch \
+	eco/revision_c/rtl_1250.patch eco/revision_c/model_1250.patch
 
 .PHONY: c1250-src
 
@@ -25,7 +28,7 @@ $(REVC_1250_SRC)/inputs.sha: $(REVB_SRC)/inputs.sha FORCE
 TOP_1250C := $(REVC_1250_TOP)
 TOP_1250C_BUILD := build/$(TOP_1250C)
 TOP_1250C_DESIGN := designs/$(TOP_1250C).json
-TOP_1250C_SCRIPTS := flow/$(TOP_1250C)/setup.tcl $(TOP_B_SCRIPTS)
+TOP_1250C_SCRIPTS := flow/$(TOP_1250C)/setup.tcl constraints/$(TOP_1250C)/flow.sdc $(TOP_B_SCRIPTS)
 TOP_1250C_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(TOP_1250C_DESIGN))
 
 # Every stage of revision C's top reads revision B's tiles
@@ -72,7 +75,8 @@ endef
 $(eval $(call top_1250c_stage,place,floorplan/floorplan.odb,place,place))
 $(eval $(call top_1250c_stage,clock,place/place.odb,clock,clock))
 $(eval $(call top_1250c_stage,route,clock/clock.odb,route,route))
-$(eval $(call top_1250c_stage,hold,route/route.odb,hold,hold))
+$(eval $(call top_1250c_stage,lead,route/route.odb,lead,lead))
+$(eval $(call top_1250c_stage,hold,lead/lead.odb,hold,hold))
 $(eval $(call top_1250c_stage,final,hold/hold.odb,eco,$(TOP)))
 
 $(TOP_1250C_BUILD)/place/place.def: $(TOP_1250C_BUILD)/place/place.odb ;
