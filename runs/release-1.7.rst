@@ -1,20 +1,136 @@
 Release 1.7
 ===========
 
-Release 1.7 is commit a1f5a42, which adds to 9140ada, whose files built
-every layout and run below, only the tops' first rows in runs/signoff.csv,
-the pending list and two pictures. It is revision C of both released tops,
-laid out anew from sources that mend two faults of the top's RTL (record
-of revision C in runs/): ``predecoder_c`` at 1.06 GHz, with the 1.06 GHz
-tile of release 1.0, and ``predecoder_1250_c`` at 1.25 GHz, with revision
-B's tile of release 1.6. The tiles' layouts are unchanged. ``make
-signoff`` at this commit signs off these four levels and lays out the 1.0
-top, the grade tile and revision B's top only as the starts that they
-compare with or take their die from. The ECO of release 1.1 and metal
-revision 1 are no longer built; they still run at bb93d8c.
+Release 1.7 is the commit that records this build, which adds to b43af4f,
+whose files built every layout and run below, only records, the pending
+list, runs/signoff.csv and the picture of the grade's spares. It is
+revision C of both released tops (record of revision C in runs/):
+``predecoder_c`` at 1.06 GHz, with the 1.06 GHz tile of release 1.0, and
+``predecoder_1250_c`` at 1.25 GHz, with revision B's tile of release 1.6.
+The tiles' layouts are unchanged. The grade's top is its second layout of
+revision C, with the bands' gap comparisons registered and ``REVISION``
+at ``0x00000200``. ``make signoff`` at this commit signs off these four
+levels and lays out the 1.0 top, the grade tile and revision B's top only
+as the starts that they compare with or take their die from. The ECO of
+release 1.1 and metal revision 1 are not built; they still run at bb93d8c.
 
 How it was built
 ----------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of b43af4f
+beside the locked limits, with an empty build folder of its own, from
+10:01 to 13:04 UTC. The free disk space was 89 GB, and 46 GB of memory
+were free. Beside it ran ``.ci/run`` on another fresh clone of b43af4f
+(empty HOME), and afterwards ``make handoff-c``, ``make handoff-1250-c``,
+``make pictures-1250-c`` and ``signoff run signoff/predecoder_c.toml
+--release`` in the same clone. ``--record`` rewrote the grade top's rows of
+runs/signoff.csv and left every other row as it was.
+
+Every layout but the grade's top came out byte for byte as in the first
+build (first 32 bits of the SHA-256 of the final DEF: tile ``25983ae4``,
+1.0 top ``9888e0f7``, revision B's tile ``413f3376`` and top ``620262f9``,
+revision C of the 1.06 GHz top ``8ceaa2b0``). The grade's top is
+``365e3761``, the same as the layout that the working checkout made from
+the same files.
+
+::
+
+    make signoff: 6 passed, 0 failed (first steps); chain 106: 19 passed, 0 failed;
+                  chain 1250: 23 passed, 1 failed (check-budgets-1250-c); 48 passed, 1 failed in all
+
+Verdicts
+--------
+
+::
+
+    tile (1.06 GHz):     SIGNOFF PASS predecoder_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    revision B's tile:   SIGNOFF PASS predecoder_tile_1250_b: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+    1.06 GHz top, C:     SIGNOFF PASS predecoder_c: 31 passed; not applicable: antenna, rebuilt, record
+                         (setup +73.5 ps, hold +6.6 ps, power 222.97 mW, faults 14 of 14, mutants 2 of 2)
+    grade top, C:        SIGNOFF PASS predecoder_1250_c: 31 passed; not applicable: antenna, rebuilt, record
+                         (setup +51.4 ps, hold +10.1 ps, power 263.31 mW, goals 6 of 6, faults 19 of 19,
+                         mutants 2 of 2)
+
+``record`` is not applicable because every run wrote its figures with
+``--record``. The grade top's mutant check lists three survivors:
+
+- a tile reset stuck at 1 (``predecoder_tile.sv``, the claim loop's
+  reset), as in earlier releases;
+- the armed bit set on every edge but a row 0's, as in the first build;
+- ``idle_over`` stuck at 0 in the band's idle-edge gap
+  (``gap_idle = idle_over || idle_at_limit``). The mutant finds a gap
+  that a lowered ``GAP`` brings on the next row edge instead of the next
+  idle edge, and ``gap_lower`` put every band's next row on that edge.
+  A last phase of ``gap_lower`` that reads the bands' status while they
+  are still idle kills it (``expected 55555399, got 35333388`` on the
+  mutant, both clock periods and three seeds in the simulator), and passes
+  on the sources of both layouts of revision C. It was written after this
+  build and is not in it (README, open items).
+
+Own checks
+----------
+
+Every own check of the four levels ran in the build, and all passed but
+one::
+
+    tiles:        check-floorplan-tile, scan-shift-tile, equivalence-tile, power-peak-tile,
+                  check-floorplan-tile-b, scan-shift-tile-b, equivalence-tile-b, power-peak-tile-b: passed
+    1.06 GHz C:   xcheck-c, check-channels-c, scan-shift-c, check-vt-c, check-skew-c (27.1 ps over registers,
+                  73.4 ps with the macros at SS), power-peak-c, ir-instances-c, flat-timing-c (setup +56.7 ps,
+                  hold +6.6 ps), check-budgets-c, check-power-sources-c: passed
+    grade C:      check-channels-1250-c, xcheck-1250-c, scan-shift-1250-c (2,780 flops on chains, 76 spare
+                  flops out by design), check-vt-1250-c (4.9% SLVT over all levels), check-skew-1250-c,
+                  check-row-lead-1250-c (15.5 to 40.9 ps at SS, 11.2 to 27.6 ps at FF),
+                  power-peak-1250-c, ir-instances-1250-c (worst 1.31%, band 7 VDD),
+                  flat-timing-1250-c (func SS setup +35.3 ps against the +28.0 ps goal, func FF hold +10.2 ps),
+                  check-goals-1250-c (586 / 716 / 15 hold cells, 24,778 own cells), power-breakdown-1250-c
+                  (263.31 mW, equal to sign-off's), check-spares-1250-c (1.95%, reach 35.7 um): passed
+                  check-budgets-1250-c: FAIL state_in*: top part 504.0 ps at g_band[6].u_tile/state_in[112]
+                                        (far end g_band[6].u_band.row_parity$_DFF_P_/QN) is over the budget of 500 ps by 4.0 ps
+                                        FAIL row_parity: top part 396.3 ps at g_band[6].u_tile/row_parity
+                                        (far end g_band[6].u_band.row_parity$_DFF_P_/QN) is over the budget of 360 ps by 36.3 ps
+                                        11 groups, 2 over budget
+
+The budget check holds the top's part of each path into a tile against
+the budget with which revision B's tile was signed off. Both failing
+groups start at band 6's ``row_parity`` register, whose net drives the
+tile's ``row_parity`` pin and the 256 read-data selects of ``state_in``.
+The first layout of revision C left +2.8 ps on ``row_parity``; the second
+one placed the band's logic anew, and nothing in the layout holds the top's
+part of the tile inputs to the tile's budgets. Flat timing across both
+levels, which times these paths through the tile's own logic, passes at
++35.3 ps. The row stands in signoff/pending. It was found only in this
+build: the working checkout's checks of the new layout ran before its
+sign-off run, which the budget check reads.
+
+Release run
+-----------
+
+``signoff run signoff/predecoder_c.toml --release`` (own output folder, same
+clone) is recorded in the README with its verdict where it ended before
+this record was written.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of b43af4f with an empty HOME passed 37 of 37
+steps in 2,315 s, beside the build.
+
+Hand-off
+--------
+
+``make handoff-c`` (60 files) and ``make handoff-1250-c`` (63 files) were
+written from these runs at b43af4f, with runs/signoff.csv rewritten by
+``--record`` and not yet committed.
+
+First build, at 9140ada
+-----------------------
+
+The first build of release 1.7, with release 1.7's first layout of the
+grade's top, is kept here as it was recorded.
+
+How it was built
+~~~~~~~~~~~~~~~~
 
 Every layout and run of this record was made in the working checkout of
 commits 82ff85a to 9140ada, in a build folder that was empty when the work
@@ -31,7 +147,7 @@ signoff-top-c SIGNOFF_FLAGS=--record`` and ``make signoff-top-1250-c
 SIGNOFF_FLAGS=--record``, and each own check by its make target.
 
 Runs that failed
-----------------
+~~~~~~~~~~~~~~~~
 
 - The first run of the grade's top failed its bench, on both new runs::
 
@@ -55,7 +171,7 @@ Runs that failed
   with ``--record`` at 05:05, with only CI beside them.
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -75,7 +191,7 @@ always set when it is read and no stimulus at the ports shows the
 mutant.
 
 Runs and layouts
-----------------
+~~~~~~~~~~~~~~~~
 
 =========================== ====================== ================ ============
 Level                       Row in runs.csv        Report checksum  Final DEF
@@ -91,7 +207,7 @@ The hand-off sets ``make handoff-c`` (60 files) and ``make handoff-1250-c``
 this release not yet committed in the tree.
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check of the four levels ran by its make target on these
 layouts and runs, and all passed but two at first::
@@ -143,7 +259,7 @@ after the runs above. Those of the 1.06 GHz top ran at 03:00 on its only
 layout, and the run-reading ones after its run.
 
 CI
---
+~~
 
 ``.ci/run`` on a fresh clone of 9140ada with an empty HOME passed 37 of 37
 steps in 2,461 s, beside both tops' sign-off runs.

@@ -14,11 +14,11 @@ release 1.1's and revision B's patched sources.
 Faults
 ------
 
-A register reset in the last two ``reg_clk`` cycles of a read let
+A register reset in the last ``reg_clk`` cycles of a read let
 ``reg_ack`` rise with ``reg_rdata`` = 0. The core-side copy of the port
 reset came from the ``reg_rst_n`` pin through two ``clk`` flops, so it
-cleared ``acknowledge`` and ``read_data`` up to two ``reg_clk`` cycles
-before the port's ``reg_clk`` registers entered reset, while those still
+cleared ``acknowledge`` and ``read_data`` up to three ``reg_clk`` cycles
+before the port's ``reg_clk`` registers took their reset values, while those still
 loaded ``reg_rdata`` on the edge that raises ``reg_ack``. A four-phase host
 takes the 0 and lowers ``reg_req``, so the read is never performed again.
 The mend keeps the copy as the hold-off of new accesses and clears the
@@ -119,3 +119,99 @@ power at the workload           223.1 / 223.0 mW   263.3 / 263.7 mW
 synthesis cells                 16,152 / 16,427    19,477 / 19,636
 planted faults caught           5 of 5 / 14 of 14  15 of 15 / 17 of 17
 =============================== ================== ==================
+
+The grade's top, laid out again
+-------------------------------
+
+Two faults of the grade's revision C came out after release 1.7's runs,
+and both needed the grade's top laid out again, so it was laid out once
+for both. The 1.06 GHz top meets its figures with the same band logic and
+has no ``REVISION``, so its sources and layout are unchanged.
+
+- Flat timing across both levels gave +19.3 ps of setup at SS
+  (``syndrome_valid[2]`` to ``g_band[2].u_band.armed``), under the grade's
+  goal of +28.0 ps. The band decided the gap on a row edge from
+  ``idle_count > gap_limit || (!syndrome_valid && idle_count ==
+  gap_limit)``, which fed ``take`` and ``row_number`` and through them
+  the armed bit, the row count and the row index in the cycle of the input:
+  four cells and a hold cell from the input buffer to the armed bit.
+- ``REVISION`` read ``0x00000100``, revision B's word, on revision C's new
+  base layers, so software could not tell the two apart.
+
+Mend (``eco/revision_c/rtl_1250.patch`` and ``model_1250.patch``, the
+grade's own, after the patches that both tops share). The register block
+gives the bands the limit that the next edge registers, and each band
+registers ``idle_count > limit`` and ``idle_count == limit`` on that edge
+from the count and the limit that it registers, so between edges the two
+bits equal the comparisons of release 1.7. The band then finds the gap for
+a row edge and for an idle edge from registers alone, and
+``syndrome_valid`` picks one; the first-row and last-row tests and the
+count after a taken row follow from them. ``BASE_REVISION`` is 2 in the
+RTL and in the model.
+
+Tests. The bench's ``REVISION`` reads, after power-up, after a core reset
+alone and after a register reset alone, take the word from the model.
+With the model's word of revision C and the RTL without its patch, 40
+reads of ``+test=count_clear,revision`` fail::
+
+    [120000] edge 127: read of 005: expected 00000200, got 00000100 (mask ffffffff)
+
+and with the patch the run passes. The gap tests are unchanged and pass
+on the new sources (``gap_lower``, ``cut_round``, ``reset_traffic``,
+``bist_gap`` and the random run in the simulator, and every bench run of
+the sign-off command). The check that fails before the mend for the
+first fault is the grade's flat timing check. Planted faults: the
+lowered-``GAP`` fault and C5 are written for the new band and register
+block, the word of metal revision 1 is planted over base revision 2, and
+two more put back revision B's word (caught by ``count_clear,revision``)
+and make the registered comparisons take the count before the edge
+(caught by ``gap_lower``); each fails its test in the simulator::
+
+    gap_on_idle_edges_only_1250: band 0 edge 782: no write of row 0 taken at edge 777
+    c5_gap_reset_zero_1250:      band 0 edge 3130: unexpected word row 0 first=1 n=8
+    gap_compare_count_before_edge: band 1 edge 782: no write of row 0 taken at edge 777
+
+Layouts. Each was judged on the flow's report, a partial sign-off run
+(``--only slack,electrical,parasitics``, whose layout and extraction flat
+timing reads) and the flat timing session at func SS:
+
+============================== ========= ========= ========= ========= =========
+Grade top, figure              1.7       1         2         3         4
+============================== ========= ========= ========= ========= =========
+sign-off setup / hold, ps      +52.8 /   +51.2 /   +51.4 /   +48.3 /   +51.4 /
+                               +8.3      +10.5     +10.2     +9.4      +10.1
+flat setup at SS, ps           +19.3     +14.9     +35.6     (stopped) +35.3
+row lead at SS, ps             15.8-41.8 (not run) 15.4-45.2 14.6-48.2 15.5-40.9
+row lead at FF, ps             6.4-27.7  (not run) 11.2-27.6 7.0-29.0  11.2-27.6
+============================== ========= ========= ========= ========= =========
+
+1. The comparisons registered alone. Synthesis merged the valid bit into
+   the registered equality's logic (six cells from the input buffer to
+   ``idle_at_limit``), and flat setup fell to +14.9 ps.
+2. The valid bit taken last, and the layout's constraints taking
+   ``syndrome_valid`` 30 ps later than sign-off does
+   (``constraints/predecoder_1250_c/flow.sdc``): flat timing counts the
+   stream budgets from the mean clock arrival of all registers, the
+   tiles' among them, 314.6 ps at SS against the top's own 284.4 ps.
+   Synthesis alone still built eight cells from the valid bit to the row
+   count (-47.4 ps on its own wire estimates, whose worst path elsewhere
+   was at -118.2 ps); under the
+   layout's constraints the repair brought the worst path down to three
+   cells and the hold cells ahead of ``bist_drop``, which is also the
+   worst flat path. The row
+   lead failed at SS: three registers of band 5 at 45.2 ps.
+3. Row taps aimed at 32 ps instead of 35: the worst group then led by
+   48.2 ps, and the least lead at FF fell to 7.0 ps. Group by group the
+   routed leads came out 4 to 14 ps over the placement estimates, more
+   than the step, so the run was stopped before its flat session ended.
+4. Taps at 35 ps again, and a stage after routing (``lead.tcl``) that
+   gives a row group whose lead at SS on the routed extraction is over
+   41 ps a slower threshold flavour of its clock buffer, of the same
+   footprint, so no wire moves. Four groups went from SLVT to LVT buffers
+   (41.2 to 45.3 ps before, 35.4 to 39.4 ps after). Flat timing: setup
+   +35.3 ps at SS, hold +10.2 ps at FF. Skew, threshold mix, channels and
+   goals passed (hold cells 586 on the row inputs, 716 at the top, 15 on
+   scan paths; 24,778 own cells).
+
+Layout 4 is revision C of the grade in release 1.7; its sign-off is in
+the record of release 1.7.

@@ -167,3 +167,13 @@ predecoder_1250_c,signoff-1250-c-1,sign-off --record,52.8,,8.3,0,0,3003.6,9140ad
 predecoder_c,own-checks-c-1,own checks,56.7,,6.6,,,,9140ada make own-checks steps of revision C of the 1.06 GHz top and the tile: all passed but check-budgets-c (row_parity 415.3 ps against the tile's 410 ps budget); flat setup +56.7 ps, hold +6.6 ps; drop 1.08% worst instance
 predecoder_1250_c,own-checks-1250-c-1,own checks,19.3,,10.2,,,,9140ada own checks of revision C of the grade and revision B's tile: all passed but flat-timing-1250-c (func SS setup +19.3 ps against the +28.0 ps goal, syndrome_valid[2] to g_band[2].u_band.armed); budgets least margin +2.8 ps; drop 1.31% worst instance; power 263.67 mW
 predecoder_tile,signoff-15,sign-off --record,56.7,,9.1,0,0,3659.0,row_parity sign-off budget 410 to 430 ps for revision C's 415.3 ps; layout unchanged; SIGNOFF PASS (28 checks); runs/signoff.csv unchanged; report cc046608548a; check-budgets-c then 10 groups, 0 over budget
+predecoder_1250_c,top-1250-c-3,layout,,,,0,0,,b43af4f files before it: gap comparisons registered alone; partial sign-off setup +51.2 ps hold +10.5 ps; flat func SS setup +14.9 ps (syndrome_valid[1] to idle_at_limit)
+predecoder_1250_c,top-1250-c-4,layout,,,,0,0,,b43af4f files before it: valid bit taken last and syndrome_valid 30 ps later in the layout's constraints; partial sign-off +51.4/+10.2 ps; flat func SS +35.6 ps; row lead 45.2 ps at SS (45 allowed)
+predecoder_1250_c,top-1250-c-5,layout,,,,0,0,,b43af4f files before it: row taps at 32 ps; row lead 14.6 to 48.2 ps at SS and 7.0 to 29.0 ps at FF; partial sign-off +48.3/+9.4 ps; stopped before flat timing ended
+predecoder_1250_c,top-1250-c-6,layout,,,,0,0,,b43af4f row taps at 35 ps and the row-lead stage after routing (4 groups to LVT buffers); row lead 15.5 to 40.9 ps at SS and 11.2 to 27.6 ps at FF; partial sign-off +51.4/+10.1 ps; flat func SS +35.3 ps; final DEF 365e3761
+predecoder_tile,signoff-16,sign-off --record,56.7,,9.1,0,0,3659.0,b43af4f make signoff on a clean clone; final DEF 25983ae4 as before; SIGNOFF PASS (28 checks); report 5377aef61e9a
+predecoder_tile_1250_b,signoff-b-5,sign-off --record,39.9,,10.0,0,0,3750.6,b43af4f make signoff on a clean clone; final DEF 413f3376 as before; SIGNOFF PASS (29 checks); report f08ddaab0054
+predecoder_c,signoff-c-2,sign-off --record,73.5,,6.6,0,0,2912.1,b43af4f make signoff on a clean clone; final DEF 8ceaa2b0 as before; SIGNOFF PASS (31 checks); faults 14 of 14; power 223.0 mW; report 098ac8f26f20
+predecoder_1250_c,signoff-1250-c-2,sign-off --record,51.4,,10.1,0,0,2962.2,b43af4f make signoff on a clean clone; second layout of revision C (top-1250-c-6); SIGNOFF PASS (31 checks); goals 6 of 6; faults 19 of 19; power 263.3 mW; final DEF 365e3761; report f6fa2669efae
+predecoder_c,own-checks-c-2,own checks,56.7,,6.6,,,,b43af4f make signoff on a clean clone: every own check of revision C of the 1.06 GHz top and of its tile passed; flat setup +56.7 ps hold +6.6 ps; drop 1.08% worst instance
+predecoder_1250_c,own-checks-1250-c-2,own checks,35.3,,10.2,,,,b43af4f make signoff on a clean clone: every own check of the grade's revision C and revision B's tile passed but check-budgets-1250-c (row_parity 396.3 ps against 360 ps; state_in 504.0 against 500 ps); flat func SS setup +35.3 ps (goal +28.0); drop 1.31%
