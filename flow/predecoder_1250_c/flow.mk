@@ -5,11 +5,12 @@ REVC_1250_TOP := predecoder_1250_c
 REVC_1250_SRC := build/$(REVC_1250_TOP)/src
 
 # Patched copy of revision B's patched sources. The patches apply in this
-# order, each to the copy as the one before left it. The last two are the
-# grade's own: the bands' gap comparisons registered, and REVISION
-# 0x00000200 in the RTL and the model.
+# order, each to the copy as the one before left it. The last three are
+# the grade's own: the bands' gap comparisons registered, REVISION
+# 0x00000200 in the RTL and the model, and a last phase of gap_lower that
+# reads the bands' status while they are still idle after G is lowered.
 REVC_1250_PATCHES := eco/revision_c/rtl.patch eco/revision_c/model.patch eco/revision_c/bench.patch eco/revision_c/bench_1250.patch \
-	eco/revision_c/rtl_1250.patch eco/revision_c/model_1250.patch
+	eco/revision_c/rtl_1250.patch eco/revision_c/model_1250.patch eco/revision_c/bench_1250_gap.patch
 
 .PHONY: c1250-src
 
