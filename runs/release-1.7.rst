@@ -97,7 +97,17 @@ groups start at band 6's ``row_parity`` register, whose net drives the
 tile's ``row_parity`` pin and the 256 read-data selects of ``state_in``.
 The first layout of revision C left +2.8 ps on ``row_parity``; the second
 one placed the band's logic anew, and nothing in the layout holds the top's
-part of the tile inputs to the tile's budgets. Flat timing across both
+part of the tile inputs to the tile's budgets. Timed on the release
+layout at SS through revision B's tile view::
+
+    g_band[6].u_band.row_parity$_DFF_P_/QN   393.5   (clock 330.4)
+    _29597_/Y (INVx1_ASAP7_75t_R)            474.1   6 loads, slew 140.0
+    load_slew3504/Y (BUFx4_ASAP7_75t_R)      589.8   43 loads
+    load_slew3505/Y (BUFx4_ASAP7_75t_R)      698.8   43 loads
+    g_band[6].u_tile/row_parity              701.8   slack +213.6 ps against the tile's view
+
+The tile's pin hangs at the end of the net's buffer chain, and the view
+leaves the path so much slack that the repair has no cause to move it. Flat timing across both
 levels, which times these paths through the tile's own logic, passes at
 +35.3 ps. The row stands in signoff/pending. It was found only in this
 build: the working checkout's checks of the new layout ran before its

@@ -162,10 +162,14 @@ fix.
   (`signoff/pending`): `row_parity` takes 396.3 ps of the top against 360
   ps and `state_in` 504.0 against 500 ps, both from band 6's `row_parity`
   register, whose net also drives the 256 read-data selects of
-  `state_in`. The layout does not hold the top's part of the tile inputs
-  to the tile's budgets. Flat timing across both levels passes at +35.3
-  ps. A layout that constrains these nets, or budgets re-derived and the
-  tile signed off again at them, would close it.
+  `state_in`. On that net the tile's pin hangs behind an INVx1 and two
+  BUFx4 of 43 loads each (701.8 ps arrival at SS). The tile's timing view
+  gives the path +213.6 ps, so the repair leaves it, and the layout does
+  not hold the top's part of the tile inputs to the tile's budgets. Flat
+  timing across both levels passes at +35.3 ps. A layout that holds these
+  nets to the budgets, a separate register for the read-data selects, or
+  budgets re-derived with the tile signed off again at them would close
+  it.
 - A mutant of the grade's band survived the release build: `idle_over`
   stuck at 0 in the idle-edge gap. The test that kills it, a last phase
   of `gap_lower` that reads the bands' status while they are still idle
