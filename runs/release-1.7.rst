@@ -116,15 +116,22 @@ sign-off run, which the budget check reads.
 Release run
 -----------
 
-``signoff run signoff/predecoder_c.toml --release`` (own output folder, same
-clone) is recorded in the README with its verdict where it ended before
-this record was written.
+``signoff run signoff/predecoder_c.toml -j 8 --release`` ran in the same
+clone after the build, in an output folder of its own, from 12:45 to
+13:42 UTC::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS predecoder_c: 32 passed; not applicable: antenna, rebuilt
+
+(report ``40b7257a9d82``). The tiles and the grade's top had no
+``--release`` run.
 
 CI
 --
 
 ``.ci/run`` on a fresh clone of b43af4f with an empty HOME passed 37 of 37
-steps in 2,315 s, beside the build.
+steps in 2,315 s, beside the build, and on a fresh clone of 2d0602f (the
+grade's bench with the new phase of ``gap_lower``) 37 of 37 in 1,778 s.
 
 Hand-off
 --------

@@ -177,3 +177,4 @@ predecoder_c,signoff-c-2,sign-off --record,73.5,,6.6,0,0,2912.1,b43af4f make sig
 predecoder_1250_c,signoff-1250-c-2,sign-off --record,51.4,,10.1,0,0,2962.2,b43af4f make signoff on a clean clone; second layout of revision C (top-1250-c-6); SIGNOFF PASS (31 checks); goals 6 of 6; faults 19 of 19; power 263.3 mW; final DEF 365e3761; report f6fa2669efae
 predecoder_c,own-checks-c-2,own checks,56.7,,6.6,,,,b43af4f make signoff on a clean clone: every own check of revision C of the 1.06 GHz top and of its tile passed; flat setup +56.7 ps hold +6.6 ps; drop 1.08% worst instance
 predecoder_1250_c,own-checks-1250-c-2,own checks,35.3,,10.2,,,,b43af4f make signoff on a clean clone: every own check of the grade's revision C and revision B's tile passed but check-budgets-1250-c (row_parity 396.3 ps against 360 ps; state_in 504.0 against 500 ps); flat func SS setup +35.3 ps (goal +28.0); drop 1.31%
+predecoder_c,release-c-1,sign-off --release,73.5,,6.6,0,0,2912.1,b43af4f same clone after make signoff; SIGNOFF PASS (32 checks); record 20 of 20; report 40b7257a9d82
