@@ -73,12 +73,16 @@ $(TOP_1250C_BUILD)/$(1)/$(4).odb: private TOOL_THREADS = $(TOP_THREADS)
 $(TOP_1250C_BUILD)/$(1)/$(4).odb: $(TOP_1250C_BUILD)/$(1)/inputs.sha
 	$(LAYOUT) flow/$(TOP_1250C)/$(3).tcl > $(TOP_1250C_BUILD)/logs/$(3).log 2>&1
 endef
+# After routing: the row groups' clock lead trimmed (lead), hold at FF
+# (hold), the tile inputs held to revision B's tile budgets (budget), and
+# the last ECO round (final)
 $(eval $(call top_1250c_stage,place,floorplan/floorplan.odb,place,place))
 $(eval $(call top_1250c_stage,clock,place/place.odb,clock,clock))
 $(eval $(call top_1250c_stage,route,clock/clock.odb,route,route))
 $(eval $(call top_1250c_stage,lead,route/route.odb,lead,lead))
 $(eval $(call top_1250c_stage,hold,lead/lead.odb,hold,hold))
-$(eval $(call top_1250c_stage,final,hold/hold.odb,eco,$(TOP)))
+$(eval $(call top_1250c_stage,budget,hold/hold.odb,budget,budget))
+$(eval $(call top_1250c_stage,final,budget/budget.odb,eco,$(TOP)))
 
 $(TOP_1250C_BUILD)/place/place.def: $(TOP_1250C_BUILD)/place/place.odb ;
 $(TOP_1250C_BUILD)/final/$(TOP).def $(TOP_1250C_BUILD)/final/$(TOP).v: $(TOP_1250C_BUILD)/final/$(TOP).odb ;
