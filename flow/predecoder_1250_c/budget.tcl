@@ -3,12 +3,11 @@
 #
 # The tile's view times each tile input against the tile's first register
 # stage alone, so the repairs before this stage see the top's part of a
-# tile input only when the whole path misses the period. On release 1.7's
-# second grade layout band 6's row_parity register reached its tile's
-# row_parity pin 36.3 ps over the 360 ps that revision B's tile is signed
-# off with, through an INVx1 and two BUFx4 of 43 loads each, while the
-# view gave the path +213.6 ps; the same net takes the read-data selects of
-# state_in, which came 4.0 ps over its 500 ps.
+# tile input only when the whole path misses the period, and a tile input
+# can be over its budget with much slack in the top's own timing. A
+# register whose net also drives many loads at the top, such as a band's
+# row_parity with the band's read-data selects, can leave its tile pin at
+# the end of a long buffer chain.
 #
 # Here each tile input whose top part is within budget_margin of its budget
 # gets a path limit that asks for that margin, and setup repair mends those
