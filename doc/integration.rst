@@ -741,8 +741,10 @@ are those of the new top.
 The 1.06 GHz tile's sign-off budget for ``row_parity`` is 430 ps, to
 cover revision C's 415.3 ps (Hand-off views), and its mode constraints in
 the set carry it. In the grade, flat timing across both levels gives
-+35.3 ps of setup at SS, over the grade's goal of +28.0 ps, but the top's
-part of two tile inputs is over revision B's tile budgets: ``row_parity``
-takes 396.3 ps against 360 ps and ``state_in`` 504.0 ps against 500 ps.
-The top's own sign-off, which times them through the tile's views, and
-flat timing both meet these paths.
++35.3 ps of setup at SS, over the grade's goal of +28.0 ps, and the top's
+part of every tile input is within revision B's tile budgets. The least
+margins are on ``row_parity`` (341.8 ps against 360 ps), ``state_in``
+(479.9 ps against 500 ps) and the row group (226.0 ps against 250 ps).
+The tile's views time each tile input against the tile's first register
+stage alone, so the top's layout holds the tile inputs to the budgets in a
+stage of its own after the hold round.

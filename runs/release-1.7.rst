@@ -1,21 +1,181 @@
 Release 1.7
 ===========
 
-Release 1.7 is the commit that records this build, which adds to b43af4f,
-whose files built every layout and run below, only records, the pending
-list, runs/signoff.csv and the picture of the grade's spares. It is
-revision C of both released tops (record of revision C in runs/):
-``predecoder_c`` at 1.06 GHz, with the 1.06 GHz tile of release 1.0, and
-``predecoder_1250_c`` at 1.25 GHz, with revision B's tile of release 1.6.
-The tiles' layouts are unchanged. The grade's top is its second layout of
+Release 1.7 is the commit that records its third build, which adds to
+dbb0976, whose files built every layout and run below, only records,
+runs/signoff.csv and the integration notes. It is revision C of both released tops
+(record of revision C in runs/): ``predecoder_c`` at 1.06 GHz, with the
+1.06 GHz tile of release 1.0, and ``predecoder_1250_c`` at 1.25 GHz, with
+revision B's tile of release 1.6. The tiles' layouts are unchanged. The
+grade's top is the second layout of revision C of the builds below, to
+its hold round byte for byte, with its tile inputs then held to revision
+B's tile budgets by a stage of its own (runs/revision-c.rst, The grade's
+tile inputs held to their budgets). ``make signoff`` at this commit signs
+off these four levels and lays out the 1.0 top, the grade tile and
+revision B's top only as the starts that they compare with or take their
+die from. The ECO of release 1.1 and metal revision 1 are not built; they
+still run at bb93d8c.
+
+How it was built
+----------------
+
+One ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of dbb0976
+beside the locked limits, with an empty build folder of its own, from
+15:08 to 17:42 UTC (153 minutes). The free disk space was 86 GB. Beside it
+ran ``.ci/run`` on another fresh clone of dbb0976 (empty HOME), and
+``--release`` runs of both tiles in the working checkout, whose tile
+layouts are those of the build. Afterwards ``make handoff-c``, ``make
+handoff-1250-c`` and ``make pictures-1250-c`` ran in the same clone, and
+``signoff run signoff/predecoder_1250_c.toml --release`` (below).
+``--record`` rewrote three figures of the grade top's rows of
+runs/signoff.csv (cell area 2,962.42 um2, power 263.315 mW, wire length
+620,123 um) and left every other row as it was.
+
+Every layout but the grade's top came out byte for byte as in the builds
+below (first 32 bits of the SHA-256 of the final DEF: tile ``25983ae4``,
+1.0 top ``9888e0f7``, grade tile ``bc622df6``, revision B's tile
+``413f3376`` and top ``620262f9``, revision C of the 1.06 GHz top
+``8ceaa2b0``). The grade's top is ``620e01cc``, the same as the layout
+that the working checkout made from the same files, and its hold round's
+DEF is that of the second build (``d3540789``).
+
+::
+
+    make signoff: 6 passed, 0 failed (first steps); chain 106: 19 passed, 0 failed;
+                  chain 1250: 24 passed, 0 failed; 49 passed, 0 failed in all
+
+Verdicts
+--------
+
+::
+
+    tile (1.06 GHz):     SIGNOFF PASS predecoder_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, record
+    revision B's tile:   SIGNOFF PASS predecoder_tile_1250_b: 29 passed; not applicable: macros, antenna, rebuilt, levels, record
+    1.06 GHz top, C:     SIGNOFF PASS predecoder_c: 31 passed; not applicable: antenna, rebuilt, record
+                         (setup +73.5 ps, hold +6.6 ps, power 222.97 mW, faults 14 of 14, mutants 2 of 2)
+    grade top, C:        SIGNOFF PASS predecoder_1250_c: 31 passed; not applicable: antenna, rebuilt, record
+                         (setup +51.4 ps, hold +10.1 ps, power 263.32 mW, goals 6 of 6, faults 19 of 19,
+                         mutants 2 of 2)
+
+=========================== ====================== ================ ============
+Level                       Row in runs.csv        Report checksum  Final DEF
+=========================== ====================== ================ ============
+``predecoder_tile``         ``signoff-17``         ``740e50d482d5`` ``25983ae4``
+``predecoder_tile_1250_b``  ``signoff-b-6``        ``9fe07a00df0b`` ``413f3376``
+``predecoder_c``            ``signoff-c-3``        ``d25a5c3b07af`` ``8ceaa2b0``
+``predecoder_1250_c``       ``signoff-1250-c-3``   ``d80297c2ac3c`` ``620e01cc``
+=========================== ====================== ================ ============
+
+``record`` is not applicable because every run wrote its figures with
+``--record``. The grade top's mutant check caught 29 of 30 mutants and 19
+of 20 in control logic. ``idle_over`` stuck at 0 in the band's idle-edge
+gap, which survived the second build, is caught by the last phase of
+``gap_lower``. Two survive, as in earlier builds:
+
+- a tile reset stuck at 1 (``predecoder_tile.sv``, the claim loop's
+  reset);
+- the armed bit set on every edge but a row 0's. A band takes row 63 only
+  after row 0 since the last clear, so the armed bit is always set when it
+  is read, and no stimulus at the ports shows the mutant (README, open
+  items).
+
+Own checks
+----------
+
+Every own check of the four levels ran in the build, and all passed::
+
+    tiles:        check-floorplan-tile, scan-shift-tile, equivalence-tile, power-peak-tile,
+                  check-floorplan-tile-b, scan-shift-tile-b, equivalence-tile-b, power-peak-tile-b: passed
+    1.06 GHz C:   xcheck-c, check-channels-c, scan-shift-c, check-vt-c, check-skew-c, power-peak-c,
+                  ir-instances-c, flat-timing-c (setup +56.7 ps, hold +6.6 ps), check-budgets-c,
+                  check-power-sources-c: passed
+    grade C:      check-channels-1250-c, xcheck-1250-c, scan-shift-1250-c, check-vt-1250-c,
+                  check-skew-1250-c (83.9 ps over registers, 93.5 ps with the macros at SS),
+                  check-row-lead-1250-c (15.5 to 40.9 ps at SS, 11.2 to 27.6 ps at FF),
+                  power-peak-1250-c, ir-instances-1250-c (worst 1.31%,
+                  band 7 VDD), flat-timing-1250-c (func SS setup +35.3 ps against the +28.0 ps goal,
+                  func FF hold +10.2 ps), check-goals-1250-c (586 / 716 / 15 hold cells, 24,778 own
+                  cells), check-budgets-1250-c, power-breakdown-1250-c (263.32 mW, equal to
+                  sign-off's), check-spares-1250-c (1.95%, reach 35.7 um): passed
+
+The grade's tile budgets on the sign-off run's parasitics at SS
+(``check-budgets-1250-c``)::
+
+    group                                 top part (ps)  budget (ps)  margin (ps)
+    state_in*                             479.9          500          +20.1        PASS
+    row_index* row_history row_syndrome*  226.0          250          +24.0        PASS
+    row_valid                             232.1          270          +37.9        PASS
+    row_parity                            341.8          360          +18.2        PASS
+    from_spine                            325.6          400          +74.4        PASS
+    config_wdata*                         432.8          480          +47.2        PASS
+    scan_in*                              394.6          460          +65.4        PASS
+    write_back                            355.0          410          +55.0        PASS
+    event_*                               103.8          250          +146.2       PASS
+    config_rdata*                         420.6          470          +49.4        PASS
+    scan_out*                             79.7           400          +320.3       PASS
+    11 groups, 0 over budget
+
+Release runs
+------------
+
+``--release`` applies the release bars, under which an open item fails.
+Both tiles ran in the working checkout at d7787cd, whose tile layouts are
+the build's (final DEF ``25983ae4`` and ``413f3376``), each in an output
+folder of its own::
+
+    SIGNOFF PASS predecoder_tile: 29 passed; not applicable: frozen, macros, antenna, rebuilt, levels
+        (record 19 of 19; 26 minutes; report 882ab7fb949b; runs.csv release-tile-1)
+    SIGNOFF PASS predecoder_tile_1250_b: 30 passed; not applicable: macros, antenna, rebuilt, levels
+        (record 19 of 19; 38 minutes; report 7240968ba0c9; runs.csv release-tile-b-1)
+
+``signoff run signoff/predecoder_1250_c.toml -j 8 --release`` ran in the
+build's clone after its grade top's own run, in an output folder of its
+own, from 17:22 to 18:28 UTC::
+
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS predecoder_1250_c: 32 passed; not applicable: antenna, rebuilt
+        (faults 19 of 19; report 9f2a1eab8bbf; runs.csv release-1250-c-1)
+
+The 1.06 GHz top's ``--release`` run is that of the second build below
+(SIGNOFF PASS, 32 checks, record 20 of 20): its sources and layout
+(``8ceaa2b0``) are the same in this build, and it was not run again.
+
+CI
+--
+
+``.ci/run`` on a fresh clone of dbb0976 with an empty HOME passed 37 of 37
+steps in 1,975 s, beside the build.
+
+Hand-off
+--------
+
+``make handoff-c`` (60 files) and ``make handoff-1250-c`` (63 files) were
+written from these runs at dbb0976, with runs/signoff.csv rewritten by
+``--record`` and not yet committed. ``make pictures-1250-c`` wrote the
+picture of the grade's spares byte for byte as committed.
+
+Second build, at b43af4f
+------------------------
+
+The second build of release 1.7, with the grade top's second layout of
+revision C before its tile inputs were held to their budgets, is kept
+here as it was recorded.
+
+Its record commit, 568afc3, added to b43af4f, whose files built every
+layout and run below, only records, the pending list, runs/signoff.csv and
+the picture of the grade's spares. It was revision C of both released
+tops (record of revision C in runs/): ``predecoder_c`` at 1.06 GHz, with
+the 1.06 GHz tile of release 1.0, and ``predecoder_1250_c`` at 1.25 GHz,
+with revision B's tile of release 1.6.
+The tiles' layouts are unchanged. The grade's top was its second layout of
 revision C, with the bands' gap comparisons registered and ``REVISION``
-at ``0x00000200``. ``make signoff`` at this commit signs off these four
+at ``0x00000200``. ``make signoff`` at b43af4f signs off these four
 levels and lays out the 1.0 top, the grade tile and revision B's top only
 as the starts that they compare with or take their die from. The ECO of
 release 1.1 and metal revision 1 are not built; they still run at bb93d8c.
 
 How it was built
-----------------
+~~~~~~~~~~~~~~~~
 
 One ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of b43af4f
 beside the locked limits, with an empty build folder of its own, from
@@ -39,7 +199,7 @@ the same files.
                   chain 1250: 23 passed, 1 failed (check-budgets-1250-c); 48 passed, 1 failed in all
 
 Verdicts
---------
+~~~~~~~~
 
 ::
 
@@ -68,7 +228,7 @@ Verdicts
   build and is not in it (README, open items).
 
 Own checks
-----------
+~~~~~~~~~~
 
 Every own check of the four levels ran in the build, and all passed but
 one::
@@ -114,7 +274,7 @@ build: the working checkout's checks of the new layout ran before its
 sign-off run, which the budget check reads.
 
 Release run
------------
+~~~~~~~~~~~
 
 ``signoff run signoff/predecoder_c.toml -j 8 --release`` ran in the same
 clone after the build, in an output folder of its own, from 12:45 to
@@ -134,7 +294,7 @@ steps in 2,315 s, beside the build, and on a fresh clone of 2d0602f (the
 grade's bench with the new phase of ``gap_lower``) 37 of 37 in 1,778 s.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff-c`` (60 files) and ``make handoff-1250-c`` (63 files) were
 written from these runs at b43af4f, with runs/signoff.csv rewritten by

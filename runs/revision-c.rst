@@ -215,3 +215,55 @@ row lead at FF, ps             6.4-27.7  (not run) 11.2-27.6 7.0-29.0  11.2-27.6
 
 Layout 4 is revision C of the grade in release 1.7; its sign-off is in
 the record of release 1.7.
+
+The grade's tile inputs held to their budgets
+---------------------------------------------
+
+The clean build of release 1.7 at b43af4f failed one own check,
+``check-budgets-1250-c``: on the sign-off parasitics of layout 4, band 6's
+``row_parity`` reached its tile 396.3 ps after the mean clock arrival at
+the tile's registers, against revision B's tile budget of 360 ps, and
+``state_in`` took 504.0 ps against 500 ps through the same register's net,
+which also drives the band's read-data selects. The tile's pin hung behind
+an INVx1 (145 ps of slew) and two BUFx4 of 43 loads each, 701.8 ps after
+the clock edge at SS. The tile's timing view times each input only
+against the tile's first register stage, and gave this path +213.6 ps, so
+no repair of the flow had reason to touch it; layout 1 of release 1.7 had
+left +2.8 ps on the same group by chance.
+
+A stage after the hold round (``flow/predecoder_1250_c/budget.tcl``) now
+measures each tile input at SS on the hold round's extraction as the
+budget check does, and gives each pin within 10 ps of its budget a path
+limit that puts its required time at the budget less 10 ps. Setup repair,
+by sizing and buffering and with no change to the clock tree, then mends
+those pins alone, and the touched nets are routed again. The final ECO
+round starts from this stage. The stages up to the hold round are those of
+layout 4, byte for byte (hold round DEF ``d3540789``).
+
+On the working layout 67 pins got a limit (band 6's ``row_parity`` at
+406.1 ps and ``state_in`` at 515.7 ps on the flow's extraction, and pins
+of ``state_in``, ``row_index``, ``row_history`` and ``row_parity`` of
+other bands within 10 ps), and the repair resized 18 cells (17 up, 1
+down) and added none. The final ECO round did the same as on layout 4
+(16 cells resized for setup, 3 hold cells). Layout 5, final DEF
+``620e01cc``:
+
+============================== ========= =========
+Grade top, figure              4         5
+============================== ========= =========
+sign-off setup / hold, ps      +51.4 /   +51.4 /
+                               +10.1     +10.1
+power at workload, mW          263.31    263.32
+flat setup at SS, ps           +35.3     +35.3
+flat hold at FF, ps            +10.2     +10.2
+``row_parity`` top part, ps    396.3     341.8
+``state_in`` top part, ps      504.0     479.9
+``row_index`` group, ps        236.1     226.0
+============================== ========= =========
+
+The budget figures of layout 5 are on the parasitics of a partial sign-off
+run (``--only slack,electrical,parasitics,power,clocks,equiv,structure,
+routing,ir``, all passed). Row lead (15.5 to 40.9 ps at SS, 11.2 to 27.6
+ps at FF), skew, threshold mix, channels, goals and spares gave layout 4's
+figures. Layout 5 is revision C of the grade in release 1.7, built again;
+its sign-off is in the record of release 1.7.

@@ -178,3 +178,13 @@ predecoder_1250_c,signoff-1250-c-2,sign-off --record,51.4,,10.1,0,0,2962.2,b43af
 predecoder_c,own-checks-c-2,own checks,56.7,,6.6,,,,b43af4f make signoff on a clean clone: every own check of revision C of the 1.06 GHz top and of its tile passed; flat setup +56.7 ps hold +6.6 ps; drop 1.08% worst instance
 predecoder_1250_c,own-checks-1250-c-2,own checks,35.3,,10.2,,,,b43af4f make signoff on a clean clone: every own check of the grade's revision C and revision B's tile passed but check-budgets-1250-c (row_parity 396.3 ps against 360 ps; state_in 504.0 against 500 ps); flat func SS setup +35.3 ps (goal +28.0); drop 1.31%
 predecoder_c,release-c-1,sign-off --release,73.5,,6.6,0,0,2912.1,b43af4f same clone after make signoff; SIGNOFF PASS (32 checks); record 20 of 20; report 40b7257a9d82
+predecoder_1250_c,top-1250-c-7,layout,,,,0,0,,d7787cd the top of top-1250-c-6 to the hold round (hold DEF d3540789) and a budget stage after it: 67 tile pins within 10 ps of revision B's tile budgets limited; 18 cells resized; partial sign-off +51.4/+10.1 ps 263.32 mW; budgets row_parity 341.8 ps state_in 479.9 ps; flat func SS +35.3 ps; final DEF 620e01cc
+predecoder_tile,signoff-17,sign-off --record,56.7,,9.1,0,0,3659.0,dbb0976 make signoff on a clean clone; final DEF 25983ae4 as before; SIGNOFF PASS (28 checks); report 740e50d482d5
+predecoder_tile_1250_b,signoff-b-6,sign-off --record,39.9,,10.0,0,0,3750.6,dbb0976 make signoff on a clean clone; final DEF 413f3376 as before; SIGNOFF PASS (29 checks); report 9fe07a00df0b
+predecoder_c,signoff-c-3,sign-off --record,73.5,,6.6,0,0,2912.1,dbb0976 make signoff on a clean clone; final DEF 8ceaa2b0 as before; SIGNOFF PASS (31 checks); faults 14 of 14; power 223.0 mW; report d25a5c3b07af
+predecoder_1250_c,signoff-1250-c-3,sign-off --record,51.4,,10.1,0,0,2962.4,dbb0976 make signoff on a clean clone; layout of top-1250-c-7 (final DEF 620e01cc); SIGNOFF PASS (31 checks); goals 6 of 6; faults 19 of 19; mutants 29 of 30 and 19 of 20 (idle_over stuck at 0 caught by gap_lower); power 263.3 mW; report d80297c2ac3c
+predecoder_c,own-checks-c-3,own checks,56.7,,6.6,,,,dbb0976 make signoff on a clean clone: every own check of revision C of the 1.06 GHz top and of its tile passed; flat setup +56.7 ps hold +6.6 ps; drop 1.08% worst instance
+predecoder_1250_c,own-checks-1250-c-3,own checks,35.3,,10.2,,,,dbb0976 make signoff on a clean clone: every own check of the grade's revision C and revision B's tile passed; check-budgets-1250-c 11 groups 0 over (least margin +18.2 ps row_parity); flat func SS setup +35.3 ps (goal +28.0); drop 1.31%
+predecoder_tile,release-tile-1,sign-off --release,56.7,,9.1,0,0,3659.0,working checkout at d7787cd with the layout of the release build (final DEF 25983ae4); SIGNOFF PASS (29 checks); record 19 of 19; mutants and faults 5 of 5 passed; 26 min; report 882ab7fb949b
+predecoder_tile_1250_b,release-tile-b-1,sign-off --release,39.9,,10.0,0,0,3750.6,working checkout at d7787cd with the layout of the release build (final DEF 413f3376); SIGNOFF PASS (30 checks); record 19 of 19; 38 min; report 7240968ba0c9
+predecoder_1250_c,release-1250-c-1,sign-off --release,51.4,,10.1,0,0,2962.4,dbb0976 same clone after make signoff; SIGNOFF PASS (32 checks); record 20 of 20; faults 19 of 19; 66 min; report 9f2a1eab8bbf

@@ -58,7 +58,7 @@ predecoder_1250_c,bench_latency_cycles,9
 predecoder_1250_c,bench_rows_per_cycle,1
 predecoder_1250_c,bench_window_end_ns,509
 predecoder_1250_c,bench_window_start_ns,236
-predecoder_1250_c,cell_area_um2,2962.22
+predecoder_1250_c,cell_area_um2,2962.42
 predecoder_1250_c,core_area_um2,45881.5
 predecoder_1250_c,die_area_um2,95308.4
 predecoder_1250_c,excepted_endpoints,328
@@ -66,11 +66,11 @@ predecoder_1250_c,exceptions,14
 predecoder_1250_c,hold_slack_ns,0.010134
 predecoder_1250_c,max_delays_ns,0.8
 predecoder_1250_c,period_ns,0.8
-predecoder_1250_c,power_mw,263.314
+predecoder_1250_c,power_mw,263.315
 predecoder_1250_c,setup_slack_ns,0.051376
 predecoder_1250_c,synth_cells,19655
 predecoder_1250_c,timed_endpoints,28900
-predecoder_1250_c,wire_length_um,620120
+predecoder_1250_c,wire_length_um,620123
 predecoder_1250_m1,bench_cycles,737
 predecoder_1250_m1,bench_latency_cycles,9
 predecoder_1250_m1,bench_rows_per_cycle,1
